@@ -1,0 +1,130 @@
+Kilim-VPU specification
+=======================
+
+Kilim-VPU is the vector unit of one application-processor core. It executes RISC-V
+Vector 1.0 operations that the core has already decoded, with VLEN = 8192 and ELEN = 32,
+in ASAP7 at 1.11 GHz (period 900.9 ps) at SS, 0.63 V, 100 C. Four identical lanes hold
+the register file and the arithmetic. The top holds everything that sees the whole
+vector: the sequencer, the context engine with its staging buffers, the load/store unit,
+the configuration ring, the TAP and the BIST control. What is seen at the ports is
+specified in the interface document (Kilim-VPU interface); this document describes how
+the unit is built.
+
+Levels
+------
+
+===========  =====================================================  =========  ===============================
+Level        Contents                                               Instances  SRAMs
+===========  =====================================================  =========  ===============================
+``vpu_lane`` register banks, operand queues, bank arbiter and       4          8 x ``fakeregfile_128x64`` (1R1W)
+             crossbar, SLICES element slices, lane BIST
+``vpu_top``  sequencer, context engine, load/store unit, result,    1          4 x ``fakeram7_64x256`` (1RW)
+             ring node, TAP, BIST control, clock and reset
+===========  =====================================================  =========  ===============================
+
+SLICES is set in ``vpu_pkg``. It may be 2 or 4: the lane moves SLICES/2 words of each
+operand per cycle, so an odd count is not supported.
+
+Lane interface
+--------------
+
+The lane is hardened once and placed four times. All its ports are on ``clk``. The top
+drives the same micro-operations to all four lanes, so their control state is identical
+and they make the same choices in the same cycle. ``lane_id`` is tied at the top.
+
+=================  ===  =========  ==============================================================
+Port               Dir  Width      Meaning
+=================  ===  =========  ==============================================================
+``clk``            in   1          core clock, or ``scan_clk`` through the top's mux
+``rst_n``          in   1          reset from the top's synchroniser (bypassed in test mode)
+``lane_id``        in   2          the lane's index, tied at the top
+``uop_valid``      in   1          a micro-operation; raised only while every lane's ``uop_ready`` is high
+``uop``            in   UOP_BITS   ``vpu_pkg::uop_t``
+``uop_ready``      out  1          the lane can take a micro-operation
+``uop_retire``     out  1          one pulse for each micro-operation, in order, once its last write or read is done
+``lane_busy``      out  1          some micro-operation or spill half is still in progress
+``imp_valid``      in   1          an import word; raised only while every lane's ``imp_ready`` is high
+``imp_ready``      out  1          the lane can take an import word
+``imp_raw``        in   1          restore word: written whole to ``imp_reg``/``imp_word``
+``imp_reg``        in   5          register of a restore word
+``imp_word``       in   5          word of a restore word
+``imp_data``       in   64         the lane's 64 bits of the beat
+``exp_ready``      in   1          an in-order export read may start this cycle
+``exp_valid``      out  1          an export word
+``exp_spill``      out  1          the word belongs to the current spill half
+``exp_entry``      out  6          spill: entry in the staging half; in order: word index
+``exp_data``       out  64         the word
+``exp_bytes``      out  8          in order: bytes that belong to active elements
+``spl_valid``      in   1          start a spill half
+``spl_ready``      out  1          the export reader is free
+``spl_group``      in   3          group to spill
+``spl_half``       in   1          0: registers 4g and 4g+1; 1: registers 4g+2 and 4g+3
+``patience``       in   3          cycles without a bank before the export reader takes priority
+``scl_valid``      out  1          a scalar result of a scalar micro-operation
+``scl_data``       out  32         the lane's part of it
+``fflags_set``     out  5          FP flags raised this cycle
+``fma_issued``     out  3          FMA element operations issued this cycle
+``bist_start``     in   1          start March C- on ``bist_bank``
+``bist_bank``      in   3          bank under test
+``bist_busy``      out  1          a run is in progress
+``bist_done``      out  1          the last run has ended
+``bist_fail``      out  1          the last run found a fault
+``test_mode``      in   1          scan test
+``scan_en``        in   1          scan shift
+``scan_in``        in   10         chain inputs
+``scan_out``       out  10         chain outputs (tied low in the RTL; the scan step connects them)
+=================  ===  =========  ==============================================================
+
+Micro-operations
+~~~~~~~~~~~~~~~~
+
+The sequencer cuts every instruction into micro-operations of one destination register
+each (one destination half for narrowing forms) and broadcasts them in order. Fields are
+those of ``vpu_pkg::uop_t``:
+
+* ``kind``: ``UOP_ARITH`` (element-wise through the slices), ``UOP_IMPORT`` (a load: the
+  import words for ``vd`` arrive on the import port in word order), ``UOP_EXPORT`` (a store:
+  the lane exports ``vs2`` in word order), ``UOP_RESHUFFLE`` (the lane exports ``vs2`` in
+  order and the same words come back on the import port to be written to ``vd`` = ``vs2``),
+  ``UOP_MASK`` (word-wise mask logic) and ``UOP_SCALAR`` (scalar moves, ``vcpop.m``,
+  ``vfirst.m``).
+* ``funct6``, ``funct3`` and ``vs1_field`` are the instruction's own fields, so the slices
+  decode the RVV encoding directly.
+* ``vd``, ``vs1`` and ``vs2`` are the registers of this micro-operation. ``vs1_half`` and
+  ``vs2_half`` pick the upper half of a narrow source for widening forms; ``vd_half`` the
+  upper half of the destination for narrowing forms.
+* ``sew`` is the operation's SEW; ``vd_eew`` and ``src_eew`` the layouts (tags) of the
+  destination and of the sources.
+* ``vl``, ``vstart`` and ``elem_base`` (the global index of the register's first element
+  at the destination's width) let each lane find its active elements: lane-local element
+  j of the micro-operation is global element ``elem_base + 4j + lane_id``, active when it
+  is at least ``vstart``, below ``vl`` and, if ``masked``, its bit in v0 is set.
+  Inactive elements keep their old value, which the banks' bit write masks allow
+  without reading the destination.
+* ``scalar`` is rs1, fs1 or the sign-extended immediate; ``frm`` the rounding mode.
+
+Export and import
+~~~~~~~~~~~~~~~~~
+
+An import or export word is a lane's 64 bits of one 256-bit beat. Beat w of register r in
+lane order is word w of r in every lane. For a spill half, each lane's export reader
+takes, in each cycle, any word of the half that lies in a bank left free by the operand
+queues, and names it by its entry ((register - first register) x 32 + word). All four
+lanes pick the same entry in the same cycle, so the top writes the four words into one
+staging entry. After ``patience`` cycles without a bank the export reader takes priority
+for one cycle. A spill half ends when its 64 words have been exported.
+
+In-order exports are read only in cycles where ``exp_ready`` is high, and up to three
+words may still arrive after ``exp_ready`` falls.
+
+Top units
+---------
+
+``vpu_sequencer`` decodes operations, holds vtype, vl and the tags, issues reshuffles and
+micro-operations, and asks ``vpu_context`` for the groups that each operation touches.
+``vpu_context`` keeps the dirty and restored bits, runs the switch, and moves spill and
+restore data through the staging buffers. ``vpu_lsu`` owns the L2 channels and the
+lanes' import and export ports, permutes between byte order and lane order, and
+arbitrates L2 between vector accesses and the context engine. ``vpu_result`` orders
+result beats. ``vpu_ring_node``, ``vpu_tap`` and ``vpu_bist_ctrl`` are the ring node,
+the TAP and the BIST control.
