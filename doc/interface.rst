@@ -141,9 +141,12 @@ gathers, indexed and segment accesses, SEW 64) is an illegal operation.
 
 An operation whose destination register group overlaps a source group held in another
 element width, while some destination element must keep its old value, is also
-reported as illegal. This affects only register overlaps that RVV 1.0 allows between
-groups of different EEW, such as ``vwadd.vv v4, v5, v6`` with tail undisturbed and vl
-below VLMAX, and masked compares into their own source under mask undisturbed.
+reported as illegal. A mask destination always keeps its tail, so this covers every
+compare whose destination overlaps one of its sources at a data width (for example
+``vmseq.vv v8, v8, v9`` at e32), and the widening forms that RVV 1.0 allows to overlap
+with a kept tail, such as ``vwadd.vv v4, v5, v6`` at e16 with tail undisturbed and vl
+below VLMAX. RVV 1.0 allows these operations, so the restriction is a known deviation.
+An operation that reads one register at two element widths is illegal too.
 
 Results
 ~~~~~~~
@@ -181,8 +184,9 @@ Context switch
 ``ctx_valid`` with ``ctx_save_base``, ``ctx_restore_base`` and ``ctx_fresh`` requests a
 switch from the running context (outgoing) to another (incoming). The unit raises
 ``ctx_ready`` only when every earlier operation has completed and no spill is in
-progress (``ctx_spill_busy`` low). An operation beat offered together with a switch
-request waits until the switch has been taken: the switch goes first.
+progress (``ctx_spill_busy`` low). An operation beat offered in the same cycle as a
+switch request, or later, belongs to the incoming context: it may be taken before the
+switch, but it is held and executed only after the switch.
 
 The register file is split into eight groups of four registers (v0 to v3 is group 0). A
 group is *dirty* once an operation that writes it, or a reshuffle of one of its
@@ -200,8 +204,9 @@ contents. When the switch is taken:
    128 beats have been read from ``restore_base`` and written into the registers (unless
    the context is fresh, where its contents are left as they were).
 
-``ctx_spill_busy`` is high from the taken switch to the cycle after the last spill beat
-and the header were accepted by L2, and ``ctx_spill_done`` pulses in that cycle. The save
+``ctx_spill_busy`` is high from the taken switch until the last spill beat and the header
+have been accepted by L2. It falls, and ``ctx_spill_done`` pulses for one cycle, at most
+three cycles after that acceptance (the store path has its own port registers). The save
 area of a context must be the same area it was restored from, because groups that the
 context did not write are not written again.
 
@@ -227,8 +232,10 @@ the load channel has no tag, and a response to a request made before the reset w
 otherwise be taken by the first load after it.
 
 Unit-stride and whole-register accesses use one request per 32-byte line. Strided
-accesses use one request per element, with ``l2_st_mask`` selecting the element's
-bytes. Accesses need not be aligned to 32 bytes. The unit never issues a store to a
+accesses use one request per element (two where an element crosses a line), with
+``l2_st_mask`` selecting the element's bytes. A request is offered on either channel only
+after every older request on the other channel has been accepted, so L2 sees the
+unit's loads and stores in program order. Accesses need not be aligned to 32 bytes. The unit never issues a store to a
 line that has only disabled elements.
 
 Configuration ring
@@ -294,7 +301,9 @@ Reset alone      Effect
                  message in the node is dropped, ``ring_in_ready`` is low. The core copy of
                  ``CONFIG`` and everything in the core domain are kept.
 ``trst_n``       Resets the TAP to Test-Logic-Reset with IDCODE selected. A BIST run in
-                 progress ends; its macro's contents are undefined.
+                 progress is not stopped: it completes on its own within 2,600 ``clk``
+                 cycles, and ``BIST_STATUS`` then shows its result. Its macro's contents
+                 are undefined.
 ===============  ==========================================================================
 
 After any reset the first transfer may come in the first cycle after the reset's

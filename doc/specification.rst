@@ -128,3 +128,127 @@ lanes' import and export ports, permutes between byte order and lane order, and
 arbitrates L2 between vector accesses and the context engine. ``vpu_result`` orders
 result beats. ``vpu_ring_node``, ``vpu_tap`` and ``vpu_bist_ctrl`` are the ring node,
 the TAP and the BIST control.
+
+Clocks, modes and resets
+------------------------
+
+==============  ==============  ==========  ==================================================
+Clock           Port            Period      Domain
+==============  ==============  ==========  ==================================================
+``clk``         ``clk``         0.9009 ns   everything but the ring node and the TAP, lanes included
+``ring_clk``    ``ring_clk``    10 ns       ring node and the ring copy of ``CONFIG``
+``tck``         ``tck``         20 ns       TAP controller and its data registers
+``scan_clk``    ``scan_clk``    10 ns       every flop in ``shift`` and ``capture``
+==============  ==============  ==========  ==================================================
+
+The three functional clocks are mutually asynchronous. Uncertainty is 27 ps for setup
+and 8 ps for hold on every clock, and every cell and net is derated by 5% early and late
+(10% on the SRAMs, whose only timing view is typical).
+
+There are four modes. In ``func`` all three functional clocks run. In ``shift`` and
+``capture`` (``test_mode`` = 1) a clock mux at the root of each domain
+(``vpu_clock_mux``) selects ``scan_clk``, and each reset synchroniser
+(``vpu_reset_sync``) is bypassed, so that the reset pin drives the flops directly;
+``scan_en`` is 1 in ``shift`` and 0 in ``capture``. ``bist`` is ``func`` with the
+memory wrappers switched to their BIST ports, at speed. The lanes have one clock port and
+one reset port, driven by the top's core-domain mux and synchroniser, so a lane sees
+``scan_clk`` through its ``clk`` port in test mode.
+
+Clock gates are ``ICGx1`` cells behind ``vpu_clock_gate``, with their test enable tied to
+``test_mode`` so that every flop is clocked in scan. Control flops have an asynchronous
+reset and datapath flops none. ASAP7 has no scan flop with an asynchronous reset, so the
+scan step puts a mux ahead of each ``DFFASRHQNx1`` for those.
+
+Floorplan
+---------
+
+The die is a 2.5:1 rectangle, wide side north, sized so that the standard cells (taps
+included, at placement after scan insertion) and the 36 SRAMs fill 63% of the core. The
+outline is derived once, at RTL freeze, from the placed cell areas. Until then we use
+the estimate below.
+
+==================================  ============  ===========
+Content                             Lane          Top
+==================================  ============  ===========
+standard cells (estimate)           9,100 um2     3,900 um2
+SRAMs                               8 x 281 um2   4 x 1,556 um2
+total                               11,350 um2    10,120 um2
+==================================  ============  ===========
+
+Four lanes and the top give about 55,500 um2. At 63% the core is 88,100 um2, which as a
+2.5:1 rectangle is about 470 x 188 um.
+
+The staging buffers (``fakeram7_64x256``, 33.25 x 46.8 um, every pin on one 46.8 um edge)
+are placed only in the orientations R0, R180, MX and MY. ASAP7 fixes the direction of
+fins and gates, so a real memory could not be turned by 90 degrees. A buffer therefore
+stands 46.8 um tall with its pins facing east or west, and the pin channel lies beside
+it. The north band is sized from that height: 46.8 um of buffer, 1 um of halo below and a
+4 um strip of port registers above, 52 um in all. The spill pair stands under the store
+pins and the restore pair under the load pins, each pair back to back with its pins facing
+outward into a channel of logic.
+
+The four lanes stand in a row along the south, lane 0 west, in the remaining 136 um. With
+three channels of 4 um (12 um at most) each lane is 114 um wide, so a lane is about
+114 x 136 um = 15,500 um2 and starts at about 73% utilization with the estimate above.
+The lane floorplan must route at that density at its first placement; if it cannot, the
+band and lane shapes are redesigned, not the outline.
+
+Inside a lane the eight banks stand as four columns of two (67.2 um tall), in two
+back-to-back pairs with pins facing outward (R0 and MY), with the arbiter and crossbar
+between the pairs and the slices around them. The lane's micro-operation, import and
+export ports are on its north edge; scan and BIST ports on its south edge. Channels between
+lanes hold only repeaters and lockup latches.
+
+Lanes route on M1 to M6 and bring their supply out as M6 straps. The top routes signals up
+to M7, over the lanes included. M8 and M9 carry power from bumps on a 50 um
+checkerboard, VDD and VSS alternating, and each bump is a source point for the drop
+analysis.
+
+Power and drop budget
+---------------------
+
+The drop limit of 3% per rail at 1.25 times the workload's power is 2.4% at the
+workload's power. It is shared as 0.6% inside a lane and 1.8% at the top, because the
+drops of the two levels add. Each bank counts 2.5 mW and each staging buffer 3 mW, so the
+SRAMs alone are 8 x 4 x 2.5 + 4 x 3 = 92 mW.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the port registers. On the north edge
+every input is captured by a flop next to its pin and every output leaves a flop next to
+its pin, so the north port registers form one clock group of their own, balanced across
+the whole edge and placed early in the tree. Paths between that group and the rest of the
+core domain close with the offset between the two groups.
+
+=========================  ====  ============  ===================================
+Ports                      Edge  Clock         Input and output delay
+=========================  ====  ============  ===================================
+``op_*``, ``ctx_*``,       N     ``clk``       360 ps
+``res_*``
+``l2_*``                   N     ``clk``       450 ps
+``ring_*``                 S     ``ring_clk``  4 ns (40%)
+``tms``, ``tdi``,          S     ``tck``       8 ns (40%)
+``tdo``, ``trst_n``
+``scan_*``, ``test_mode``  S     ``scan_clk``  4 ns (40%)
+=========================  ====  ============  ===================================
+
+With 900.9 ps of period, a north input leaves 900.9 - 450 - 27 (uncertainty) = 424 ps for
+the pin wire, the input buffer and the capture flop's setup, which a flop next to its
+pin meets easily. The south ports are slow, so their first and last flops sit in the
+north band and their wires cross the lanes on M7.
+
+Test
+----
+
+Each lane has 10 scan chains and the top's flops form 40 segments, one at the head of
+each lane chain, so the 40 chains are balanced by construction: every lane chain holds
+the lane's flops divided by ten, and every top segment the top's flops divided by forty.
+Chains are stitched in placement order after a first global placement, with a lockup
+latch (``DLLx1``) wherever adjacent flops change clock or partition tree. No hop is longer
+than 30 um except at a lockup latch or a partition boundary, and no chain ends on a
+synchroniser's first stage.
+
+March C- BIST covers all 36 SRAMs at speed: one engine in each lane for its eight banks
+and one at the top for the four staging buffers, each selected, run and read per macro
+through the TAP.

@@ -16,7 +16,7 @@ package vpu_pkg;
   localparam int LANE_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = 40;
   localparam int MACROS = 36;
-  localparam int SLICE_LATENCY = 5;
+  localparam int SLICE_LATENCY = 6;
 
   // register tags: element width of the layout a register is held in
   typedef enum logic [1:0] {

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was read against the requirements, before any design work, by readers who had
+no part in it. They worked concrete cases through it step by step (normal operation,
+limits and mode changes, and the budgets) and reported only faults they could show with
+a failing case. The plan was changed for each finding R1 to R11. A second reading of the
+plan as changed, together with the interface it grew into, gave S1 to S5.
+
+A finding is serious where the unit would give a wrong result, hang, or fail to be
+built or signed off, and lesser where a margin, a budget or a claim was wrong. The last
+column names the testbench run (workload, resets, switches, backpressure, review, bist),
+the layout run or the protocol model that shows the fix. The protocol models are
+described in Lazy context protocol.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``vfmacc.vv v0, v1, v2`` during a spill of groups 1 to 7 issues 53% of its FMAs,
+       because a spill in fixed word order takes the bank that the next operand needs.
+     - serious
+     - Operand reads first. The export reader takes any word of its staging half that
+       lies in a free bank, the same word in every lane, and takes priority after 4
+       cycles without a bank.
+     - workload (``fma_issue_pct``, ``spill_cycles``), with an assertion that the four
+       lanes export the same entry in every cycle
+   * - R2
+     - A register tagged e8 and written by ``vadd.vv`` at e32, vl = 10, tail undisturbed,
+       loses elements 10 and 11. Mask undisturbed, ``vmv.s.x``, a mask into a data
+       register and vl = 0 fail alike.
+     - serious
+     - A destination with surviving elements is reshuffled first. vl = 0 changes no data
+       and no tag.
+     - review (tu and mu at mixed EEW, ``vmv.s.x`` into an e8 register, a compare into
+       an e32 register, vl = 0)
+   * - R3
+     - ``vfadd.vv v4, v8, v12`` at vl = 10 followed by ``vfmacc.vv v16, v4, v20`` at
+       vl = 256 hangs lane 0 waiting for a fourth element.
+     - serious
+     - The chaining count passes every element position and becomes the whole register
+       when the producer retires.
+     - review (short, vl = 0 and masked producers, each before a full-length consumer,
+       under a watchdog)
+   * - R4
+     - ``ring_rst_n`` during a spill changes the configuration under the running core
+       logic at an arbitrary point of a cycle.
+     - serious
+     - A core-domain copy reset by ``rst_n``, loaded by a toggle handshake and applied
+       between operations with ``op_ready`` low. A ring reset clears the ring side only.
+     - resets (ring reset alone in mid-traffic, ring access in the first cycle after);
+       sign-off crossing check
+   * - R5
+     - ``vsetvl`` with rs2 = ``0x8000_0000_0000_0000`` gives e8, m1, vl = 100 in place of
+       ``vill``, and a stride of 2^32 becomes 0.
+     - serious
+     - A second beat carries rs2[63:32] when rs2 is not the sign extension of its low
+       half (see S3).
+     - review (the ``vill`` value, strides 2^32, -4 and 2^31)
+   * - R6
+     - After ``rst_n`` alone in mid-restore, the first load takes a response owed to a
+       request from before the reset, and every later one is shifted.
+     - serious
+     - ``rst_n`` also resets the unit's port in L2, which drops owed responses. Every
+       valid and ready output is low during reset.
+     - resets (``rst_n`` alone in mid-restore, a load in the first cycle after release)
+   * - R7
+     - A staging buffer does not fit a 36 um band, and a 51 um band leaves the lanes
+       137 um, less than a column of four banks with halos (138.4 um).
+     - serious
+     - The band is sized from the staging buffers (orientation as in S5). Banks stand as
+       four columns of two, and the lanes start near 70%.
+     - first floorplan and placement runs of both levels, the floorplan check, and the
+       congestion map in the placement record
+   * - R8
+     - With the north port registers balanced to the lane flops, the 450 ps L2 outputs
+       have no room left.
+     - lesser
+     - The north port registers form a clock group of their own, placed early. Paths to
+       the lane-balanced logic close with the offset.
+     - sign-off run of the top (port budgets and clocks), flat timing
+   * - R9
+     - A single-port staging half cannot drain while it fills, so a full spill takes
+       about 1,100 cycles and the margin is 16%, not 21%.
+     - lesser
+     - The plan states that L2 must accept at least about 84% of spill beats.
+     - backpressure (``spill_cycles`` under L2 store back-pressure)
+   * - R10
+     - The lanes fill the south edge, so south port flops cannot stand at their pins.
+     - lesser
+     - The pin rule holds for the north edge. South port flops sit in the north band and
+       their wires cross the lanes on M7.
+     - sign-off run of the top (port budgets in every mode)
+   * - R11
+     - ``vfmacc.vv v0, v11, v18`` puts all three operands in bank 0. Only about a fifth
+       of register triples are conflict-free across groups.
+     - lesser
+     - The conflict-free claim holds for one group. Operand queues are at least eight
+       words deep.
+     - workload, cross-group variant with its issue rate printed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The destination overlaps a source held at another EEW: ``vmseq.vv v8, v8, v9`` at
+       e32 with v8 and v9 tagged e32, and ``vwadd.vv v4, v5, v6`` at e16, m1, tail
+       undisturbed, vl = 300. Reshuffling the destination first would destroy the
+       source layout.
+     - serious
+     - The in-place compare without mask undisturbed runs in order with no reshuffle.
+       It is safe because a lane writes its mask word m only after it has read its
+       source elements up to 64m + 63, so every source word is read before it is
+       overwritten. An overlap where destination elements must keep their values at
+       another EEW is reported illegal. This remains open against RVV 1.0 compliance.
+     - review (the compare checked against the reference model, the widening add
+       returning the illegal status)
+   * - S2
+     - A reshuffle of a clean group changes the tag and the layout in the registers but
+       not the saved image, so the next header disagrees with the saved data.
+     - serious
+     - A reshuffle marks its group dirty at issue.
+     - switches (reshuffle of a clean group, switch away and back); context message
+       model
+   * - S3
+     - The operation beat has no bit to announce a second beat and no room for
+       ``frm``.
+     - serious
+     - Instruction bits [1:0] frame the beat. A second beat carries rs2[63:32], ``frm``
+       and ``vstart``.
+     - review (the ``vill`` value, a change of ``frm``, a non-zero ``vstart``)
+   * - S4
+     - A reset of the ring domain or the core domain alone leaves the two toggles of the
+       configuration handshake unequal, which creates a request or loses one.
+     - serious
+     - The realignment rule in the interface's Resets section.
+     - resets (each reset alone with a ring write in flight); configuration handshake
+       model
+   * - S5
+     - The floorplan turned the staging buffers by 90 degrees, which a FinFET process
+       does not allow.
+     - serious
+     - Macros use R0, R180, MX or MY only. The north band is sized from the 46.8 um
+       buffer height plus halos, with the pin channels to the east or west.
+     - floorplan run and the floorplan check (macro orientation); sign-off DRC of the top

@@ -1,0 +1,211 @@
+// Core-domain half of the configuration ring node.
+// It keeps the core copy of CONFIG and the event counters, and serves the ring half's
+// requests: a read is answered at once, a CONFIG write holds op_ready low and is applied
+// in the first cycle between operations. After a reset of either side the half stays
+// down until the ring half has dropped its link, absorbs any request toggle seen in that
+// time without executing it, and then reports itself up again.
+module vpu_ring_core (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // sequencer and units
+  input  logic        core_idle,
+  output logic        cfg_hold,
+  output logic [2:0]  cfg_patience,
+  input  logic        cnt_busy,
+  input  logic [4:0]  cnt_fma,
+  input  logic        cnt_spill,
+  input  logic        cnt_restore,
+  input  logic        spill_busy,
+  input  logic        restore_busy,
+
+  // from the ring half, asynchronous
+  input  logic        link_up,
+  input  logic        req_toggle,
+  input  logic        req_write,
+  input  logic [4:0]  req_index,
+  input  logic [3:0]  req_config,
+
+  // to the ring half
+  output logic        core_alive,
+  output logic        core_up,
+  output logic        ack_toggle,
+  output logic [31:0] ack_data
+);
+
+  typedef enum logic [1:0] {
+    S_DOWN,
+    S_WAIT_LINK,
+    S_LINKED,
+    S_APPLY
+  } state_e;
+
+  state_e      state;
+  logic        link_sync;
+  logic        req_meta;
+  logic        req_sync;
+  logic [1:0]  down_count;
+  logic        request;
+
+  logic        counters_enable;
+  logic        copy_valid;
+  logic        busy_event;
+  logic [4:0]  fma_event;
+  logic        spill_event;
+  logic        restore_event;
+  logic        spill_state;
+  logic        restore_state;
+  logic [31:0] cycles;
+  logic [31:0] fmas;
+  logic [31:0] spills;
+  logic [31:0] restores;
+  logic [31:0] read_value;
+
+  // crossings from the ring half; the link resets to up, so that only a fresh sample of
+  // a dropped link lets this half realign, and the request toggle takes one more stage
+  // than the link so that a ring reset is seen no later than the toggle it clears
+  vpu_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_link_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (link_up),
+    .q     (link_sync)
+  );
+
+  vpu_sync #(.WIDTH(1)) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req_toggle),
+    .q     (req_meta)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_sync <= 1'b0;
+    end else begin
+      req_sync <= req_meta;
+    end
+  end
+
+  assign request = (req_sync != ack_toggle);
+
+  // link and request handling
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_DOWN;
+      core_alive <= 1'b0;
+      core_up <= 1'b0;
+      down_count <= 2'd0;
+      ack_toggle <= 1'b0;
+      cfg_hold <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+      case (state)
+        S_DOWN: begin
+          if (link_sync) begin
+            down_count <= 2'd0;
+          end else begin
+            ack_toggle <= req_sync;
+            down_count <= down_count + 2'd1;
+            if (down_count == 2'd3) begin
+              core_up <= 1'b1;
+              state <= S_WAIT_LINK;
+            end
+          end
+        end
+        S_WAIT_LINK: begin
+          if (link_sync) begin
+            state <= S_LINKED;
+          end
+        end
+        S_LINKED: begin
+          if (!link_sync) begin
+            core_up <= 1'b0;
+            down_count <= 2'd0;
+            state <= S_DOWN;
+          end else if (request && req_write) begin
+            cfg_hold <= 1'b1;
+            state <= S_APPLY;
+          end else if (request) begin
+            ack_toggle <= req_sync;
+          end
+        end
+        default: begin
+          if (!link_sync) begin
+            core_up <= 1'b0;
+            down_count <= 2'd0;
+            cfg_hold <= 1'b0;
+            state <= S_DOWN;
+          end else if (core_idle) begin
+            ack_toggle <= req_sync;
+            cfg_hold <= 1'b0;
+            state <= S_LINKED;
+          end
+        end
+      endcase
+    end
+  end
+
+  // core copy of CONFIG; a written patience of 0 is held as 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_patience <= 3'd4;
+      counters_enable <= 1'b1;
+      copy_valid <= 1'b0;
+    end else if (state == S_APPLY && link_sync && core_idle) begin
+      cfg_patience <= (req_config[2:0] == 3'd0) ? 3'd1 : req_config[2:0];
+      counters_enable <= req_config[3];
+      copy_valid <= 1'b1;
+    end
+  end
+
+  // event counters, inputs registered first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_event <= 1'b0;
+      fma_event <= 5'd0;
+      spill_event <= 1'b0;
+      restore_event <= 1'b0;
+      spill_state <= 1'b0;
+      restore_state <= 1'b0;
+    end else begin
+      busy_event <= cnt_busy && counters_enable;
+      fma_event <= counters_enable ? cnt_fma : 5'd0;
+      spill_event <= cnt_spill && counters_enable;
+      restore_event <= cnt_restore && counters_enable;
+      spill_state <= spill_busy;
+      restore_state <= restore_busy;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles <= 32'd0;
+      fmas <= 32'd0;
+      spills <= 32'd0;
+      restores <= 32'd0;
+    end else begin
+      cycles <= cycles + {31'd0, busy_event};
+      fmas <= fmas + {27'd0, fma_event};
+      spills <= spills + {31'd0, spill_event};
+      restores <= restores + {31'd0, restore_event};
+    end
+  end
+
+  // read data, held until the next request
+  always_comb begin
+    case (req_index)
+      5'd16: read_value = cycles;
+      5'd17: read_value = fmas;
+      5'd18: read_value = spills;
+      5'd19: read_value = restores;
+      default: read_value = {29'd0, copy_valid, restore_state, spill_state};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_LINKED && link_sync && request && !req_write) begin
+      ack_data <= read_value;
+    end
+  end
+
+endmodule
