@@ -1,0 +1,936 @@
+#!/usr/bin/python3
+"""Writes the testbench runs into tests/cases/<run>/ (python3 model/gen_cases.py)."""
+
+import os
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import vpu_asm as asm
+from vpu_asm import INT, MUL, FLOAT, CVT, OPIVV, OPIVX, OPIVI, OPMVV, OPMVX, OPFVV, OPFVF
+from vpu_program import (Program, BEAT_FMA, RESET_CORE, KNOB_RES_READY, KNOB_LD_READY,
+                         KNOB_LD_LATENCY_MIN, KNOB_LD_LATENCY_MAX, KNOB_ST_READY,
+                         KNOB_RING_OUT_READY, KNOB_LD_RSP_GAP, MARK_WINDOW_START,
+                         MARK_STREAM_END, MARK_REFERENCE_START, MARK_REFERENCE_END,
+                         MARK_CROSS_START, MARK_CROSS_END, CMD_SCRIPT)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# scripts run by the testbench itself (tb/vpu_tb.sv)
+SCRIPT_COUNTERS = 1
+SCRIPT_RING_BASIC = 10
+SCRIPT_RING_PARITY = 11
+SCRIPT_RING_RESET_TRAFFIC = 12
+SCRIPT_RING_CORE_COPY = 13
+SCRIPT_RING_DURING_CORE_RESET = 14
+SCRIPT_RING_TRAFFIC = 15
+SCRIPT_COUNTERS_AFTER_CORE_RESET = 16
+SCRIPT_TAP_BIST = 20
+SCRIPT_TAP_RESET = 21
+
+AREA_A = 0x0010_0000
+AREA_B = 0x0020_0000
+AREA_C = 0x0030_0000
+AREA_D = 0x0038_0000
+DATA = 0x0040_0000
+OUT = 0x0080_0000
+
+
+def f32(x):
+    return struct.unpack("<I", struct.pack("<f", x))[0]
+
+
+def words_to_bytes(words, size=4):
+    return b"".join(w.to_bytes(size, "little") for w in words)
+
+
+class Output:
+    """Hands out store addresses, one line apart."""
+
+    def __init__(self, base):
+        self.next = base
+
+    def take(self, size):
+        address = self.next
+        self.next += (size + 31) // 32 * 32 + 32
+        return address
+
+
+def store_group(p, out, eew, vd, elements):
+    address = out.take(elements * eew // 8)
+    p.op(asm.vse(eew, vd), rs1=address, cycles=30 + elements * eew // 256)
+
+
+def load_group(p, eew, vd, address, elements):
+    p.op(asm.vle(eew, vd), rs1=address, cycles=40 + elements * eew // 256)
+
+
+# workload and its back-pressure variant
+
+def fill_a(p):
+    """Context A writes every group: a load at m8, then three integer results."""
+    p.vset(32, 8, None)
+    p.op(asm.vle(32, 0), rs1=DATA, cycles=300)
+    p.op(asm.opv(INT["vadd"], OPIVX, 8, 0, 0), rs1=0x01234567, cycles=140)
+    p.op(asm.opv(INT["vxor"], OPIVX, 16, 0, 0), rs1=0x5A5A5A5A, cycles=140)
+    p.op(asm.opv(MUL["vmul"], OPMVX, 24, 0, 0), rs1=0x00010003, cycles=140)
+
+
+def fp_register(rng, low, high, count=256):
+    return [f32(rng.uniform(low, high)) for _ in range(count)]
+
+
+def lane_image(arch_words):
+    """e32 elements of one register in the save-area word order (lane-order words)."""
+    lines = []
+    for w in range(32):
+        line = b""
+        for lane in range(4):
+            local = 2 * w
+            first = arch_words[4 * local + lane]
+            second = arch_words[4 * (local + 1) + lane]
+            line += first.to_bytes(4, "little") + second.to_bytes(4, "little")
+        lines.append(line)
+    return b"".join(lines)
+
+
+def b_image(p, base, registers):
+    """A saved context at base: e32 m1 vl 256, group 0 holding the given registers."""
+    tags = 0
+    for r in range(32):
+        tags |= 2 << (2 * r)
+    vtype = asm.vtype(32, 1)
+    header = tags | (vtype << 64) | (0 << 72) | (256 << 73)
+    p.preload(base, header.to_bytes(32, "little"))
+    for k, words in enumerate(registers):
+        p.preload(base + 32 + 1024 * k, lane_image(words))
+
+
+def workload(name, stall):
+    p = Program(name, seed=11)
+    if stall:
+        p.knob(KNOB_ST_READY, 85)
+        p.knob(KNOB_LD_LATENCY_MIN, 8)
+        p.knob(KNOB_LD_LATENCY_MAX, 24)
+        p.knob(KNOB_RES_READY, 60)
+    p.vset(32, 1, 256, timed=True)
+    p.vset(8, 8, None, timed=True)
+    p.vset(16, 0.5, 100, timed=True)
+    fill_a(p)
+
+    rng = p.rng
+    accumulator = fp_register(rng, -1.0, 1.0)
+    multiplier = fp_register(rng, 0.25, 0.5)
+    multiplicand = fp_register(rng, 0.125, 0.25)
+    b_image(p, AREA_B, [accumulator, multiplier, multiplicand, fp_register(rng, -2, 2)])
+
+    p.switch(AREA_A, AREA_B, fresh=False, measure=True)
+    p.mark(MARK_WINDOW_START)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
+    count = 96
+    for _ in range(count):
+        p.op(asm.opv(FLOAT["vfmacc"], OPFVV, 0, 2, 1), flags=BEAT_FMA, cycles=16)
+    p.mark(MARK_STREAM_END)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
+
+    # the same chain with no spill beside it gives the unhindered rate
+    p.wait_spill()
+    p.wait_results()
+    p.mark(MARK_REFERENCE_START)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 1, 0))
+    reference = 32
+    for _ in range(reference):
+        p.op(asm.opv(FLOAT["vfmacc"], OPFVV, 0, 2, 1), flags=BEAT_FMA, cycles=16)
+    p.mark(MARK_REFERENCE_END)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
+    out = Output(OUT)
+    store_group(p, out, 32, 0, 256)
+    p.drain()
+    p.command(CMD_SCRIPT, SCRIPT_COUNTERS, (count + reference) * 256)
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
+# integer operations
+
+def int_sources(p):
+    p.vset(32, 8, None)
+    p.op(asm.vle(32, 8), rs1=DATA + 0x10000, cycles=300)
+    p.op(asm.vle(32, 16), rs1=DATA + 0x20000, cycles=300)
+    p.op(asm.vle(32, 24), rs1=DATA + 0x30000, cycles=300)
+    p.vset(8, 8, None)
+    p.op(asm.vlm(0), rs1=DATA + 0x40000, cycles=60)
+    p.op(asm.vlm(1), rs1=DATA + 0x40400, cycles=60)
+    p.op(asm.vlm(2), rs1=DATA + 0x40800, cycles=60)
+
+
+def int_forms(sew):
+    forms = []
+    for name in ("vadd", "vsub", "vminu", "vmin", "vmaxu", "vmax", "vand", "vor", "vxor",
+                 "vsll", "vsrl", "vsra"):
+        forms.append((INT[name], OPIVV, False))
+        forms.append((INT[name], OPIVX, False))
+    for name in ("vrsub",):
+        forms.append((INT[name], OPIVX, False))
+    for name in ("vadd", "vrsub", "vand", "vor", "vxor", "vsll", "vsrl", "vsra"):
+        forms.append((INT[name], OPIVI, False))
+    for name in ("vmseq", "vmsne", "vmsltu", "vmslt", "vmsleu", "vmsle"):
+        forms.append((INT[name], OPIVV, True))
+    for name in ("vmseq", "vmsne", "vmsltu", "vmslt", "vmsleu", "vmsle", "vmsgtu", "vmsgt"):
+        forms.append((INT[name], OPIVX, True))
+    for name in ("vmseq", "vmsne", "vmsleu", "vmsle", "vmsgtu", "vmsgt"):
+        forms.append((INT[name], OPIVI, True))
+    for name in ("vmul", "vmulh", "vmulhu", "vmulhsu", "vmacc", "vnmsac", "vmadd", "vnmsub"):
+        forms.append((MUL[name], OPMVV, False))
+        forms.append((MUL[name], OPMVX, False))
+    return forms
+
+
+def widening_forms():
+    forms = []
+    for name in ("vwaddu", "vwadd", "vwsubu", "vwsub", "vwmulu", "vwmulsu", "vwmul",
+                 "vwmaccu", "vwmacc", "vwmaccsu"):
+        forms.append((MUL[name], OPMVV, False))
+        forms.append((MUL[name], OPMVX, False))
+    forms.append((MUL["vwmaccus"], OPMVX, False))
+    for name in ("vwaddu.w", "vwadd.w", "vwsubu.w", "vwsub.w"):
+        forms.append((MUL[name], OPMVV, True))
+        forms.append((MUL[name], OPMVX, True))
+    return forms
+
+
+def int_run():
+    p = Program("integer", seed=21)
+    out = Output(OUT)
+    rng = p.rng
+    int_sources(p)
+
+    for sew in (8, 16, 32):
+        vlmax = 8192 // sew
+        destination = 16
+        for funct6, funct3, compare in int_forms(sew):
+            vl = rng.choice([vlmax] + [rng.randint(1, 40)] * 8 + [rng.randint(1, vlmax // 4)])
+            masked = rng.random() < 0.4
+            p.vset(sew, 1, vl)
+            scalar = rng.getrandbits(64)
+            vs1 = rng.choice([5, 0x1F, 0x10, 3]) if funct3 == OPIVI else 9
+            if compare:
+                vd = rng.choice([3, 4, 5, 6, 7])
+                p.op(asm.opv(funct6, funct3, vd, 8, vs1, masked), rs1=scalar)
+                address = out.take(vl // 8 + 1)
+                p.op(asm.vsm(vd), rs1=address)
+                if rng.random() < 0.08:
+                    p.vset(8, 1, None)
+                    p.op(asm.vsr(1, vd), rs1=out.take(1024), cycles=50)
+                continue
+            vd = destination
+            destination = 16 + (destination - 15) % 8
+            p.op(asm.opv(funct6, funct3, vd, 8, vs1, masked), rs1=scalar)
+            store_group(p, out, sew, vd, vl)
+
+        # widening forms into an even register pair
+        if sew < 32:
+            for funct6, funct3, wide_source in widening_forms():
+                vl = rng.choice([vlmax] + [rng.randint(1, 40)] * 9)
+                masked = rng.random() < 0.3
+                p.vset(sew, 1, vl)
+                vd = rng.choice([20, 22, 26, 28])
+                vs2 = 10 if wide_source else 9
+                p.op(asm.opv(funct6, funct3, vd, vs2, 12, masked), rs1=rng.getrandbits(64))
+                p.vset(2 * sew, 2, vl)
+                store_group(p, out, 2 * sew, vd, vl)
+
+        # scalar moves
+        p.vset(sew, 1, 17)
+        p.op(asm.opv(MUL["unary"], OPMVV, 0, 8, 0))
+        p.op(asm.opv(MUL["unary"], OPMVV, 0, 9, 0))
+        p.op(asm.opv(MUL["unary"], OPMVX, 12, 0, 0), rs1=rng.getrandbits(64))
+        p.op(asm.opv(MUL["unary"], OPMVV, 0, 12, 0))
+        store_group(p, out, sew, 12, 17)
+
+        # merges and moves
+        p.vset(sew, 1, rng.randint(1, vlmax))
+        p.op(asm.opv(INT["vmerge"], OPIVV, 13, 8, 9, masked=True))
+        store_group(p, out, sew, 13, p.vpu.vl)
+        p.op(asm.opv(INT["vmerge"], OPIVX, 14, 8, 0, masked=True), rs1=rng.getrandbits(64))
+        store_group(p, out, sew, 14, p.vpu.vl)
+        p.op(asm.opv(INT["vmerge"], OPIVI, 15, 8, 0x1B, masked=True))
+        store_group(p, out, sew, 15, p.vpu.vl)
+        p.op(asm.opv(INT["vmerge"], OPIVV, 13, 0, 9))
+        p.op(asm.opv(INT["vmerge"], OPIVX, 14, 0, 0), rs1=rng.getrandbits(64))
+        p.op(asm.opv(INT["vmerge"], OPIVI, 15, 0, 0x0E))
+        for vd in (13, 14, 15):
+            store_group(p, out, sew, vd, p.vpu.vl)
+
+    mask_section(p, out)
+    kept_elements_section(p, out)
+    chaining_section(p, out)
+    overlap_section(p, out)
+    illegal_section(p)
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
+def mask_section(p, out):
+    rng = p.rng
+    for vl in (8192, 1000, 77, 1):
+        p.vset(8, 8, vl)
+        for k, name in enumerate(("vmand", "vmnand", "vmandn", "vmxor", "vmor", "vmnor", "vmorn", "vmxnor")):
+            vd = 3 + k % 5
+            p.op(asm.opv(MUL[name], OPMVV, vd, 1, 2))
+            if vl < 8192 or k % 4 == 0:
+                p.op(asm.vsm(vd), rs1=out.take(vl // 8 + 1))
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, vd, 0b10000))
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, vd, 0b10001))
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, vd, 0b10000, masked=True))
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, vd, 0b10001, masked=True))
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vmseq"], OPIVX, 3, 8, 0), rs1=0x12345678)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 3, 0b10001))
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 3, 0b10000))
+    p.vset(8, 1, None)
+    p.op(asm.vsr(1, 3), rs1=out.take(1024), cycles=50)
+    del rng
+
+
+def kept_elements_section(p, out):
+    """Tail and mask undisturbed across element widths, scalar moves, vl = 0 and vstart."""
+    rng = p.rng
+    p.vset(8, 1, None)
+    p.op(asm.opv(INT["vadd"], OPIVV, 4, 16, 17))
+    p.op(asm.opv(INT["vxor"], OPIVV, 5, 16, 18))
+    p.op(asm.opv(INT["vor"], OPIVV, 6, 17, 18))
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vadd"], OPIVV, 7, 16, 17))
+
+    p.vset(32, 1, 10)
+    p.op(asm.opv(INT["vadd"], OPIVV, 4, 8, 9))
+    p.vset(16, 1, 500, ma=0)
+    p.op(asm.opv(INT["vsub"], OPIVV, 5, 8, 9, masked=True))
+    p.vset(32, 1, 200)
+    p.op(asm.opv(MUL["unary"], OPMVX, 6, 0, 0), rs1=0x1122334455667788)
+    p.vset(16, 1, 333)
+    p.op(asm.opv(INT["vmsltu"], OPIVV, 7, 8, 9))
+    p.vset(8, 1, None)
+    for vd in (4, 5, 6, 7):
+        p.op(asm.vsr(1, vd), rs1=out.take(1024), cycles=50)
+
+    # vl = 0 changes nothing
+    p.vset(32, 1, 0)
+    p.op(asm.opv(INT["vadd"], OPIVV, 4, 8, 9))
+    p.op(asm.opv(INT["vmseq"], OPIVV, 5, 8, 9))
+    p.op(asm.opv(MUL["unary"], OPMVX, 6, 0, 0), rs1=0x55)
+    p.op(asm.opv(MUL["vmacc"], OPMVV, 7, 8, 9))
+    p.vset(8, 1, None)
+    for vd in (4, 5, 6, 7):
+        p.op(asm.vsr(1, vd), rs1=out.take(1024), cycles=50)
+
+    # vstart from a second beat, into a register held at another width
+    p.vset(8, 1, None)
+    p.op(asm.opv(INT["vadd"], OPIVV, 4, 16, 18))
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vadd"], OPIVX, 4, 8, 0), rs1=7, vstart=37)
+    p.vset(8, 1, None)
+    p.op(asm.vsr(1, 4), rs1=out.take(1024), cycles=50)
+    del rng
+
+
+def chaining_section(p, out):
+    """Short, vl = 0 and masked producers followed by full-length consumers."""
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vadd"], OPIVV, 20, 8, 9))
+    for vl, masked in ((10, False), (0, False), (256, True), (3, True)):
+        p.vset(32, 1, vl)
+        p.op(asm.opv(INT["vadd"], OPIVV, 4, 8, 12, masked))
+        p.vset(32, 1, 256)
+        p.op(asm.opv(MUL["vmacc"], OPMVV, 20, 4, 21))
+        p.op(asm.opv(INT["vxor"], OPIVV, 22, 4, 20))
+        store_group(p, out, 32, 22, 256)
+    p.vset(32, 2, 512)
+    p.op(asm.opv(INT["vadd"], OPIVV, 24, 8, 16))
+    p.vset(32, 2, 5)
+    p.op(asm.opv(INT["vsub"], OPIVV, 24, 8, 16))
+    p.vset(32, 2, 512)
+    p.op(asm.opv(INT["vand"], OPIVV, 16, 24, 8))
+    store_group(p, out, 32, 16, 512)
+
+
+def overlap_section(p, out):
+    """The in-place compare executes; a widening overlap with kept elements is illegal."""
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vadd"], OPIVV, 8, 16, 17))
+    p.op(asm.opv(INT["vadd"], OPIVX, 9, 16, 0), rs1=3)
+    p.op(asm.opv(INT["vmseq"], OPIVV, 8, 8, 9))
+    p.op(asm.vsm(8), rs1=out.take(32))
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 8, 0b10000))
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 8, 0b10001))
+    p.op(asm.opv(INT["vmsne"], OPIVV, 9, 16, 9, masked=True))
+
+    p.vset(16, 1, 300)
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 4, 5, 6))
+    p.vset(8, 2, None)
+    p.op(asm.vsr(2, 4), rs1=out.take(2048), cycles=80)
+
+
+def illegal_section(p):
+    p.vset(32, 1, 256)
+    p.op(asm.opv(0b100000, OPMVV, 4, 8, 9))
+    p.op(asm.opv(0b000000, OPMVV, 4, 8, 9))
+    p.op(asm.opv(FLOAT["vfdiv"], OPFVV, 4, 8, 9))
+    p.op(asm.opv(0b001110, OPIVX, 4, 8, 0), rs1=1)
+    p.op(asm.memory(False, 4, 10, 32, mop=1, umop=9), rs1=DATA)
+    p.op(asm.memory(False, 4, 10, 32, nf=1), rs1=DATA)
+    p.op(asm.memory(False, 4, 10, 32, width=0b111), rs1=DATA)
+    p.op(asm.vsetvli(1, 0, asm.vtype(32, 1) | (3 << 3)))
+    p.op(asm.opv(INT["vadd"], OPIVV, 4, 8, 9))
+    p.vset(32, 1, 256)
+    p.vset(16, 1, 64)
+    p.op(asm.opv(FLOAT["vfadd"], OPFVV, 4, 8, 9))
+    p.vset(32, 1, 64)
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 4, 8, 9))
+
+
+# FP32 and BF16
+
+SPECIAL = [0x7FC00000, 0x7F800001, 0x7F800000, 0xFF800000, 0x00000000, 0x80000000,
+           0x3F800000, 0xBF800000]
+TINY = [0x00000001, 0x80000001, 0x007FFFFF, 0x00800000, 0x80800000, 0x00400000,
+        0x0F800000, 0x8F800001]
+HUGE = [0x7F7FFFFF, 0xFF7FFFFF, 0x7F000000, 0x7E800001, 0xFF000000, 0x7F7FFFFE,
+        0x5F800000, 0xDF800001]
+EXACT = [f32(x) for x in (1.0, 2.0, -3.0, 0.5, 0.25, 10.0, -6.0, 1.5)]
+
+
+def fp_vectors(rng):
+    normal = [[f32(rng.uniform(-100, 100)) for _ in range(8)] for _ in range(3)]
+    return {
+        "normal": normal,
+        "special": [SPECIAL, list(reversed(SPECIAL)), SPECIAL[2:] + SPECIAL[:2]],
+        "tiny": [TINY, [0x0F800001, 0x8F000003, 0x1F800000, 0x00000003, 0x3F000001, 0x20000001,
+                        0x00FFFFFF, 0x80000002], TINY[::-1]],
+        "huge": [HUGE, [0x7F7FFFFF, 0x7F7FFFFF, 0xFF7FFFFF, 0x7F7FFFFF, 0x3FC00000, 0x40000000,
+                        0x7F000000, 0xC0400000], HUGE[::-1]],
+        "exact": [EXACT, EXACT[::-1], [f32(x) for x in (2.0, 4.0, 0.5, -1.0, 8.0, 3.0, 1.0, -2.0)]],
+    }
+
+
+def fp_run():
+    p = Program("float", seed=31)
+    out = Output(OUT)
+    rng = p.rng
+    vectors = fp_vectors(rng)
+    base = DATA
+    loaded = {}
+    for kind, triple in vectors.items():
+        loaded[kind] = base
+        for k, words in enumerate(triple):
+            p.preload(base + 32 * k, words_to_bytes(words))
+        base += 0x100
+    integers = [0, 1, 0xFFFFFFFF, 0x7FFFFFFF, 0x80000000, 12345678, 0x01000001, 0xFEFFFFFF]
+    p.preload(base, words_to_bytes(integers))
+    loaded["integer"] = base
+    base += 0x100
+    p.preload(base, bytes([0b10110101, 0, 0, 0] * 8))
+    mask_address = base
+
+    p.vset(8, 8, None)
+    for vd in (0, 3, 4):
+        p.op(asm.vlm(vd), rs1=mask_address)
+    p.vset(32, 1, 8)
+
+    rounding_binary = ["vfadd", "vfsub", "vfmul"]
+    fused = ["vfmacc", "vfnmacc", "vfmsac", "vfnmsac", "vfmadd", "vfnmadd", "vfmsub", "vfnmsub"]
+    plain_binary = ["vfmin", "vfmax", "vfsgnj", "vfsgnjn", "vfsgnjx"]
+    compares_vv = ["vmfeq", "vmfne", "vmflt", "vmfle"]
+    compares_vf = ["vmfeq", "vmfne", "vmflt", "vmfle", "vmfgt", "vmfge"]
+
+    def check(vd, eew=32, count=8):
+        p.op(asm.opv(FLOAT["unary"], OPFVV, 0, vd, 0), exact=True, cycles=10)
+        store_group(p, out, eew, vd, count)
+
+    for kind, address in loaded.items():
+        if kind == "integer":
+            continue
+        for k, vd in enumerate((8, 9, 10)):
+            load_group(p, 32, vd, address + 32 * k, 8)
+        scalar = vectors[kind][1][3]
+        modes = {"special": (0, 2), "exact": (0,)}.get(kind, range(5))
+        for rm in modes:
+            p.set_frm(rm)
+            scalar_forms = rm in (0, 3)
+            for name in rounding_binary:
+                p.op(asm.opv(FLOAT[name], OPFVV, 16, 8, 9))
+                check(16)
+                if scalar_forms:
+                    p.op(asm.opv(FLOAT[name], OPFVF, 17, 8, 0), rs1=scalar)
+                    check(17)
+            p.op(asm.opv(FLOAT["vfrsub"], OPFVF, 18, 8, 0), rs1=scalar)
+            check(18)
+            for name in fused:
+                load_group(p, 32, 20, address + 64, 8)
+                p.op(asm.opv(FLOAT[name], OPFVV, 20, 8, 9))
+                check(20)
+                if scalar_forms:
+                    load_group(p, 32, 21, address + 64, 8)
+                    p.op(asm.opv(FLOAT[name], OPFVF, 21, 8, 0), rs1=scalar)
+                    check(21)
+        p.set_frm(0)
+        for name in plain_binary:
+            p.op(asm.opv(FLOAT[name], OPFVV, 22, 8, 9))
+            check(22)
+            p.op(asm.opv(FLOAT[name], OPFVF, 23, 9, 0, masked=True), rs1=scalar)
+            check(23)
+        for name in compares_vv:
+            p.op(asm.opv(FLOAT[name], OPFVV, 3, 8, 9))
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, 3, 0b10000), exact=True)
+            p.op(asm.vsm(3), rs1=out.take(1))
+        for name in compares_vf:
+            p.op(asm.opv(FLOAT[name], OPFVF, 4, 8, 0, masked=True), rs1=scalar)
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, 4, 0b10000), exact=True)
+            p.op(asm.vsm(4), rs1=out.take(1))
+        p.op(asm.opv(FLOAT["vfmerge"], OPFVF, 24, 8, 0, masked=True), rs1=scalar)
+        check(24)
+        p.op(asm.opv(FLOAT["vfmerge"], OPFVF, 25, 0, 0), rs1=scalar)
+        check(25)
+        for rm in modes:
+            p.set_frm(rm)
+            for name in ("xu.f", "x.f", "rtz.xu.f", "rtz.x.f"):
+                p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 26, 8, CVT[name]))
+                check(26)
+
+    load_group(p, 32, 12, loaded["integer"], 8)
+    for rm in range(5):
+        p.set_frm(rm)
+        for name in ("f.xu", "f.x"):
+            p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 27, 12, CVT[name]))
+            check(27)
+
+    bf16_section(p, out, loaded)
+    frm_section(p, out, loaded)
+    cross_group_section(p, out)
+    p.set_frm(0)
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
+def bf16_section(p, out, loaded):
+    """vfwmaccbf16, vfwcvtbf16 and vfncvtbf16 at SEW 16."""
+    p.vset(16, 1, 16)
+    for kind in ("normal", "special", "tiny", "huge", "exact"):
+        load_group(p, 16, 8, loaded[kind], 16)
+        load_group(p, 16, 9, loaded[kind] + 32, 16)
+        for rm in range(5):
+            p.set_frm(rm)
+            p.vset(32, 2, 16)
+            load_group(p, 32, 20, loaded[kind] + 64, 16)
+            p.vset(16, 1, 16)
+            p.op(asm.opv(FLOAT["vfwmaccbf16"], OPFVV, 20, 8, 9))
+            p.vset(32, 2, 16)
+            p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 20, 0), exact=True)
+            store_group(p, out, 32, 20, 16)
+            p.vset(16, 1, 16)
+            p.op(asm.opv(FLOAT["vfwmaccbf16"], OPFVF, 20, 8, 0), rs1=0xFFFF3FC0)
+            p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 22, 20, CVT["ncvtbf16"]))
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, 22, 0), exact=True)
+            store_group(p, out, 16, 22, 16)
+        p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 24, 8, CVT["wcvtbf16"]))
+        p.vset(32, 2, 16)
+        p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 24, 0), exact=True)
+        store_group(p, out, 32, 24, 16)
+        p.vset(16, 1, 16)
+    p.vset(32, 1, 16)
+    p.op(asm.opv(FLOAT["vfwmaccbf16"], OPFVV, 20, 8, 9))
+    p.vset(8, 1, 16)
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 24, 8, CVT["wcvtbf16"]))
+
+
+def frm_section(p, out, loaded):
+    """vsetvl with vill carried in a second beat that also changes frm."""
+    p.set_frm(0)
+    p.vset(32, 1, 8)
+    load_group(p, 32, 8, loaded["normal"], 8)
+    load_group(p, 32, 9, loaded["normal"] + 32, 8)
+    p.set_frm(asm.RUP)
+    p.op(asm.vsetvl(1, 5, 6), rs1=8, rs2=0x8000_0000_0000_0000)
+    p.op(asm.opv(FLOAT["vfadd"], OPFVV, 16, 8, 9))
+    p.op(asm.vsetvli(1, 5, asm.vtype(32, 1)), rs1=8)
+    p.op(asm.opv(FLOAT["vfadd"], OPFVV, 16, 8, 9))
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 16, 0), exact=True)
+    store_group(p, out, 32, 16, 8)
+
+    p.set_frm(asm.RDN)
+    p.op(asm.vsetvl(1, 5, 6), rs1=8, rs2=0x8000_0000_0000_0000)
+    p.op(asm.opv(FLOAT["vfadd"], OPFVV, 16, 8, 9))
+    p.set_frm(asm.RTZ)
+    p.op(asm.opv(FLOAT["vfadd"], OPFVV, 17, 8, 9))
+    p.op(asm.vsetvli(1, 5, asm.vtype(32, 1)), rs1=8)
+    p.op(asm.opv(FLOAT["vfadd"], OPFVV, 17, 8, 9))
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 17, 0), exact=True)
+    store_group(p, out, 32, 17, 8)
+    p.op(asm.opv(FLOAT["vfadd"], OPFVV, 18, 8, 9), force_second=True)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 18, 0), exact=True)
+    store_group(p, out, 32, 18, 8)
+
+
+def cross_group_section(p, out):
+    """vfmacc.vv v0, v11, v18 puts all three operands in bank 0 of every lane."""
+    rng = p.rng
+    p.set_frm(0)
+    p.vset(32, 1, 256)
+    base = DATA + 0x8000
+    for k, (low, high) in enumerate(((-1, 1), (0.25, 0.5), (0.125, 0.25))):
+        p.preload(base + 1024 * k, words_to_bytes(fp_register(rng, low, high)))
+    load_group(p, 32, 0, base, 256)
+    load_group(p, 32, 11, base + 1024, 256)
+    load_group(p, 32, 18, base + 2048, 256)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 18, 0), exact=True)
+    p.mark(MARK_CROSS_START)
+    for _ in range(32):
+        p.op(asm.opv(FLOAT["vfmacc"], OPFVV, 0, 18, 11), flags=BEAT_FMA, cycles=16)
+    p.mark(MARK_CROSS_END)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
+    store_group(p, out, 32, 0, 256)
+
+
+# loads and stores
+
+def memory_run():
+    p = Program("memory", seed=41)
+    out = Output(OUT)
+    rng = p.rng
+    p.knob(KNOB_LD_READY, 60)
+    p.knob(KNOB_LD_LATENCY_MIN, 4)
+    p.knob(KNOB_LD_LATENCY_MAX, 30)
+    p.knob(KNOB_LD_RSP_GAP, 20)
+    p.knob(KNOB_ST_READY, 70)
+
+    # configuration values beyond 32 bits
+    p.op(asm.vsetvl(1, 5, 6), rs1=100, rs2=0x8000_0000_0000_0000)
+    p.op(asm.opv(INT["vadd"], OPIVV, 4, 8, 9))
+    p.op(asm.vsetvl(1, 5, 6), rs1=100, rs2=asm.vtype(8, 1))
+    p.op(asm.vsetvl(1, 5, 6), rs1=100, rs2=(1 << 32) | asm.vtype(8, 1))
+    p.op(asm.vsetvl(1, 5, 6), rs1=100, rs2=asm.vtype(16, 2))
+    p.op(asm.vsetvl(1, 0, 6), rs1=0, rs2=asm.vtype(32, 4))
+    p.op(asm.vsetvl(0, 0, 6), rs1=0, rs2=asm.vtype(16, 2))
+    p.op(asm.vsetvl(1, 5, 6), rs1=1 << 40, rs2=asm.vtype(32, 1))
+    p.op(asm.vsetivli(1, 31, asm.vtype(8, 0.25)))
+    p.op(asm.vsetivli(1, 0, asm.vtype(8, 0.5)))
+    p.op(asm.vsetvli(1, 0, asm.vtype(8, 1) | (1 << 8)))
+    p.op(asm.vsetvli(1, 0, 0b101 | (0 << 3)))
+
+    # registers and mask that the masked accesses keep
+    p.vset(32, 8, 2048)
+    p.op(asm.vle(32, 8), rs1=DATA + 0x70000, cycles=300)
+    p.vset(8, 1, None)
+    p.op(asm.vlm(0), rs1=DATA + 0x4000)
+
+    # strided accesses: 2^32, -4, 2^31, a line, zero
+    far = 0
+    for eew in (8, 16, 32):
+        for stride, vl in ((1 << 32, 16), (-4 & ((1 << 64) - 1), 40), (1 << 31, 12),
+                           (64, 30), (0, 9), (eew // 8 * 3, 50)):
+            p.vset(eew, 1, vl)
+            base = DATA + 0x100000 + rng.randrange(0, 0x1000, 4) * 8
+            p.op(asm.vlse(eew, 8), rs1=base, rs2=stride, cycles=80)
+            store_group(p, out, eew, 8, vl)
+            signed = stride - (1 << 64) if stride >> 63 else stride
+            if signed != 0:
+                if abs(signed) <= 4096:
+                    destination = out.take(abs(signed) * vl + 64)
+                    if signed < 0:
+                        destination += abs(signed) * vl
+                else:
+                    far += 0x1000
+                    destination = OUT + 0x0100_0000 + far
+                p.op(asm.vsse(eew, 8, masked=rng.random() < 0.5), rs1=destination, rs2=stride, cycles=80)
+
+    # unit stride, unaligned bases and masks
+    for eew in (8, 16, 32):
+        for offset, vl, masked in ((0, 8192 // eew, False), (eew // 8, 37, False), (3 * eew // 8, 100, True),
+                                   (32 + eew // 8, 8192 // eew - 1, True)):
+            p.vset(eew, 1, vl)
+            p.op(asm.vle(eew, 9, masked), rs1=DATA + 0x20000 + offset, cycles=80)
+            store_group(p, out, eew, 9, vl)
+            destination = out.take(vl * eew // 8 + 64) + offset
+            p.op(asm.vse(eew, 9, rng.random() < 0.5), rs1=destination, cycles=80)
+    for eew, lmul in ((8, 2), (16, 4), (32, 2), (8, 0.5), (16, 0.25)):
+        sew = 8
+        p.vset(sew, lmul, None)
+        vlmax = p.vpu.vl
+        register = 16
+        p.op(asm.vle(eew, register), rs1=DATA + 0x30000, cycles=300)
+        p.op(asm.vse(eew, register), rs1=out.take(vlmax * eew // 8), cycles=300)
+
+    # mask and whole-register accesses
+    for vl in (8192, 1001, 64, 1):
+        p.vset(8, 8, vl)
+        p.op(asm.vlm(3), rs1=DATA + 0x5000 + vl)
+        p.op(asm.vsm(3), rs1=out.take(1025) + 5)
+    p.vset(32, 1, 256)
+    for count, eew, vd in ((1, 8, 4), (2, 16, 6), (4, 32, 8), (8, 8, 16), (1, 32, 5)):
+        p.op(asm.vlre(count, eew, vd), rs1=DATA + 0x60000 + 0x100 * count, cycles=40 * count)
+        p.op(asm.vsr(count, vd), rs1=out.take(1024 * count), cycles=40 * count)
+    p.op(asm.vse(32, 5), rs1=out.take(1024), cycles=40)
+
+    # a store and a load of the same lines, in program order
+    p.vset(32, 1, 256)
+    shared = out.take(1024)
+    p.op(asm.opv(INT["vadd"], OPIVX, 10, 8, 0), rs1=99)
+    p.op(asm.vse(32, 10), rs1=shared, cycles=40)
+    p.op(asm.vle(32, 11), rs1=shared, cycles=40)
+    p.op(asm.vse(32, 11), rs1=out.take(1024), cycles=40)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 11, 0))
+
+    # forty-bit addresses
+    p.op(asm.vle(32, 12), rs1=0xFF_FFFF_FF00, cycles=40)
+    p.op(asm.vse(32, 12), rs1=0xF0_0000_0040, cycles=40)
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
+# context switches
+
+def context_run():
+    p = Program("context", seed=51)
+    out = Output(OUT)
+    rng = p.rng
+
+    # A: groups 0, 2 and 5
+    p.vset(32, 1, 256)
+    load_group(p, 32, 1, DATA, 256)
+    p.op(asm.opv(INT["vadd"], OPIVX, 9, 1, 0), rs1=0x1010101)
+    p.vset(8, 1, None)
+    p.op(asm.opv(INT["vxor"], OPIVX, 21, 1, 0), rs1=0x3C)
+
+    # B fresh, offered together with its first operation
+    p.switch(AREA_A, AREA_B, fresh=True, with_beat=True)
+    p.vset(16, 2, 200)
+    load_group(p, 16, 4, DATA + 0x2000, 200)
+    p.op(asm.opv(INT["vadd"], OPIVV, 12, 4, 4))
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 12, 0))
+
+    # back to A, then straight on to C and back to A with nothing between
+    p.switch(AREA_B, AREA_A, fresh=False)
+    p.switch(AREA_A, AREA_C, fresh=True)
+    p.switch(AREA_C, AREA_A, fresh=False)
+    p.vset(32, 1, 256)
+    store_group(p, out, 32, 1, 256)
+    store_group(p, out, 32, 9, 256)
+    p.vset(8, 1, None)
+    store_group(p, out, 8, 21, 1024)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 21, 0))
+
+    # a clean restored group read at another width, then two switches
+    p.switch(AREA_A, AREA_B, fresh=False)
+    p.vset(32, 1, 256)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 4, 0))
+    p.switch(AREA_B, AREA_C, fresh=True)
+    p.vset(8, 1, None)
+    p.op(asm.opv(INT["vadd"], OPIVI, 28, 28, 1))
+    p.switch(AREA_C, AREA_B, fresh=False)
+    p.vset(32, 1, 256)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 4, 0))
+    store_group(p, out, 32, 4, 256)
+    p.vset(16, 2, 512)
+    store_group(p, out, 16, 4, 512)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 4, 0))
+
+    # back-to-back switches with every group dirty
+    p.vset(32, 8, 2048)
+    for vd in (0, 8, 16, 24):
+        p.op(asm.opv(INT["vadd"], OPIVX, vd, vd, 0), rs1=rng.getrandbits(32), cycles=140)
+    p.switch(AREA_B, AREA_D, fresh=True)
+    p.switch(AREA_D, AREA_B, fresh=False)
+    p.vset(32, 8, 2048)
+    p.op(asm.opv(INT["vxor"], OPIVV, 8, 16, 24), cycles=140)
+    store_group(p, out, 32, 8, 2048)
+    p.switch(AREA_B, AREA_A, fresh=False)
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vor"], OPIVV, 2, 1, 9))
+    p.switch(AREA_A, AREA_C, fresh=False)
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
+# resets of the core domain
+
+def reset_core_run():
+    p = Program("reset_core", seed=61)
+    out = Output(OUT)
+    rng = p.rng
+    b_image(p, AREA_B, [fp_register(rng, -1, 1) for _ in range(4)])
+    p.knob(KNOB_LD_LATENCY_MIN, 30)
+    p.knob(KNOB_LD_LATENCY_MAX, 40)
+
+    # mid-traffic: a long load and arithmetic in flight
+    p.vset(32, 8, 2048)
+    p.op(asm.vle(32, 8), rs1=DATA, cycles=300)
+    p.op(asm.opv(INT["vadd"], OPIVV, 16, 8, 8), cycles=140)
+    p.op(asm.vse(32, 16), rs1=OUT + 0x10000, cycles=300)
+    p.wait_cycles(60)
+    p.reset(RESET_CORE)
+    p.vset(32, 1, 256)
+    load_group(p, 32, 3, DATA + 0x8000, 256)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 3, 0))
+    store_group(p, out, 32, 3, 256)
+    p.drain()
+
+    # mid-restore: A dirties group 3, B restores group 0 from L2 with long latency
+    p.op(asm.opv(INT["vadd"], OPIVX, 13, 3, 0), rs1=5)
+    p.switch(AREA_A, AREA_B, fresh=False)
+    p.op(asm.opv(FLOAT["vfadd"], OPFVV, 2, 0, 1))
+    p.wait_cycles(70)
+    p.reset(RESET_CORE)
+    p.op(asm.vle(32, 1), rs1=DATA + 0x9000)
+    p.vset(32, 1, 256)
+    load_group(p, 32, 1, DATA + 0x9000, 256)
+    store_group(p, out, 32, 1, 256)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 1, 0))
+    p.drain()
+
+    # a ring request pending while the core is reset
+    p.op(asm.opv(INT["vadd"], OPIVX, 4, 1, 0), rs1=9)
+    p.command(CMD_SCRIPT, SCRIPT_RING_DURING_CORE_RESET, len(p.results))
+    model_core_reset(p)
+    p.vset(32, 1, 256)
+    load_group(p, 32, 2, DATA + 0xA000, 256)
+    store_group(p, out, 32, 2, 256)
+
+    # the unit works on after every reset
+    p.switch(AREA_C, AREA_B, fresh=False)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 2, 0))
+    p.vset(32, 1, 256, timed=True)
+    p.script(SCRIPT_COUNTERS_AFTER_CORE_RESET)
+    return p
+
+
+def model_core_reset(p):
+    """The reset that a testbench script drives: the model's side of it."""
+    for line in list(p.memory.recent):
+        p.memory.forget(line)
+        p.allowed.add(line)
+    p.vpu.core_reset()
+    p.sent_frm = 0
+    p.core_frm = 0
+    p.pending_cycles = 0
+    p.segment += 1
+
+
+# ring and TAP runs
+
+def ring_run():
+    p = Program("reset_ring", seed=71)
+    out = Output(OUT)
+    p.knob(KNOB_RING_OUT_READY, 50)
+    p.script(SCRIPT_RING_BASIC)
+    p.script(SCRIPT_RING_PARITY)
+    p.vset(32, 1, 256)
+    load_group(p, 32, 8, DATA, 256)
+    p.script(SCRIPT_RING_RESET_TRAFFIC, fork=True)
+    for k in range(40):
+        p.op(asm.opv(INT["vadd"], OPIVX, 9 + k % 4, 8, 0), rs1=k)
+        if k % 8 == 0:
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, 9 + k % 4, 0))
+    p.join()
+    for vd in (9, 10, 11, 12):
+        store_group(p, out, 32, vd, 256)
+    p.drain()
+    p.script(SCRIPT_RING_CORE_COPY, fork=True)
+    p.vset(32, 8, 2048)
+    for k in range(30):
+        p.op(asm.opv(INT["vadd"], OPIVX, 16, 16 if k else 8, 0), rs1=k, cycles=140)
+    p.join()
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
+def bist_run():
+    p = Program("bist", seed=81)
+    out = Output(OUT)
+    p.vset(32, 1, 256)
+    load_group(p, 32, 8, DATA, 256)
+    p.drain()
+    p.script(SCRIPT_TAP_BIST)
+    p.script(SCRIPT_TAP_RESET)
+    p.vpu.forget_registers()
+    p.vset(32, 1, 256)
+    for k, vd in enumerate((0, 4, 8, 12, 16, 20, 24, 28)):
+        load_group(p, 32, vd + 1, DATA + 0x1000 * k, 256)
+        p.op(asm.opv(INT["vadd"], OPIVX, vd + 2, vd + 1, 0), rs1=k)
+        store_group(p, out, 32, vd + 2, 256)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 30, 0))
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
+def backpressure_run():
+    """A mixed program with every ready and the ring's output throttled."""
+    p = Program("backpressure", seed=91)
+    out = Output(OUT)
+    rng = p.rng
+    p.knob(KNOB_RES_READY, 30)
+    p.knob(KNOB_LD_READY, 40)
+    p.knob(KNOB_LD_LATENCY_MIN, 2)
+    p.knob(KNOB_LD_LATENCY_MAX, 20)
+    p.knob(KNOB_LD_RSP_GAP, 40)
+    p.knob(KNOB_ST_READY, 40)
+    p.knob(KNOB_RING_OUT_READY, 25)
+    p.script(SCRIPT_RING_TRAFFIC, fork=True)
+    p.vset(32, 1, 256)
+    for vd in (1, 2, 3, 9, 17, 25):
+        load_group(p, 32, vd, DATA + 0x400 * vd, 256)
+    for k in range(60):
+        choice = rng.randrange(6)
+        sew = rng.choice([8, 16, 32])
+        p.vset(sew, 1, rng.randint(1, 8192 // sew))
+        vd = rng.choice([4, 5, 6, 7, 10, 11])
+        if choice == 0:
+            p.op(asm.opv(INT["vadd"], OPIVV, vd, 1, 2, rng.random() < 0.3))
+        elif choice == 1:
+            p.op(asm.opv(MUL["vmacc"], OPMVX, vd, 2, 0), rs1=rng.getrandbits(32))
+        elif choice == 2:
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, rng.choice([1, 2, 3]), 0))
+        elif choice == 3:
+            p.op(asm.vle(sew, vd), rs1=DATA + 0x10000 + 64 * k)
+        elif choice == 4:
+            store_group(p, out, sew, rng.choice([1, 2, 9]), p.vpu.vl)
+        else:
+            p.op(asm.opv(INT["vmslt"], OPIVV, 12, 1, 3))
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, 12, 0b10000))
+        if k == 30:
+            p.switch(AREA_A, AREA_B, fresh=True)
+        if k == 45:
+            p.switch(AREA_B, AREA_A, fresh=False)
+    p.vset(32, 1, 256)
+    for vd in (4, 5, 6, 7, 10, 11):
+        store_group(p, out, 32, vd, 256)
+    p.join()
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
+RUNS = {
+    "workload": lambda: workload("workload", stall=False),
+    "spill_stall": lambda: workload("spill_stall", stall=True),
+    "integer": int_run,
+    "float": fp_run,
+    "memory": memory_run,
+    "context": context_run,
+    "reset_core": reset_core_run,
+    "reset_ring": ring_run,
+    "bist": bist_run,
+    "backpressure": backpressure_run,
+}
+
+
+def main():
+    names = sys.argv[1:] or list(RUNS)
+    for name in names:
+        program = RUNS[name]()
+        program.write(os.path.join(ROOT, "tests", "cases", name))
+        print("%-14s %6d commands %5d results" % (name, len(program.commands), len(program.results)))
+
+
+if __name__ == "__main__":
+    main()
