@@ -51,7 +51,8 @@
     "rtl/vpu_stage_ram.sv",
     "rtl/vpu_sync.sv",
     "rtl/vpu_tap.sv",
-    "rtl/vpu_top.sv"
+    "rtl/vpu_top.sv",
+    "rtl/vpu_reset_pipe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -109,18 +110,29 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=spill_stall",
+      "+test=integer",
+      "+test=float",
+      "+test=memory",
+      "+test=context",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=bist",
+      "+test=backpressure",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vpu_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "vpu_lane"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/vpu_top.sdc"
     ]

@@ -69,6 +69,7 @@
       "rtl/vpu_sync.sv",
       "rtl/vpu_tap.sv",
       "rtl/vpu_top.sv",
+      "rtl/vpu_reset_pipe.sv",
       "tb/vpu_tb_jtag.sv",
       "tb/vpu_tb_l2.sv",
       "tb/vpu_tb_op.sv",
@@ -93,7 +94,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/vpu_lane.sdc"
     ]

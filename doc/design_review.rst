@@ -151,7 +151,9 @@ Second review
      - A reset of the ring domain or the core domain alone leaves the two toggles of the
        configuration handshake unequal, which creates a request or loses one.
      - serious
-     - The realignment rule in the interface's Resets section.
+     - After a reset of either side the core half stays down and copies the request
+       toggle into its acknowledge until it sees the ring half's link drop and rise
+       again (the realignment rule in the interface's Resets section).
      - resets (each reset alone with a ring write in flight); configuration handshake
        model
    * - S5

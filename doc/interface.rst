@@ -190,8 +190,8 @@ switch, but it is held and executed only after the switch.
 
 The register file is split into eight groups of four registers (v0 to v3 is group 0). A
 group is *dirty* once an operation that writes it, or a reshuffle of one of its
-registers, has been issued. A group is *restored* once it holds the incoming context's
-contents. When the switch is taken:
+registers, has been issued, and once it has been restored in a fresh context. A group is
+*restored* once it holds the incoming context's contents. When the switch is taken:
 
 1. The outgoing context's header beat is written to ``save_base``.
 2. Unless ``ctx_fresh`` is set, the incoming context's header is read from
@@ -203,6 +203,12 @@ contents. When the switch is taken:
    restored after its spill has read every word (if it was dirty), and after all its
    128 beats have been read from ``restore_base`` and written into the registers (unless
    the context is fresh, where its contents are left as they were).
+
+In a fresh context a group becomes restored when an operation first touches it, without
+any load, and it becomes dirty at the same time. Whatever the context reads there is
+therefore saved at its next switch, so a register that was read but never written reads
+back the same after a switch away and back. For example, a fresh context that only reads
+v4 spills group 1 and no other group at its next switch.
 
 ``ctx_spill_busy`` is high from the taken switch until the last spill beat and the header
 have been accepted by L2. It falls, and ``ctx_spill_done`` pulses for one cycle, at most
@@ -285,18 +291,22 @@ Resets
 ------
 
 Each of ``rst_n``, ``ring_rst_n`` and ``trst_n`` is asserted asynchronously and released
-through a two-flop synchroniser in its own domain. While a domain is in reset, no port of
-that domain accepts a transfer and every valid output of that domain is low.
+through a two-flop synchroniser in its own domain. The core domain leaves reset one cycle
+later, since each lane and the top's own logic have one more reset flop behind the
+synchroniser, placed next to them, and all of them are released in the same cycle. While
+a domain is in reset, no port of that domain accepts a transfer and every valid output of
+that domain is low.
 
 ===============  ==========================================================================
 Reset alone      Effect
 ===============  ==========================================================================
-``rst_n``        Clears operations in flight, vtype (``vill`` = 1), vl, tags, dirty and
-                 restored bits (all groups restored, none dirty), the core copy of
-                 ``CONFIG`` (reset values) and the counters. Register contents are kept but
-                 undefined. L2 drops its outstanding responses. A ring request in progress
-                 is answered with the error bit, and the ring side's copy of ``CONFIG`` is
-                 kept; it is not applied to the core until it is written again.
+``rst_n``        Clears operations in flight, vtype (``vill`` = 1), vl, tags, the core copy
+                 of ``CONFIG`` (reset values) and the counters, and leaves all groups
+                 restored and dirty, so the first switch after it spills all eight groups.
+                 Register contents are kept but undefined. L2 drops its outstanding
+                 responses. A ring request in progress is answered with the error bit, and
+                 the ring side's copy of ``CONFIG`` is kept; it is not applied to the core
+                 until it is written again.
 ``ring_rst_n``   Clears the ring node: ``CONFIG``'s ring copy takes its reset value, any
                  message in the node is dropped, ``ring_in_ready`` is low. The core copy of
                  ``CONFIG`` and everything in the core domain are kept.
@@ -307,7 +317,16 @@ Reset alone      Effect
 ===============  ==========================================================================
 
 After any reset the first transfer may come in the first cycle after the reset's
-synchroniser has released.
+synchroniser has released. A ring request for a core-domain register that arrives in
+the first ring cycles after ``ring_rst_n`` waits until the link to the core domain is up
+again, a few ring cycles, and is then served.
+
+Core-domain accesses cross the ring node through a request toggle and an acknowledge
+toggle. After its own reset or a drop of the link, and until it sees the link up again,
+the core side copies the request toggle into its acknowledge without executing anything,
+and the ring side sends a request only while the link is up and the two toggles are
+equal. This needs the core clock to be at least as fast as the ring clock, which it is by
+a factor of 11.
 
 TAP
 ---

@@ -23,7 +23,32 @@ Level        Contents                                               Instances  S
 ===========  =====================================================  =========  ===============================
 
 SLICES is set in ``vpu_pkg``. It may be 2 or 4: the lane moves SLICES/2 words of each
-operand per cycle, so an odd count is not supported.
+operand per cycle, so an odd count is not supported. The first synthesis of the whole
+lane at SLICES = 4 gave 93,000 to 96,000 cells (each slice about 13,400), against a plan
+of 70,000. SLICES = 2 gives about 69,000 and is the value we build. The unit then issues
+8 FP32 FMAs per cycle at most, half of what SLICES = 4 would give.
+
+Throughput
+----------
+
+The top testbench's workload run measures throughput and gives the activity for power.
+Context A makes all eight groups dirty, a switch to context B follows, and B runs a chained
+``vfmacc.vv`` loop at e32, m1, vl = 256 on its first group while A's spill completes.
+
+=========================  ==========================================================  ==========
+Figure                     Meaning                                                     Target
+=========================  ==========================================================  ==========
+``spill_cycles``           switch accepted to last spill beat accepted by L2           1,300 max
+``fma_issue_pct``          FMA element operations issued from B's first FMA to the     75 min
+                           end of the spill, over the peak of 4 x SLICES per cycle
+``vsetvl_cycles``          vector-length setting taken to ``res_valid``, no            4 max
+                           contention
+=========================  ==========================================================  ==========
+
+A full spill is 8 x 128 = 1,024 beats and a header. A single-port staging half cannot
+drain while it fills, so the last half drains after the last lane read: start + 1,024 +
+64 + header, about 1,100 cycles without back-pressure. The 1,300-cycle target therefore
+needs L2 to accept at least about 84% of spill beats.
 
 Lane interface
 --------------
@@ -36,7 +61,7 @@ and they make the same choices in the same cycle. ``lane_id`` is tied at the top
 Port               Dir  Width      Meaning
 =================  ===  =========  ==============================================================
 ``clk``            in   1          core clock, or ``scan_clk`` through the top's mux
-``rst_n``          in   1          reset from the top's synchroniser (bypassed in test mode)
+``rst_n``          in   1          reset from the top's synchroniser through a pipeline flop beside the lane (both bypassed in test mode)
 ``lane_id``        in   2          the lane's index, tied at the top
 ``uop_valid``      in   1          a micro-operation; raised only while every lane's ``uop_ready`` is high
 ``uop``            in   UOP_BITS   ``vpu_pkg::uop_t``

@@ -96,6 +96,7 @@ module vpu_context
   logic [GROUPS-1:0]       draining;
   logic                    header_stored;
   logic                    restore_start;
+  logic [GROUPS-1:0]       fresh_restore;
   logic [GROUPS-1:0]       restore_open;
   logic [2:0]              restore_pick;
   logic                    restore_done;
@@ -138,7 +139,7 @@ module vpu_context
       ctx_ready <= 1'b0;
       fresh <= 1'b1;
       hdr_load_valid <= 1'b0;
-      dirty <= '0;
+      dirty <= '1;
       restored <= '1;
     end else begin
       ctx_ready <= (sw == SW_IDLE) & ctx_valid & ~ctx_ready & seq_idle & ~ctx_spill_busy & ~restore_busy;
@@ -174,13 +175,12 @@ module vpu_context
         default: sw <= SW_IDLE;
       endcase
 
-      // group bits: a switch clears every restored bit; a fresh context counts a
-      // group as restored once it holds nothing of the outgoing one
-      dirty <= (dirty | grp_write) & ~group_read;
+      // group bits: a switch clears every restored bit, and a restore sets one
+      dirty <= (dirty | grp_write | fresh_restore) & ~group_read;
       if (take) begin
-        restored <= ctx_fresh ? ~dirty : '0;
+        restored <= '0;
       end else begin
-        restored <= restored | (fresh ? ~dirty : '0) | (restore_done ? (GROUPS'(1) << restore_group) : '0);
+        restored <= restored | fresh_restore | (restore_done ? (GROUPS'(1) << restore_group) : '0);
       end
     end
   end
@@ -218,6 +218,12 @@ module vpu_context
     .bist_wdata    (bist_wdata),
     .bist_rdata    (spill_bist_rdata)
   );
+
+  // A fresh context restores a group on first use without loading it, once the
+  // outgoing context's words have been read out. The group is marked dirty as well, so
+  // that whatever the context reads there is saved at the next switch and reads back
+  // the same. After rst_n every group counts as restored and dirty in the same way.
+  assign fresh_restore = (fresh & ~ctx_ready) ? (grp_need & ~restored & ~dirty) : '0;
 
   // Restore a group on first use, after its spill has read every word and its last
   // spill beat is in L2, so that a save area shared with the restore area stays in order.

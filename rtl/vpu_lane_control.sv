@@ -491,26 +491,28 @@ module vpu_lane_control
     return older_import && younger_import;
   endfunction
 
+  logic plan_touches;
+  logic plan_clash;
+
+  assign plan_touches = (plan_writes && (plan_write_register == decode_write_register))
+    || (plan_use_vs1 && (plan_vs1_register == decode_write_register))
+    || (plan_use_vs2 && (plan_vs2_register == decode_write_register))
+    || (plan_use_vd && (plan_vd_register == decode_write_register))
+    || (plan_use_mask && (decode_write_register == 5'd0));
+  assign plan_clash = decode_writes && plan_touches && !ordered_pair(decode_arith, decode_import, decode_export, plan_arith, plan_import);
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic touches;
-      logic ordered;
-      if (dispatch && (3'(s) == tail_slot)) begin
-        touches = (plan_writes && (plan_write_register == decode_write_register))
-          || (plan_use_vs1 && (plan_vs1_register == decode_write_register))
-          || (plan_use_vs2 && (plan_vs2_register == decode_write_register))
-          || (plan_use_vd && (plan_vd_register == decode_write_register))
-          || (plan_use_mask && (decode_write_register == 5'd0));
-        ordered = ordered_pair(decode_arith, decode_import, decode_export, plan_arith, plan_import);
-      end else begin
-        touches = (slot_writes[s] && (slot_write_register[s] == decode_write_register))
-          || (slot_reads_vs1[s] && (slot_vs1[s] == decode_write_register))
-          || (slot_reads_vs2[s] && (slot_vs2[s] == decode_write_register))
-          || (slot_reads_vd[s] && (slot_vd[s] == decode_write_register))
-          || (slot_reads_v0[s] && (decode_write_register == 5'd0));
-        ordered = ordered_pair(decode_arith, decode_import, decode_export, slot_arith[s], slot_import[s]);
-      end
-      conflict_next[s] = decode_writes && touches && !ordered;
+      logic clash;
+      touches = (slot_writes[s] && (slot_write_register[s] == decode_write_register))
+        || (slot_reads_vs1[s] && (slot_vs1[s] == decode_write_register))
+        || (slot_reads_vs2[s] && (slot_vs2[s] == decode_write_register))
+        || (slot_reads_vd[s] && (slot_vd[s] == decode_write_register))
+        || (slot_reads_v0[s] && (decode_write_register == 5'd0));
+      clash = decode_writes && touches && !ordered_pair(decode_arith, decode_import, decode_export, slot_arith[s], slot_import[s]);
+      // the slot that the dispatching micro-operation takes in this cycle
+      conflict_next[s] = (dispatch && (3'(s) == tail_slot)) ? plan_clash : clash;
     end
   end
 

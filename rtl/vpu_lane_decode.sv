@@ -51,7 +51,6 @@ module vpu_lane_decode
   logic compare;
   logic int_macc;
   logic fp_macc;
-  logic scalar_move_out;
   logic scalar_move_in;
   logic scalar_popcount;
   logic scalar_first;
@@ -79,7 +78,6 @@ module vpu_lane_decode
   assign fp_macc = fp_form && ((funct6[5:3] == 3'b101) || bf16_macc);
 
   // scalar micro-operations
-  assign scalar_move_out = (funct6 == 6'b010000) && (((funct3 == OPMVV) && (uop.vs1_field == 5'b00000)) || (funct3 == OPFVV));
   assign scalar_move_in = (funct6 == 6'b010000) && ((funct3 == OPMVX) || (funct3 == OPFVF));
   assign scalar_popcount = (funct3 == OPMVV) && (uop.vs1_field == 5'b10000);
   assign scalar_first = (funct3 == OPMVV) && (uop.vs1_field == 5'b10001);

@@ -115,8 +115,13 @@ module vpu_lane_exporter
   // A spill half is taken in the cycle of spl_valid and starts in the next, from registers.
   logic spill_taken;
 
+  // An in-order job first takes spl_ready away, and starts only in a cycle where no spill
+  // half can be taken, so that the two never start together.
+  logic job_waiting;
+
   assign spill_start = spl_valid && spl_ready;
-  assign job_pop = (job_write != job_read) && !spill_mode && !order_mode && !spill_taken && !spill_start && !spl_valid;
+  assign job_waiting = (job_write != job_read) || job_push;
+  assign job_pop = (job_write != job_read) && !spill_mode && !order_mode && !spill_taken && !spl_ready;
   assign order_last = order_mode && grant && (word_index == 5'd31);
 
   always_comb begin
@@ -172,7 +177,7 @@ module vpu_lane_exporter
       end else if (order_last) begin
         order_mode <= 1'b0;
       end
-      spl_ready <= !spill_start && !spill_taken && !(spill_mode && !(fill && (outstanding == 7'd1))) && !(order_mode && !order_last) && !job_pop;
+      spl_ready <= !spill_start && !spill_taken && !(spill_mode && !(fill && (outstanding == 7'd1))) && !(order_mode && !order_last) && !job_waiting;
     end
   end
 

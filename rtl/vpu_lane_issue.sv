@@ -165,8 +165,26 @@ module vpu_lane_issue
   logic [SLICE_LATENCY-1:0] slice_history;
   logic slice_busy;
 
-  assign vs1_ready = !current.use_vs1 || (current.vs1_narrow ? !vs1_empty[vs1_select] : !(|vs1_empty));
-  assign vs2_ready = !current.use_vs2 || (current.vs2_narrow ? !vs2_empty[vs2_select] : !(|vs2_empty));
+  // stream of the next narrow word
+  logic [63:0] vs1_narrow_word;
+  logic [63:0] vs2_narrow_word;
+  logic vs1_narrow_empty;
+  logic vs2_narrow_empty;
+
+  if (STREAMS > 1) begin : g_narrow_select
+    assign vs1_narrow_word = vs1_word[vs1_select];
+    assign vs2_narrow_word = vs2_word[vs2_select];
+    assign vs1_narrow_empty = vs1_empty[vs1_select];
+    assign vs2_narrow_empty = vs2_empty[vs2_select];
+  end else begin : g_narrow_single
+    assign vs1_narrow_word = vs1_word[0];
+    assign vs2_narrow_word = vs2_word[0];
+    assign vs1_narrow_empty = vs1_empty[0];
+    assign vs2_narrow_empty = vs2_empty[0];
+  end
+
+  assign vs1_ready = !current.use_vs1 || (current.vs1_narrow ? !vs1_narrow_empty : !(|vs1_empty));
+  assign vs2_ready = !current.use_vs2 || (current.vs2_narrow ? !vs2_narrow_empty : !(|vs2_empty));
   assign vd_ready = !current.use_vd || !(|vd_empty);
   assign operands_ready = vs1_ready && vs2_ready && vd_ready && (!current.use_mask || mask_valid);
 
@@ -211,7 +229,8 @@ module vpu_lane_issue
     logic [63:0] shifted;
     shifted = mask_word >> bit_position[5:0];
     for (int k = 0; k < CHUNK_ELEMENTS; k++) begin
-      element_mask[k] = shifted[k];
+      // an unmasked merge (vmv.v.*, vfmv.v.f) takes opa everywhere
+      element_mask[k] = shifted[k] || !current.use_mask;
       element_active[k] = (k < 32'(step_elements)) && ($signed(14'(k)) < high_left) && ($signed(14'(k)) >= low_left);
       if (current.mask_active) begin
         element_active[k] = element_active[k] && shifted[k];
@@ -263,8 +282,8 @@ module vpu_lane_issue
   always_comb begin
     logic [63:0] narrow_vs1;
     logic [63:0] narrow_vs2;
-    narrow_vs1 = vs1_word[vs1_select] >> (vs1_part ? SLICES * 16 : 0);
-    narrow_vs2 = vs2_word[vs2_select] >> (vs2_part ? SLICES * 16 : 0);
+    narrow_vs1 = vs1_narrow_word >> (vs1_part ? SLICES * 16 : 0);
+    narrow_vs2 = vs2_narrow_word >> (vs2_part ? SLICES * 16 : 0);
     for (int c = 0; c < SLICES; c++) begin
       if (current.scalar_operand) begin
         chunk_a[c] = scalar_replicated;
@@ -311,6 +330,15 @@ module vpu_lane_issue
   end
 
   // slice inputs
+  logic [2:0] fma_count;
+
+  always_comb begin
+    fma_count = '0;
+    for (int c = 0; c < SLICES; c++) begin
+      fma_count = fma_count + {2'b00, element_active[c]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_valid <= 1'b0;
@@ -319,15 +347,7 @@ module vpu_lane_issue
     end else begin
       slice_valid <= fire && !is_local;
       local_valid <= fire && is_local;
-      fma_issued <= '0;
-      if (fire && !is_local && current.fma) begin
-        logic [2:0] total;
-        total = '0;
-        for (int c = 0; c < SLICES; c++) begin
-          total = total + {2'b00, element_active[c]};
-        end
-        fma_issued <= total;
-      end
+      fma_issued <= (fire && !is_local && current.fma) ? fma_count : 3'd0;
     end
   end
 

@@ -26,7 +26,7 @@ module vpu_lane_local
 );
 
   localparam int BITS = 64 * STREAMS;
-  localparam int GROUPS = BITS / 16;
+  localparam int WORD_GROUPS = BITS / 16;
 
   // stage 1: active bits, logic results and group counts
   logic [BITS-1:0] active;
@@ -58,9 +58,9 @@ module vpu_lane_local
   local_t stage_op;
   logic [BITS-1:0] stage_data;
   logic [BITS-1:0] stage_mask;
-  logic [GROUPS-1:0][4:0] stage_count;
-  logic [GROUPS-1:0] stage_any;
-  logic [GROUPS-1:0][3:0] stage_first;
+  logic [WORD_GROUPS-1:0][4:0] stage_count;
+  logic [WORD_GROUPS-1:0] stage_any;
+  logic [WORD_GROUPS-1:0][3:0] stage_first;
   logic [31:0] stage_element;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,7 +97,7 @@ module vpu_lane_local
         2'd1: stage_element <= {{16{operand_b[15]}}, operand_b[15:0]};
         default: stage_element <= operand_b[31:0];
       endcase
-      for (int g = 0; g < GROUPS; g++) begin
+      for (int g = 0; g < WORD_GROUPS; g++) begin
         logic [4:0] total;
         logic [3:0] first;
         total = '0;
@@ -127,7 +127,7 @@ module vpu_lane_local
     step_population = '0;
     step_found = 1'b0;
     step_first = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
+    for (int g = WORD_GROUPS - 1; g >= 0; g--) begin
       step_population = step_population + {7'd0, stage_count[g]};
       if (stage_any[g]) begin
         step_found = 1'b1;

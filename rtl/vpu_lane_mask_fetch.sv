@@ -52,10 +52,11 @@ module vpu_lane_mask_fetch
   logic [5:0] remaining;
   logic chained;
   logic [TAG_BITS-1:0] producer;
-  logic [5:0] limit;
   logic [5:0] limit_current;
-  logic in_flight;
-  logic fresh;
+  logic asking;
+  logic next_active;
+  logic next_ready;
+  logic next_room;
   logic [1:0] level;
   logic empty;
 
@@ -66,14 +67,12 @@ module vpu_lane_mask_fetch
       job_write <= '0;
       job_read <= '0;
       active <= 1'b0;
-      in_flight <= 1'b0;
-      fresh <= 1'b0;
+      asking <= 1'b0;
     end else begin
       if (job_push) begin
         job_write <= job_write + 1'b1;
       end
-      in_flight <= grant;
-      fresh <= load;
+      asking <= next_active && next_ready && next_room;
       if (load) begin
         job_read <= job_read + 1'b1;
         active <= (pending.words != 6'd0);
@@ -95,7 +94,6 @@ module vpu_lane_mask_fetch
       bank <= bank + 3'd1;
       remaining <= remaining - 6'd1;
     end
-    limit <= limit_current;
   end
 
   vpu_lane_chain_check u_chain (
@@ -108,7 +106,24 @@ module vpu_lane_mask_fetch
   );
 
 
-  assign request = active && !fresh && ({1'b0, word_index} < limit) && (({1'b0, level} + {2'b00, in_flight}) < 3'd2);
+  // the request of the next cycle, for each outcome of this cycle's grant
+  always_comb begin
+    logic [2:0] occupied;
+    if (load) begin
+      next_active = (pending.words != 6'd0);
+      next_ready = 1'b0;
+    end else if (grant) begin
+      next_active = active && (remaining != 6'd1);
+      next_ready = (({1'b0, word_index} + 6'd1) < limit_current);
+    end else begin
+      next_active = active;
+      next_ready = ({1'b0, word_index} < limit_current);
+    end
+    occupied = {1'b0, level} + {2'b00, fill} + {2'b00, grant} - {2'b00, pop};
+    next_room = occupied < 3'd2;
+  end
+
+  assign request = asking;
   assign request_bank = bank;
   assign request_address = bank_addr_of(5'd0, word_index);
 

@@ -1,7 +1,7 @@
 // Operand fetch for one source operand (vs1, vs2 or the old vd) of the arithmetic engine.
 // Word k of a read job goes through stream k mod STREAMS, each with its own operand queue, so the
 // streams run ahead of one another as far as their banks allow. A stream asks for its next word
-// only when the producer has passed it and its queue has room for the word and one in flight.
+// only when the producer has passed it and its queue has room for it.
 module vpu_lane_operand_fetch
   import vpu_pkg::*;
   import vpu_lane_pkg::*;
@@ -79,15 +79,13 @@ module vpu_lane_operand_fetch
     logic [5:0] remaining;
     logic chained;
     logic [TAG_BITS-1:0] producer;
-    logic [5:0] limit;
     logic [5:0] limit_current;
     logic [5:0] limit_pending;
-    logic [5:0] limit_held;
-    logic [5:0] limit_ahead;
-    logic switched;
-    logic in_flight;
     logic [LEVEL_BITS-1:0] level;
-    logic room;
+    logic asking;
+    logic next_active;
+    logic next_ready;
+    logic next_room;
 
     // next job for this stream
     read_job_t pending;
@@ -106,11 +104,9 @@ module vpu_lane_operand_fetch
       if (!rst_n) begin
         active <= 1'b0;
         stream_job[i] <= '0;
-        in_flight <= 1'b0;
-        switched <= 1'b0;
+        asking <= 1'b0;
       end else begin
-        in_flight <= grant[i];
-        switched <= load;
+        asking <= next_active && next_ready && next_room;
         if (load) begin
           active <= (pending_remaining != 6'd0);
           stream_job[i] <= stream_job[i] + 1'b1;
@@ -133,13 +129,11 @@ module vpu_lane_operand_fetch
         bank <= bank + 3'(STREAMS);
         remaining <= remaining - 6'd1;
       end
-      limit_held <= limit_current;
-      limit_ahead <= limit_pending;
     end
 
-    // Both limits are kept, so that the stream can take the first word of its next job in the
-    // cycle after the last word of the previous one.
-    assign limit = switched ? limit_ahead : limit_held;
+    // The request of the next cycle is formed in this one, for each outcome of this cycle's
+    // grant, so that the arbiter starts from a register. The limit of the next job is at hand
+    // as well, and the stream can take its first word right after the last word of the previous.
     vpu_lane_chain_check u_chain (
       .chained   (chained),
       .producer  (producer),
@@ -158,8 +152,25 @@ module vpu_lane_operand_fetch
       .limit     (limit_pending)
     );
 
-    assign room = ({1'b0, level} + {{LEVEL_BITS{1'b0}}, in_flight}) < (LEVEL_BITS + 1)'(QUEUE_DEPTH);
-    assign request[i] = active && ({1'b0, word_index} < limit) && room;
+    always_comb begin
+      logic [5:0] advanced;
+      logic [LEVEL_BITS+1:0] occupied;
+      advanced = {1'b0, word_index} + 6'(STREAMS);
+      if (load) begin
+        next_active = (pending_remaining != 6'd0);
+        next_ready = ({1'b0, pending_word} < limit_pending);
+      end else if (grant[i]) begin
+        next_active = active && (remaining != 6'd1);
+        next_ready = (advanced < limit_current);
+      end else begin
+        next_active = active;
+        next_ready = ({1'b0, word_index} < limit_current);
+      end
+      occupied = (LEVEL_BITS + 2)'(level) + (LEVEL_BITS + 2)'(fill[i]) + (LEVEL_BITS + 2)'(grant[i]) - (LEVEL_BITS + 2)'(pop[i]);
+      next_room = occupied < (LEVEL_BITS + 2)'(QUEUE_DEPTH);
+    end
+
+    assign request[i] = asking;
     assign request_bank[i] = bank;
     assign request_address[i] = bank_addr_of(vreg, word_index);
 

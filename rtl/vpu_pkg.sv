@@ -2,7 +2,7 @@
 package vpu_pkg;
 
   // sizes
-  localparam int SLICES = 4;
+  localparam int SLICES = 2;
   localparam int LANES = 4;
   localparam int VLEN = 8192;
   localparam int WORD_BITS = 64;

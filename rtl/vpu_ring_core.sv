@@ -2,8 +2,8 @@
 // It keeps the core copy of CONFIG and the event counters, and serves the ring half's
 // requests: a read is answered at once, a CONFIG write holds op_ready low and is applied
 // in the first cycle between operations. After a reset of either side the half stays
-// down until the ring half has dropped its link, absorbs any request toggle seen in that
-// time without executing it, and then reports itself up again.
+// down until the ring half has dropped its link, then reports itself up again, and
+// absorbs any request toggle without executing it until it sees the link come back.
 module vpu_ring_core (
   input  logic        clk,
   input  logic        rst_n,
@@ -112,9 +112,14 @@ module vpu_ring_core (
             end
           end
         end
+        // Keep absorbing the request toggle until the link is seen again. A ring reset
+        // that lands just after this half came up clears the toggle late, and that
+        // change must not count as a request.
         S_WAIT_LINK: begin
           if (link_sync) begin
             state <= S_LINKED;
+          end else begin
+            ack_toggle <= req_sync;
           end
         end
         S_LINKED: begin

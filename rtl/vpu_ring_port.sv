@@ -72,9 +72,11 @@ module vpu_ring_port (
   logic        issue;
   logic        complete;
 
-  // crossings from the core half; the acknowledge takes one more stage than core_up, so
-  // a core reset is always seen no later than the acknowledge toggle it clears
-  vpu_sync #(.WIDTH(3)) u_sync (
+  // Crossings from the core half. The acknowledge takes one more stage than core_up, so
+  // a core reset is always seen no later than the acknowledge toggle it clears. The
+  // alive bit resets to 1: after ring_rst_n alone a request then waits for the link
+  // instead of being refused while the first samples of a running core come through.
+  vpu_sync #(.WIDTH(3), .RESET_VALUE(3'b100)) u_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     ({core_alive, core_up, ack_toggle}),

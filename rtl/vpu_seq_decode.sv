@@ -38,6 +38,12 @@ module vpu_seq_decode
     full[3] = {5'd0, vl[13]};
   end
 
+  // A mask load or store moves ceil(vl / 8) whole bytes, so its bit count is vl rounded
+  // up to a byte. vl is at most 8192, which the rounding keeps.
+  logic [VL_BITS-1:0] vl_bytes_bits;
+
+  assign vl_bytes_bits = {vl[VL_BITS-1:3] + (VL_BITS-3)'(|vl[2:0]), 3'b000};
+
   function automatic logic [3:0] capped(input logic [5:0] n, input logic [1:0] count_log2);
     logic [3:0] cap;
     cap = 4'd1 << count_log2;
@@ -77,6 +83,11 @@ module vpu_seq_decode
   assign mew = op.instr[28];
   assign mop = op.instr[27:26];
   assign width = op.instr[14:12];
+
+  // nf of a whole-register access is 0, 1, 3 or 7
+  logic [1:0] whole_log2;
+
+  assign whole_log2 = {nf[1], nf[2] | (nf[0] & ~nf[1])};
 
   // current vtype
   logic [1:0] sew;
@@ -499,12 +510,13 @@ module vpu_seq_decode
       dec.vs2.count_log2 = mem_count;
       dec.vs2.base = rd_field;
       if (whole) begin
-        dec.vd.count_log2 = (nf == 3'd7) ? 2'd3 : nf[1:0];
-        dec.vs2.count_log2 = (nf == 3'd7) ? 2'd3 : nf[1:0];
+        dec.vd.count_log2 = whole_log2;
+        dec.vs2.count_log2 = whole_log2;
       end
       if (mask_mem) begin
         dec.vd.count_log2 = 2'd0;
         dec.vs2.count_log2 = 2'd0;
+        dec.vl = vl_bytes_bits;
       end
       if (~whole & ~mask_mem & ((mem_emul > 4'sd3) | (mem_emul < -4'sd3))) begin
         shape_bad = 1'b1;

@@ -128,10 +128,11 @@ module vpu_sequencer
   );
 
   // Idle counts a beat taken this cycle, so a switch seen one cycle later never
-  // passes an operation that came before it.
+  // passes an operation that came before it. Nothing is in flight after a reset, and
+  // op_ready is low in the first cycle, so idle starts high and CYCLES counts nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_idle <= 1'b0;
+      seq_idle <= 1'b1;
     end else begin
       seq_idle <= ~(input_busy | front_busy | issue_busy | (|lane_busy) | lsu_busy);
     end

@@ -59,7 +59,9 @@ module vpu_top
   logic core_clk;
   logic ring_clock;
   logic tap_clock;
+  logic core_sync_n;
   logic core_rst_n;
+  logic [LANES-1:0] lane_rst_n;
   logic ring_reset_n;
   logic tap_reset_n;
 
@@ -191,7 +193,7 @@ module vpu_top
     .clk       (core_clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_sync_n)
   );
 
   vpu_reset_sync u_ring_reset_sync (
@@ -206,6 +208,44 @@ module vpu_top
     .rst_n_in  (trst_n),
     .test_mode (test_mode),
     .rst_n_out (tap_reset_n)
+  );
+
+  // The far lane is too far from the synchroniser for the release to arrive within a
+  // cycle. Each lane therefore gets a reset flop of its own, placed next to it, and the
+  // top's own units get one as well, so that all of them leave reset in the same cycle.
+  vpu_reset_pipe u_top_reset_pipe (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  vpu_reset_pipe u_lane0_reset_pipe (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (lane_rst_n[0])
+  );
+
+  vpu_reset_pipe u_lane1_reset_pipe (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (lane_rst_n[1])
+  );
+
+  vpu_reset_pipe u_lane2_reset_pipe (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (lane_rst_n[2])
+  );
+
+  vpu_reset_pipe u_lane3_reset_pipe (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (lane_rst_n[3])
   );
 
   // Units. Each of them holds the north port registers of its own channels: the
@@ -439,7 +479,7 @@ module vpu_top
   // the top's own segment in front of each lane chain.
   vpu_lane u_lane0 (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[0]),
     .lane_id    (2'd0),
     .uop_valid  (uop_valid),
     .uop        (uop),
@@ -480,7 +520,7 @@ module vpu_top
 
   vpu_lane u_lane1 (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[1]),
     .lane_id    (2'd1),
     .uop_valid  (uop_valid),
     .uop        (uop),
@@ -521,7 +561,7 @@ module vpu_top
 
   vpu_lane u_lane2 (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[2]),
     .lane_id    (2'd2),
     .uop_valid  (uop_valid),
     .uop        (uop),
@@ -562,7 +602,7 @@ module vpu_top
 
   vpu_lane u_lane3 (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[3]),
     .lane_id    (2'd3),
     .uop_valid  (uop_valid),
     .uop        (uop),
