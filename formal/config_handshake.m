@@ -1,17 +1,18 @@
 -- Configuration handshake of the ring node across ring_clk and clk, with a reset of either side
 
 -- The ring half issues a request by turning req_toggle and holds its payload; the
--- core half executes it and answers by turning ack_toggle. Each toggle crosses
--- through a synchroniser whose first flop may settle one edge late when its input
--- changed since the edge before. Each
--- side also tells the other whether it is up (link_up, core_up), and after a reset
--- of either side the core half stays down until the ring half has dropped the link
--- and raised it again, copying the request toggle into its acknowledge meanwhile
--- (the realignment).
--- The two clocks run at any ratio at or above CORE_PER_RING core edges per ring edge.
+-- core half executes it and answers by turning ack_toggle. Each side also tells the
+-- other whether it is up (link_up, core_up). After a reset of either side the core
+-- half stays down until the ring half has dropped the link and raised it again,
+-- copying the request toggle into its acknowledge meanwhile (the realignment).
+--
+-- The first flop of each synchroniser may settle one edge late when its input
+-- changed since the edge before. The core clock takes at least CORE_PER_RING edges
+-- between two ring_clk edges (1.11 GHz against 100 MHz); with no such bound a slow
+-- core half misses a short drop of link_up and executes a stale request.
 
 const
-  CORE_PER_RING: 2;
+  CORE_PER_RING: 1;
   SETTLE: 3;
   DOWN_CYCLES: 3;
 
@@ -48,7 +49,6 @@ var
   ack_first: boolean;
   ack_meta: boolean;
   ack_sync: boolean;
-  ring_copy: boolean;
   alive_before: boolean;
   up_before: boolean;
   ack_before: boolean;
@@ -65,7 +65,6 @@ var
   req_first: boolean;
   req_meta: boolean;
   req_sync: boolean;
-  core_copy: boolean;
   link_before: boolean;
   req_before: boolean;
 
@@ -78,7 +77,8 @@ var
   asked_data: boolean;
   executed: boolean;
   reset_since_ask: boolean;
-  core_down_unseen: boolean;
+  alive_meta_reset: boolean;
+  alive_sync_reset: boolean;
 
 -- first flop of a synchroniser: takes the new value now or one edge later
 function first_flop(old: boolean; input: boolean; late: boolean): boolean;
@@ -124,7 +124,7 @@ begin
     endif;
   case RING_DECODE:
     if !alive_sync then
-      assert core_down_unseen | core_reset | !core_alive "request refused while the core half is alive";
+      assert !alive_sync_reset | core_reset | !core_alive "request refused while the core half is up";
       answer := ANSWER_ERROR;
       ring_state := RING_SEND;
     elsif issue then
@@ -139,9 +139,6 @@ begin
       assert executed "request answered as done but never executed";
       answer := ANSWER_OK;
       ring_state := RING_SEND;
-      if message_write then
-        ring_copy := message_data;
-      endif;
     endif;
   case RING_SEND:
     ring_state := RING_IDLE;
@@ -174,9 +171,8 @@ begin
   ack_sync := ack_meta;
   ack_meta := ack_first;
   ack_first := first_flop(ack_first, ack_toggle, ack_late);
-  if alive_sync & core_alive then
-    core_down_unseen := false;
-  endif;
+  alive_sync_reset := alive_meta_reset;
+  alive_meta_reset := false;
   alive_sync := alive_meta;
   alive_meta := first_flop(alive_meta, core_alive, alive_late);
   up_sync := up_meta;
@@ -242,6 +238,8 @@ begin
       assert asked & !executed "core serves a read that was never asked";
       executed := true;
       asked := false;
+      undefine asked_write;
+      undefine asked_data;
       ack_toggle := req_sync;
     endif;
   case CORE_APPLY:
@@ -254,7 +252,8 @@ begin
       assert req_data = asked_data "core applies data that was not asked";
       executed := true;
       asked := false;
-      core_copy := req_data;
+      undefine asked_write;
+      undefine asked_data;
       ack_toggle := req_sync;
       core_state := CORE_LINKED;
     endif;
@@ -263,6 +262,8 @@ begin
   -- a request taken back by the realignment is never executed
   if absorb then
     asked := false;
+    undefine asked_write;
+    undefine asked_data;
   endif;
 
   req_sync := req_meta;
@@ -295,10 +296,11 @@ begin
   ack_first := false;
   ack_meta := false;
   ack_sync := false;
-  ring_copy := false;
   reset_since_ask := true;
   alive_meta := RING_ALIVE_RESETS_HIGH;
   alive_sync := RING_ALIVE_RESETS_HIGH;
+  alive_meta_reset := true;
+  alive_sync_reset := true;
 end;
 
 rule "ring_rst_n released"
@@ -324,9 +326,7 @@ begin
   req_first := false;
   req_meta := false;
   req_sync := false;
-  core_copy := false;
   reset_since_ask := true;
-  core_down_unseen := true;
 end;
 
 rule "rst_n released"
@@ -357,7 +357,6 @@ begin
   ack_first := false;
   ack_meta := false;
   ack_sync := false;
-  ring_copy := false;
   alive_before := false;
   up_before := false;
   ack_before := false;
@@ -373,7 +372,6 @@ begin
   req_first := false;
   req_meta := false;
   req_sync := false;
-  core_copy := false;
   link_before := false;
   req_before := false;
 
@@ -383,7 +381,8 @@ begin
   undefine asked_data;
   executed := false;
   reset_since_ask := false;
-  core_down_unseen := false;
+  alive_meta_reset := true;
+  alive_sync_reset := true;
 end;
 
 invariant "a request is asked only while the ring waits for it or was reset"

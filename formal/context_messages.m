@@ -17,7 +17,8 @@ const
   RESTORE_WAITS_FOR_SPILL_READ: true;
   RESHUFFLE_MARKS_DIRTY: true;
   FRESH_RESTORE_MARKS_DIRTY: true;
-  LOAD_WAITS_FOR_STORE: true;
+  HEADER_LOAD_WAITS_FOR_STORE: true;
+  RESTORE_WAITS_FOR_SPILL_STORE: true;
 
 type
   group_t: 0..GROUPS-1;
@@ -270,7 +271,7 @@ end;
 
 rule "header load requested"
   header_load = HEADER_WANTED
-  & (!LOAD_WAITS_FOR_STORE | !(header_store & save_area = running))
+  & (!HEADER_LOAD_WAITS_FOR_STORE | !(header_store & save_area = running))
 ==>
 var
   layout: boolean;
@@ -374,7 +375,7 @@ end;
 rule "restore load requested"
   restoring & restore_next < BEATS
   & !restore_pair[restore_next].full & !restore_pair[restore_next].requested
-  & (!LOAD_WAITS_FOR_STORE | !store_pending(running, restore_group, restore_next))
+  & (!RESTORE_WAITS_FOR_SPILL_STORE | !store_pending(running, restore_group, restore_next))
 ==>
 var
   b: beat_t;

@@ -167,7 +167,7 @@ rule "clock"
   & (start_spill != 0 -> (!spilling & dirty[start_spill] & !restored[start_spill]))
   & (send_import -> (restoring & imports_left > 0))
   & (delay != 1 -> send_import)
-  & (raise_switch -> (!switch_valid & !(offer.valid & !(offer.valid & op_ready))))
+  & (raise_switch -> (!switch_valid & !(offer.valid & !op_ready)))
   & (kind != 0 -> (!offer.valid | op_ready))
 ==>
 var

@@ -16,13 +16,15 @@ MODEL_RULES = \
   context_messages:RESTORE_WAITS_FOR_SPILL_READ \
   context_messages:RESHUFFLE_MARKS_DIRTY \
   context_messages:FRESH_RESTORE_MARKS_DIRTY \
-  context_messages:LOAD_WAITS_FOR_STORE \
+  context_messages:HEADER_LOAD_WAITS_FOR_STORE \
+  context_messages:RESTORE_WAITS_FOR_SPILL_STORE \
   context_pipeline:IDLE_COUNTS_TAKEN_BEAT \
   context_pipeline:MARK_OPS_AFTER_SWITCH \
   context_pipeline:RESTORED_WAITS_FOR_LANE_WRITES \
   config_handshake:CORE_REALIGNS \
   config_handshake:CORE_REALIGNS_UNTIL_LINKED \
-  config_handshake:RING_WAITS_FOR_LINK
+  config_handshake:RING_WAITS_FOR_LINK \
+  config_handshake:RING_ALIVE_RESETS_HIGH
 
 .PHONY: model model-mutants
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
@@ -62,7 +64,7 @@ model-mutants:
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.verifier $$base.c -lpthread && \
 	  timeout $(MODEL_TIME_LIMIT) $$base.verifier > $$base.log 2>&1; \
 	  if grep -q 'error trace' $$base.log; then \
-	    printf '%-18s %-32s %s\n' $$name $$rule "$$(grep -m1 'failed' $$base.log | sed 's/.*: //')"; \
+	    printf '%-18s %-32s %s\n' $$name $$rule "$$(grep -m1 'failed' $$base.log | sed 's/^[[:space:]]*//; s/.*: //')"; \
 	  else \
 	    printf '%-18s %-32s %s\n' $$name $$rule "NO COUNTEREXAMPLE"; failed=1; \
 	  fi; \
