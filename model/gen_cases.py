@@ -13,7 +13,9 @@ from vpu_program import (Program, BEAT_FMA, RESET_CORE, KNOB_RES_READY, KNOB_LD_
                          KNOB_LD_LATENCY_MIN, KNOB_LD_LATENCY_MAX, KNOB_ST_READY,
                          KNOB_RING_OUT_READY, KNOB_LD_RSP_GAP, MARK_WINDOW_START,
                          MARK_STREAM_END, MARK_REFERENCE_START, MARK_REFERENCE_END,
-                         MARK_CROSS_START, MARK_CROSS_END, CMD_SCRIPT)
+                         MARK_CROSS_START, MARK_CROSS_END, MARK_GROUP_START, MARK_GROUP_END,
+                         MARK_SHORT_START, MARK_SHORT_END,
+                         CMD_SCRIPT)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -26,6 +28,7 @@ SCRIPT_RING_CORE_COPY = 13
 SCRIPT_RING_DURING_CORE_RESET = 14
 SCRIPT_RING_TRAFFIC = 15
 SCRIPT_COUNTERS_AFTER_CORE_RESET = 16
+SCRIPT_CONFIG_DURING_CORE_RESET = 17
 SCRIPT_TAP_BIST = 20
 SCRIPT_TAP_RESET = 21
 
@@ -134,22 +137,33 @@ def workload(name, stall):
     p.mark(MARK_STREAM_END)
     p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
 
-    # the same chain with no spill beside it gives the unhindered rate
+    # the same chain with no spill beside it, at two lengths, gives the unhindered rate and the
+    # latency at the chain's ends
     p.wait_spill()
     p.wait_results()
-    p.mark(MARK_REFERENCE_START)
-    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 1, 0))
-    reference = 32
-    for _ in range(reference):
-        p.op(asm.opv(FLOAT["vfmacc"], OPFVV, 0, 2, 1), flags=BEAT_FMA, cycles=16)
-    p.mark(MARK_REFERENCE_END)
-    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
+    reference = 0
+    for length, start, end in ((8, MARK_SHORT_START, MARK_SHORT_END),
+                               (40, MARK_REFERENCE_START, MARK_REFERENCE_END)):
+        p.mark(start)
+        p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 1, 0))
+        for _ in range(length):
+            p.op(asm.opv(FLOAT["vfmacc"], OPFVV, 0, 2, 1), flags=BEAT_FMA, cycles=16)
+        p.mark(end)
+        p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
+        p.wait_results()
+        reference += length
     out = Output(OUT)
     store_group(p, out, 32, 0, 256)
     p.drain()
-    p.command(CMD_SCRIPT, SCRIPT_COUNTERS, (count + reference) * 256)
+    p.command(CMD_SCRIPT, SCRIPT_COUNTERS, counter_argument(p, (count + reference) * 256))
     p.vset(32, 1, 256, timed=True)
     return p
+
+
+def counter_argument(p, fmas):
+    """FMAS, SPILLS (without headers), switches since the core reset and RESTORES for a script."""
+    spills, switches, restores = p.counters()
+    return fmas | (spills << 32) | (switches << 64) | (restores << 80)
 
 
 # integer operations
@@ -273,7 +287,6 @@ def int_run():
 
 
 def mask_section(p, out):
-    rng = p.rng
     for vl in (8192, 1000, 77, 1):
         p.vset(8, 8, vl)
         for k, name in enumerate(("vmand", "vmnand", "vmandn", "vmxor", "vmor", "vmnor", "vmorn", "vmxnor")):
@@ -291,12 +304,10 @@ def mask_section(p, out):
     p.op(asm.opv(MUL["unary"], OPMVV, 0, 3, 0b10000))
     p.vset(8, 1, None)
     p.op(asm.vsr(1, 3), rs1=out.take(1024), cycles=50)
-    del rng
 
 
 def kept_elements_section(p, out):
     """Tail and mask undisturbed across element widths, scalar moves, vl = 0 and vstart."""
-    rng = p.rng
     p.vset(8, 1, None)
     p.op(asm.opv(INT["vadd"], OPIVV, 4, 16, 17))
     p.op(asm.opv(INT["vxor"], OPIVV, 5, 16, 18))
@@ -333,7 +344,6 @@ def kept_elements_section(p, out):
     p.op(asm.opv(INT["vadd"], OPIVX, 4, 8, 0), rs1=7, vstart=37)
     p.vset(8, 1, None)
     p.op(asm.vsr(1, 4), rs1=out.take(1024), cycles=50)
-    del rng
 
 
 def chaining_section(p, out):
@@ -357,20 +367,36 @@ def chaining_section(p, out):
 
 
 def overlap_section(p, out):
-    """The in-place compare executes; a widening overlap with kept elements is illegal."""
+    """Compares into a data source, kept widening overlaps and registers read at two widths
+    are illegal and change nothing."""
     p.vset(32, 1, 256)
     p.op(asm.opv(INT["vadd"], OPIVV, 8, 16, 17))
     p.op(asm.opv(INT["vadd"], OPIVX, 9, 16, 0), rs1=3)
     p.op(asm.opv(INT["vmseq"], OPIVV, 8, 8, 9))
+    p.op(asm.opv(INT["vmsne"], OPIVV, 9, 16, 9))
+    p.op(asm.opv(INT["vmsltu"], OPIVX, 9, 9, 0), rs1=5)
+    p.op(asm.opv(INT["vmsne"], OPIVV, 9, 16, 9, masked=True))
+    p.vset(8, 2, 2048)
+    p.op(asm.opv(INT["vmseq"], OPIVI, 16, 16, 1))
+    p.vset(32, 1, 256)
+    p.op(asm.vse(32, 8), rs1=out.take(1024), cycles=40)
+    p.op(asm.vse(32, 9), rs1=out.take(1024), cycles=40)
     p.op(asm.vsm(8), rs1=out.take(32))
     p.op(asm.opv(MUL["unary"], OPMVV, 0, 8, 0b10000))
     p.op(asm.opv(MUL["unary"], OPMVV, 0, 8, 0b10001))
-    p.op(asm.opv(INT["vmsne"], OPIVV, 9, 16, 9, masked=True))
 
     p.vset(16, 1, 300)
     p.op(asm.opv(MUL["vwadd"], OPMVV, 4, 5, 6))
+    p.vset(16, 1, 8192 // 16)
+    p.op(asm.opv(MUL["vwadd.w"], OPMVV, 26, 24, 24))
+    p.op(asm.opv(MUL["vwmacc"], OPMVV, 26, 27, 12))
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vadd"], OPIVV, 12, 0, 13, masked=True))
+    p.op(asm.opv(INT["vmerge"], OPIVV, 12, 0, 13, masked=True))
+    p.op(asm.vse(32, 0, masked=True), rs1=out.take(1024))
     p.vset(8, 2, None)
-    p.op(asm.vsr(2, 4), rs1=out.take(2048), cycles=80)
+    for vd in (4, 12, 26):
+        p.op(asm.vsr(2, vd), rs1=out.take(2048), cycles=80)
 
 
 def illegal_section(p):
@@ -417,6 +443,7 @@ def fp_vectors(rng):
 
 def fp_run():
     p = Program("float", seed=31)
+    p.exact_margin = 16
     out = Output(OUT)
     rng = p.rng
     vectors = fp_vectors(rng)
@@ -447,13 +474,13 @@ def fp_run():
 
     def check(vd, eew=32, count=8):
         p.op(asm.opv(FLOAT["unary"], OPFVV, 0, vd, 0), exact=True, cycles=10)
-        store_group(p, out, eew, vd, count)
+        p.op(asm.vse(eew, vd), rs1=out.take(count * eew // 8), cycles=10)
 
     for kind, address in loaded.items():
         if kind == "integer":
             continue
         for k, vd in enumerate((8, 9, 10)):
-            load_group(p, 32, vd, address + 32 * k, 8)
+            p.op(asm.vle(32, vd), rs1=address + 32 * k, cycles=20)
         scalar = vectors[kind][1][3]
         modes = {"special": (0, 2), "exact": (0,)}.get(kind, range(5))
         for rm in modes:
@@ -468,11 +495,11 @@ def fp_run():
             p.op(asm.opv(FLOAT["vfrsub"], OPFVF, 18, 8, 0), rs1=scalar)
             check(18)
             for name in fused:
-                load_group(p, 32, 20, address + 64, 8)
+                p.op(asm.vle(32, 20), rs1=address + 64, cycles=20)
                 p.op(asm.opv(FLOAT[name], OPFVV, 20, 8, 9))
                 check(20)
                 if scalar_forms:
-                    load_group(p, 32, 21, address + 64, 8)
+                    p.op(asm.vle(32, 21), rs1=address + 64, cycles=20)
                     p.op(asm.opv(FLOAT[name], OPFVF, 21, 8, 0), rs1=scalar)
                     check(21)
         p.set_frm(0)
@@ -584,6 +611,16 @@ def cross_group_section(p, out):
     load_group(p, 32, 0, base, 256)
     load_group(p, 32, 11, base + 1024, 256)
     load_group(p, 32, 18, base + 2048, 256)
+    load_group(p, 32, 1, base + 1024, 256)
+    load_group(p, 32, 2, base + 2048, 256)
+
+    # the same chain inside one group first, for the fill and drain latency
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 2, 0), exact=True)
+    p.mark(MARK_GROUP_START)
+    for _ in range(32):
+        p.op(asm.opv(FLOAT["vfmacc"], OPFVV, 0, 2, 1), flags=BEAT_FMA, cycles=16)
+    p.mark(MARK_GROUP_END)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
     p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 18, 0), exact=True)
     p.mark(MARK_CROSS_START)
     for _ in range(32):
@@ -749,8 +786,47 @@ def context_run():
     p.vset(32, 1, 256)
     p.op(asm.opv(INT["vor"], OPIVV, 2, 1, 9))
     p.switch(AREA_A, AREA_C, fresh=False)
+
+    # beats offered with the request, or while it waits behind a long operation, belong to the
+    # incoming context however early they are taken
+    p.vset(32, 8, 2048)
+    p.op(asm.opv(INT["vadd"], OPIVX, 16, 16, 0), rs1=0x31, cycles=300)
+    p.switch(AREA_C, AREA_B, fresh=False, with_beat=True, beat_delay=3)
+    incoming_beat(p, 0x1111)
+    p.switch(AREA_B, AREA_C, fresh=False, with_beat=True)
+    incoming_beat(p, 0x2222)
+    p.vset(32, 8, 2048)
+    p.op(asm.opv(INT["vxor"], OPIVX, 8, 8, 0), rs1=0x5A5A, cycles=300)
+    p.switch(AREA_C, AREA_B, fresh=False, with_beat=True, beat_delay=1)
+    incoming_beat(p, 0x3333)
+    p.vset(32, 8, 2048)
+    for vd in (0, 8):
+        store_group(p, out, 32, vd, 2048)
+
+    # a group that a fresh context only reads is saved and reads back the same
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vadd"], OPIVX, 20, 8, 0), rs1=0x0F0F)
+    p.switch(AREA_B, AREA_D, fresh=True)
+    p.vset(8, 1, None)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 20, 0))
+    p.switch(AREA_D, AREA_B, fresh=False)
+    p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vadd"], OPIVX, 20, 20, 0), rs1=0x77)
+    p.switch(AREA_B, AREA_D, fresh=False)
+    p.vset(8, 1, None)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 20, 0))
+    store_group(p, out, 8, 20, 1024)
+    p.switch(AREA_D, AREA_C, fresh=False)
     p.vset(32, 1, 256, timed=True)
     return p
+
+
+def incoming_beat(p, value):
+    """An add into v0 in whatever vtype the incoming context holds, then a read of it."""
+    if p.vpu.vill or p.vpu.vl == 0:
+        p.vset(32, 1, 256)
+    p.op(asm.opv(INT["vadd"], OPIVX, 0, 0, 0), rs1=value)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 0, 0))
 
 
 # resets of the core domain
@@ -797,11 +873,45 @@ def reset_core_run():
     load_group(p, 32, 2, DATA + 0xA000, 256)
     store_group(p, out, 32, 2, 256)
 
-    # the unit works on after every reset
+    # the unit works on after every reset; the first switch spills all eight groups
     p.switch(AREA_C, AREA_B, fresh=False)
     p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 2, 0))
     p.vset(32, 1, 256, timed=True)
-    p.script(SCRIPT_COUNTERS_AFTER_CORE_RESET)
+    p.drain()
+    p.command(CMD_SCRIPT, SCRIPT_COUNTERS_AFTER_CORE_RESET, counter_argument(p, 0) | (1 << 127))
+
+    # a CONFIG write that the core reset cuts short is never applied
+    p.vset(32, 8, 2048)
+    p.op(asm.opv(INT["vadd"], OPIVX, 24, 8, 0), rs1=0x99, cycles=300)
+    p.command(CMD_SCRIPT, SCRIPT_CONFIG_DURING_CORE_RESET, len(p.results))
+    model_core_reset(p)
+    p.vset(32, 8, 2048)
+    p.op(asm.opv(INT["vadd"], OPIVX, 24, 8, 0), rs1=0x98, cycles=300)
+    p.command(CMD_SCRIPT, SCRIPT_COUNTERS_AFTER_CORE_RESET | 0x100, counter_argument(p, 0))
+    for k in range(12):
+        p.op(asm.opv(INT["vadd"], OPIVX, 16, 24, 0), rs1=k, cycles=300)
+    p.join()
+    p.vset(32, 1, 256)
+    store_group(p, out, 32, 16, 256)
+    p.switch(AREA_C, AREA_B, fresh=False)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 1, 0))
+
+    # capture mode: the same unit on the test clock, with the synchronisers bypassed
+    p.drain()
+    p.mode(test=True)
+    p.vset(32, 1, 256)
+    load_group(p, 32, 5, DATA + 0xB000, 256)
+    p.op(asm.opv(INT["vadd"], OPIVX, 6, 5, 0), rs1=0x77)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 6, 0))
+    store_group(p, out, 32, 6, 256)
+    p.switch(AREA_D, AREA_B, fresh=False)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 3, 0))
+    p.drain()
+    p.mode(test=False)
+    p.vset(32, 1, 256)
+    load_group(p, 32, 7, DATA + 0xC000, 256)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 7, 0))
+    p.vset(32, 1, 256, timed=True)
     return p
 
 
@@ -832,8 +942,12 @@ def ring_run():
         p.op(asm.opv(INT["vadd"], OPIVX, 9 + k % 4, 8, 0), rs1=k)
         if k % 8 == 0:
             p.op(asm.opv(MUL["unary"], OPMVV, 0, 9 + k % 4, 0))
+    p.vset(32, 8, 2048)
+    for k in range(40):
+        p.op(asm.opv(INT["vadd"], OPIVX, 16 + 8 * (k % 2), 8, 0), rs1=k, cycles=140)
     p.join()
-    for vd in (9, 10, 11, 12):
+    p.vset(32, 1, 256)
+    for vd in (9, 10, 11, 12, 16, 31):
         store_group(p, out, 32, vd, 256)
     p.drain()
     p.script(SCRIPT_RING_CORE_COPY, fork=True)
@@ -910,6 +1024,75 @@ def backpressure_run():
     return p
 
 
+def masks(p):
+    """Every mask register loaded whole, so that any vl reads known bits."""
+    p.vset(8, 8, None)
+    for vd in range(8):
+        p.op(asm.vlm(vd), rs1=DATA + 0x70000 + 0x400 * vd)
+
+
+def random_run():
+    """Random element widths, group sizes, masks and switches, so that tags and reshuffles mix."""
+    p = Program("random", seed=101)
+    out = Output(OUT)
+    rng = p.rng
+    p.knob(KNOB_LD_LATENCY_MIN, 2)
+    p.knob(KNOB_LD_LATENCY_MAX, 12)
+    p.vset(32, 8, None)
+    for base in (8, 16, 24):
+        p.op(asm.vle(32, base), rs1=DATA + 0x2000 * base, cycles=300)
+    masks(p)
+
+    arithmetic = [(INT[name], OPIVV) for name in ("vadd", "vsub", "vand", "vor", "vxor", "vsll", "vsrl",
+                                                  "vsra", "vminu", "vmax")]
+    arithmetic += [(INT[name], OPIVX) for name in ("vadd", "vrsub", "vxor", "vmaxu")]
+    arithmetic += [(INT[name], OPIVI) for name in ("vadd", "vand", "vsrl")]
+    arithmetic += [(MUL[name], OPMVV) for name in ("vmul", "vmulh", "vmacc", "vnmsac")]
+    arithmetic += [(MUL[name], OPMVX) for name in ("vmulhu", "vmadd")]
+    compares = [(INT[name], OPIVV) for name in ("vmseq", "vmsltu", "vmsle")]
+    saved = {AREA_A: False, AREA_B: False, AREA_C: False}
+    current = AREA_A
+    for step in range(160):
+        sew = rng.choice([8, 16, 32])
+        lmul = rng.choice([1, 1, 2, 4] + ([0.5] if sew < 32 else []))
+        vlmax = int(8192 * lmul) // sew
+        vl = rng.choice([vlmax, rng.randint(1, vlmax), rng.randint(1, 64)])
+        emul = max(1, int(lmul))
+        p.vset(sew, lmul, vl, ta=rng.randint(0, 1), ma=rng.randint(0, 1))
+        groups = rng.sample([b for b in range(8, 32, emul)], 3)
+        vd, vs2, vs1 = groups
+        kind = rng.random()
+        masked = rng.random() < 0.3
+        if kind < 0.55:
+            funct6, funct3 = rng.choice(arithmetic)
+            field = vs1 if funct3 in (OPIVV, OPMVV) else rng.randrange(32)
+            p.op(asm.opv(funct6, funct3, vd, vs2, field, masked), rs1=rng.getrandbits(64))
+        elif kind < 0.65:
+            funct6, funct3 = rng.choice(compares)
+            target = rng.choice([2, 3, 4, 5, 6, 7])
+            p.op(asm.opv(funct6, funct3, target, vs2, vs1, masked))
+            if p.vpu.known[target].all():
+                p.op(asm.opv(MUL["unary"], OPMVV, 0, target, rng.choice([0b10000, 0b10001])))
+        elif kind < 0.75:
+            source = rng.choice(groups)
+            if p.vpu.known[source].all() and p.vpu.restored[source // 4]:
+                p.op(asm.opv(MUL["unary"], OPMVV, 0, source, 0))
+        elif kind < 0.82:
+            p.op(asm.vle(sew, vd, masked), rs1=DATA + 0x40000 + 64 * step, cycles=60)
+        elif kind < 0.95:
+            if vl * sew // 8 <= 512:
+                p.op(asm.vse(sew, rng.choice(groups)), rs1=out.take(vl * sew // 8), cycles=60)
+        else:
+            incoming = rng.choice([area for area in saved if area != current])
+            p.switch(current, incoming, fresh=not saved[incoming])
+            saved[current] = True
+            current = incoming
+            masks(p)
+    p.switch(current, AREA_D, fresh=True)
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
 RUNS = {
     "workload": lambda: workload("workload", stall=False),
     "spill_stall": lambda: workload("spill_stall", stall=True),
@@ -921,6 +1104,7 @@ RUNS = {
     "reset_ring": ring_run,
     "bist": bist_run,
     "backpressure": backpressure_run,
+    "random": random_run,
 }
 
 

@@ -144,7 +144,7 @@ class Vpu:
         self.known = [np.zeros(VLEN, dtype=bool) for _ in range(32)]
         self.tag = [EEW8] * 32
         self.tag_sure = [True] * 32
-        self.dirty = [False] * GROUPS
+        self.dirty = [True] * GROUPS
         self.dirty_sure = [True] * GROUPS
         self.restored = [True] * GROUPS
         self.restore_base = None
@@ -157,15 +157,22 @@ class Vpu:
         self.float_op = False
         self.vstart = 0
         self.spilled_areas = {}
+        self.spill_beats = 0
+        self.spill_beats_sure = True
+        self.restore_beats = 0
+        self.restore_beats_sure = True
+        self.switches = 0
+        self.last_spill_groups = (0, 0)
 
     # reset and context
 
     def core_reset(self):
+        """Every group is left restored and dirty, so the next switch spills all eight."""
         for r in range(32):
             self.known[r][:] = False
             self.tag[r] = EEW8
             self.tag_sure[r] = True
-        self.dirty = [False] * GROUPS
+        self.dirty = [True] * GROUPS
         self.dirty_sure = [True] * GROUPS
         self.restored = [True] * GROUPS
         self.restore_base = None
@@ -175,6 +182,11 @@ class Vpu:
         self.frm = 0
         self.flags = 0
         self.flags_unsure = False
+        self.spill_beats = 0
+        self.spill_beats_sure = True
+        self.restore_beats = 0
+        self.restore_beats_sure = True
+        self.switches = 0
 
     def forget_registers(self):
         for r in range(32):
@@ -198,6 +210,13 @@ class Vpu:
         header = self.header()
         self.memory.write(save_base, LINE_BYTES, header)
         area = self.spilled_areas.setdefault(save_base, {"groups": set(), "unsure": set()})
+        sure_groups = sum(1 for g in range(GROUPS) if self.dirty[g] and self.dirty_sure[g])
+        possible_groups = sum(1 for g in range(GROUPS) if self.dirty[g])
+        self.last_spill_groups = (sure_groups, possible_groups)
+        self.switches += 1
+        self.spill_beats += 128 * sure_groups
+        if possible_groups != sure_groups:
+            self.spill_beats_sure = False
         for g in range(GROUPS):
             if not self.dirty[g]:
                 continue
@@ -251,6 +270,7 @@ class Vpu:
         self.restored[g] = True
         if self.restore_base is None:
             return
+        self.restore_beats += 128
         for k in range(4):
             r = 4 * g + k
             for w in range(32):
@@ -262,9 +282,18 @@ class Vpu:
                         np.frombuffer(value.to_bytes(8, "little"), dtype=np.uint8), bitorder="little")
                     self.known[r][start:start + 64] = known
 
-    def touch(self, registers):
+    def touch(self, registers, sure=True):
+        """Groups that an operation touches are restored first. Where the interface does not say
+        whether a register counts as touched (no element in [vstart, vl)), sure is False."""
         for r in registers:
-            self._restore_group(r // 4)
+            g = r // 4
+            if self.restore_base is None:
+                self._restore_group(g)
+                self._mark_dirty(g, sure)
+            elif sure:
+                self._restore_group(g)
+            elif not self.restored[g]:
+                self.restore_beats_sure = False
 
     # register access
 
@@ -434,6 +463,12 @@ class Vpu:
     # element activity
 
     def _mask_bits(self, count):
+        if self.vl <= self.vstart:
+            self.touch([0], sure=False)
+            if self.tag[0] != EEWMASK and self.vl > 0:
+                self.tag_sure[0] = False
+                self._mark_dirty(0, False)
+            return [0] * count, [True] * count
         self.touch([0])
         if self.tag[0] != EEWMASK:
             self.reshuffle(0, EEWMASK)
@@ -462,10 +497,15 @@ class Vpu:
             raise Reserved("group past v31")
         return list(range(base, base + count))
 
+    def _in_use(self, k, per, count_used):
+        """Register k of a group holds an element in [vstart, count_used)."""
+        return max(k * per, self.vstart) < min((k + 1) * per, count_used)
+
     def _prepare_source(self, registers, tag, count_used):
         """Reshuffle source registers that hold elements below vl."""
-        self.touch(registers)
         per = VLEN // (1 if tag == EEWMASK else EEW_BITS[tag])
+        for k, r in enumerate(registers):
+            self.touch([r], sure=self._in_use(k, per, count_used))
         for k, r in enumerate(registers):
             if self.tag[r] == tag:
                 continue
@@ -477,8 +517,9 @@ class Vpu:
 
     def _prepare_destination(self, registers, tag, masked, keeps_old):
         """Tag and dirty rules for a destination group written up to vl."""
-        self.touch(registers)
         per = VLEN // (1 if tag == EEWMASK else EEW_BITS[tag])
+        for k, r in enumerate(registers):
+            self.touch([r], sure=self._in_use(k, per, self.vl))
         for k, r in enumerate(registers):
             low = k * per
             high = low + per
@@ -499,19 +540,6 @@ class Vpu:
                 else:
                     self.reshuffle(r, tag)
             self._mark_dirty(r // 4, True)
-
-    def _overlap_illegal(self, dest, dest_eew, sources, masked, keeps_all_tail):
-        """Destination overlapping a source of another EEW while old elements must stay."""
-        for registers, eew in sources:
-            if eew == dest_eew:
-                continue
-            if not set(registers) & set(dest):
-                continue
-            if keeps_all_tail is None:
-                continue
-            if masked or keeps_all_tail:
-                raise Illegal("overlap with kept elements")
-        return False
 
     # memory operations
 
@@ -551,6 +579,8 @@ class Vpu:
             raise Reserved("EMUL")
         registers = self._group(vd, eew_bits, emul)
         if masked and 0 in registers:
+            if store:
+                raise Illegal("v0 read as the mask and as store data")
             raise Reserved("masked with v0 in the group")
         tag = TAG_OF_BITS[eew_bits]
         vlmax = int(VLEN * emul) // eew_bits
@@ -641,7 +671,7 @@ class Vpu:
         return None
 
     def _prepare_destination_mask_load(self, vd, count):
-        self.touch([vd])
+        self.touch([vd], sure=count > self.vstart)
         if count == 0:
             self._mark_dirty(vd // 4, False)
             return
@@ -696,11 +726,16 @@ class Vpu:
         if masked and not mask_dest and 0 in dest_regs:
             raise Reserved("masked with v0 in the destination")
 
-        # one register read at two widths is left open by the interface
-        for k, (first, first_bits) in enumerate(source_groups):
-            for second, second_bits in source_groups[k + 1:]:
+        # one register read at two widths, counting the mask and an accumulated destination
+        reads = list(source_groups)
+        if masked:
+            reads.append(([0], 1))
+        if needs_old:
+            reads.append((dest_regs, dest_bits))
+        for k, (first, first_bits) in enumerate(reads):
+            for second, second_bits in reads[k + 1:]:
                 if first_bits != second_bits and set(first) & set(second):
-                    raise Reserved("a register read at two element widths")
+                    raise Illegal("a register read at two element widths")
 
         # overlaps that RVV reserves, then the unit's own rule
         for registers, bits in source_groups:
@@ -716,15 +751,12 @@ class Vpu:
                     raise Reserved("widening overlap")
             else:
                 raise Reserved("narrowing overlap")
+        # a mask destination always keeps its tail, so every compare into a data source is illegal
         dest_per = VLEN // dest_bits
-        kept = (masked or self.vstart > 0 or keeps_old
+        kept = (masked or self.vstart > 0 or keeps_old or mask_dest
                 or self.vl < len(dest_regs) * dest_per)
-        in_place_mask = False
         for registers, bits in source_groups:
-            if bits == dest_bits or bits == 1 or not set(registers) & set(dest_regs) or self.vl == 0:
-                continue
-            if mask_dest and not masked and self.vstart == 0:
-                in_place_mask = True
+            if bits == dest_bits or bits == 1 or not set(registers) & set(dest_regs):
                 continue
             if kept:
                 raise Illegal("overlap with kept elements")
@@ -732,19 +764,13 @@ class Vpu:
         if self.vl == 0:
             for base, bits, _ in sources:
                 if base is not None:
-                    self.touch(self._group(base, bits, bits / sew * lmul if bits != 1 else 1))
-            self.touch(dest_regs)
+                    self.touch(self._group(base, bits, bits / sew * lmul if bits != 1 else 1), sure=False)
+            self.touch(dest_regs, sure=False)
             self._mark_dirty(dest_regs[0] // 4, False)
             return None
 
         # reshuffles, sources first
         for (registers, bits) in source_groups:
-            if in_place_mask and set(registers) & set(dest_regs):
-                self.touch(registers)
-                for r in registers:
-                    if self.tag[r] != TAG_OF_BITS[bits]:
-                        self.reshuffle(r, TAG_OF_BITS[bits])
-                continue
             tag = EEWMASK if bits == 1 else TAG_OF_BITS[bits]
             self._prepare_source(registers, tag, self.vl)
         active = self._active(masked, vlmax)
@@ -760,14 +786,7 @@ class Vpu:
         else:
             old = ([0] * vlmax, [True] * vlmax)
 
-        if in_place_mask:
-            self.touch(dest_regs)
-            self.tag[vd] = EEWMASK
-            self.tag_sure[vd] = True
-            self.known[vd][:] = False
-            self._mark_dirty(vd // 4, True)
-        else:
-            self._prepare_destination(dest_regs, dest_tag, masked, keeps_old or mask_dest)
+        self._prepare_destination(dest_regs, dest_tag, masked, keeps_old or mask_dest)
 
         width = dest_bits
         for i in range(vlmax):
@@ -938,7 +957,7 @@ class Vpu:
 
     def _mask_logic(self, vd, vs2, vs1, logic):
         if self.vl == 0:
-            self.touch([vd, vs1, vs2])
+            self.touch([vd, vs1, vs2], sure=False)
             self._mark_dirty(vd // 4, False)
             return None
         count = self.vl
@@ -993,7 +1012,7 @@ class Vpu:
         return _signed(values[0], sew) & MASK64
 
     def _write_scalar(self, vd, sew, value):
-        self.touch([vd])
+        self.touch([vd], sure=self.vl > 0 and self.vstart == 0)
         if self.vl == 0 or self.vstart > 0:
             self._mark_dirty(vd // 4, False)
             return None
@@ -1118,6 +1137,3 @@ class Vpu:
             return self._write_scalar(vd, 32, scalar)
         raise Illegal("FP funct6")
 
-
-def active_any(active):
-    return any(on for on, _ in active)

@@ -6,7 +6,7 @@ import random
 import numpy as np
 
 import vpu_asm as asm
-from vpu_model import (Memory, Vpu, Reserved, PERMUTATION, EEWMASK, VLEN, MASK64)
+from vpu_model import Memory, Vpu, Reserved, PERMUTATION, VLEN
 
 CMD_BEAT = 1
 CMD_SWITCH = 2
@@ -18,6 +18,7 @@ CMD_KNOB = 7
 CMD_MARK = 8
 CMD_SCRIPT = 9
 CMD_JOIN = 10
+CMD_MODE = 11
 CMD_END = 15
 
 BEAT_FMA = 1
@@ -44,14 +45,29 @@ MARK_CROSS_START = 3
 MARK_CROSS_END = 4
 MARK_REFERENCE_START = 5
 MARK_REFERENCE_END = 6
+MARK_GROUP_START = 7
+MARK_GROUP_END = 8
+MARK_SHORT_START = 9
+MARK_SHORT_END = 10
 
 RECORD_LINE = 0x01
 RECORD_AREA = 0x02
 RECORD_REGISTER = 0x03
 RECORD_ALLOW = 0x04
+RECORD_RUN = 0x05
 RECORD_END = 0xFF
 
 AREA_BYTES = 32 + 8 * 4096
+
+# save-area registers are checked by hash; KILIM_FULL_IMAGES=1 writes their bits for debugging
+FULL_IMAGES = os.environ.get("KILIM_FULL_IMAGES") == "1"
+
+
+def fnv1a(data):
+    value = 0xCBF29CE484222325
+    for byte in data:
+        value = ((value ^ byte) * 0x100000001B3) & ((1 << 64) - 1)
+    return value
 
 
 class Program:
@@ -82,6 +98,7 @@ class Program:
         self.areas = set()
         self.allowed = set()
         self.pending_cycles = 0
+        self.exact_margin = 40
 
     # commands
 
@@ -129,7 +146,7 @@ class Program:
            flags=0, cycles=20):
         """Send one operation and record the model's result beat, if any."""
         if exact:
-            self.drain()
+            self.drain(self.exact_margin)
         second = (force_second or asm.needs_second_rs2(rs2) or self.core_frm != self.sent_frm
                   or vstart != 0)
         beat = asm.first_beat(instruction, rs1, rs2, second)
@@ -165,13 +182,22 @@ class Program:
                          flags=BEAT_TIMED if timed else 0)
         return result[0]
 
-    def switch(self, save_base, restore_base, fresh, measure=False, with_beat=False):
+    def switch(self, save_base, restore_base, fresh, measure=False, with_beat=False, beat_delay=0):
+        """A switch; with_beat offers the next operation's first beat beat_delay cycles after the
+        request, so that it belongs to the incoming context whenever it is taken."""
         self.areas.add(save_base)
-        payload = (save_base & ((1 << 40) - 1)) | ((restore_base & ((1 << 40) - 1)) << 40) | ((1 if fresh else 0) << 80)
-        arg = (SWITCH_MEASURE if measure else 0) | (SWITCH_WITH_BEAT if with_beat else 0)
-        self.command(CMD_SWITCH, arg, payload)
         self.vpu.switch(save_base, restore_base, fresh)
+        sure_groups, possible_groups = self.vpu.last_spill_groups
+        payload = ((save_base & ((1 << 40) - 1)) | ((restore_base & ((1 << 40) - 1)) << 40)
+                   | ((1 if fresh else 0) << 80) | (sure_groups << 84) | (possible_groups << 88))
+        arg = (SWITCH_MEASURE if measure else 0) | (SWITCH_WITH_BEAT if with_beat else 0) | (beat_delay << 8)
+        self.command(CMD_SWITCH, arg, payload)
         self.pending_cycles += 1200
+
+    def counters(self):
+        """Spill and restore beats since the last core reset, as the counters must read them."""
+        assert self.vpu.spill_beats_sure and self.vpu.restore_beats_sure, "counters not known"
+        return self.vpu.spill_beats, self.vpu.switches, self.vpu.restore_beats
 
     def reset(self, kind, low_cycles=8):
         """A reset in mid-traffic: anything not yet drained may or may not have reached L2."""
@@ -186,6 +212,18 @@ class Program:
         self.command(CMD_RESET, kind | (low_cycles << 8), len(self.results))
         if kind == RESET_CORE:
             self.segment += 1
+
+    def mode(self, test):
+        """Enter or leave test mode, under all three resets."""
+        for line in list(self.memory.recent):
+            self.memory.forget(line)
+            self.allowed.add(line)
+        self.vpu.core_reset()
+        self.sent_frm = 0
+        self.core_frm = 0
+        self.pending_cycles = 0
+        self.command(CMD_MODE, 1 if test else 0, len(self.results))
+        self.segment += 1
 
     # files
 
@@ -263,21 +301,42 @@ class Program:
                     arch = phys[PERMUTATION[tags[r]]]
                     arch_known = known[PERMUTATION[tags[r]]]
                     all_known = bool(arch_known.all())
-                    words.append((RECORD_REGISTER << 248) | ((0 if all_known else 1) << 8) | r)
-                    data = np.packbits(arch, bitorder="little").tobytes()
-                    for w in range(32):
-                        words.append(int.from_bytes(data[32 * w:32 * w + 32], "little"))
+                    data = np.packbits(arch & arch_known, bitorder="little").tobytes()
+                    mask = np.packbits(arch_known.astype(np.uint8), bitorder="little").tobytes()
+                    head = (RECORD_REGISTER << 248) | ((0 if all_known else 1) << 8) | r
+                    if not FULL_IMAGES:
+                        words.append(head | (1 << 9) | (fnv1a(data) << 64))
+                    else:
+                        words.append(head)
+                        for w in range(32):
+                            words.append(int.from_bytes(data[32 * w:32 * w + 32], "little"))
                     if not all_known:
-                        mask = np.packbits(arch_known.astype(np.uint8), bitorder="little").tobytes()
                         for w in range(32):
                             words.append(int.from_bytes(mask[32 * w:32 * w + 32], "little"))
-        for line in sorted(self.memory.written | self.allowed):
-            if line in area_lines:
-                continue
-            known = self.memory.known[line]
-            mask = sum(1 << b for b in range(32) if known[b])
-            words.append((RECORD_LINE << 248) | ((line << 5) << 208) | mask)
-            words.append(int.from_bytes(bytes(self.memory.lines[line]), "little"))
+        # runs of consecutive lines: a head, the data, then byte masks if any byte is unknown
+        # short gaps between stores join a run with their untouched contents, so an overrun into
+        # a gap still shows as a content mismatch
+        lines = [line for line in sorted(self.memory.written | self.allowed) if line not in area_lines]
+        runs = []
+        for line in lines:
+            full = all(self.memory.known[line])
+            if runs and runs[-1][2] == full and 0 <= line - (runs[-1][0] + len(runs[-1][1])) <= 2:
+                gap = range(runs[-1][0] + len(runs[-1][1]), line)
+                if not any(g in area_lines for g in gap):
+                    for g in gap:
+                        self.memory.line(g)
+                        runs[-1][1].append(g)
+                    runs[-1][1].append(line)
+                    continue
+            runs.append((line, [line], full))
+        for first, members, full in runs:
+            words.append((RECORD_RUN << 248) | ((first << 5) << 208) | ((0 if full else 1) << 32) | len(members))
+            for line in members:
+                words.append(int.from_bytes(bytes(self.memory.lines[line]), "little"))
+            if not full:
+                for line in members:
+                    known = self.memory.known[line]
+                    words.append(sum(1 << b for b in range(32) if known[b]))
         runs = []
         for line in sorted(area_lines):
             if runs and runs[-1][0] + runs[-1][1] == line:

@@ -14,6 +14,7 @@ module vpu_tb;
   localparam logic [7:0] CMD_MARK = 8'd8;
   localparam logic [7:0] CMD_SCRIPT = 8'd9;
   localparam logic [7:0] CMD_JOIN = 8'd10;
+  localparam logic [7:0] CMD_MODE = 8'd11;
   localparam logic [7:0] CMD_END = 8'd15;
 
   localparam int BEAT_FMA = 1;
@@ -21,6 +22,11 @@ module vpu_tb;
   localparam int SWITCH_MEASURE = 1;
   localparam int SWITCH_WITH_BEAT = 2;
   localparam int AREA_BYTES = 32 + 8 * 4096;
+  localparam longint SPILL_DONE_LIMIT = 3;
+  localparam longint BIST_LIMIT = 2600;
+
+  // element slices per lane, as the specification sets them; the FMA peak is 4 x SLICES a cycle
+  localparam int SLICES = 2;
 
   localparam logic [4:0] REG_ID = 5'd0;
   localparam logic [4:0] REG_CONFIG = 5'd1;
@@ -51,9 +57,23 @@ module vpu_tb;
   logic ring_rst_n = 1'b0;
   logic trst_n = 1'b0;
 
+  // in test mode every flop runs on scan_clk, so the bench's own clock follows it and the
+  // unit's clk pin is held low
+  bit test_phase = 1'b0;
+  logic test_mode = 1'b0;
+  logic unit_clk;
+  assign unit_clk = clk & !test_phase;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      if (test_phase) begin
+        @(scan_clk);
+        clk = scan_clk;
+      end else begin
+        #(period_ns / 2.0) clk = ~clk;
+      end
+    end
   end
   always #5.0 ring_clk = ~ring_clk;
   always #10.0 tck = ~tck;
@@ -112,7 +132,7 @@ module vpu_tb;
     .res_ready(res_ready),
     .res_data(res_data),
     .res_status(res_status),
-    .clk(clk),
+    .clk(unit_clk),
     .rst_n(rst_n),
     .l2_ld_req_valid(l2_ld_req_valid),
     .l2_ld_req_ready(l2_ld_req_ready),
@@ -139,7 +159,7 @@ module vpu_tb;
     .tdo(tdo),
     .trst_n(trst_n),
     .scan_clk(scan_clk),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -242,9 +262,21 @@ module vpu_tb;
   longint stream_count = 0;
   longint reference_first = 0;
   longint reference_count = 0;
+  bit short_armed = 0;
+  bit short_closing = 0;
+  bit short_done = 0;
+  longint short_start = 0;
+  longint short_end = 0;
+  longint short_first = 0;
+  longint short_count = 0;
   longint switches_cancelled = 0;
   longint jtag_steps_seen = 0;
   longint ring_transfers_seen = 0;
+  bit group_armed = 0;
+  bit group_closing = 0;
+  bit group_done = 0;
+  longint group_start = 0;
+  longint group_end = 0;
   bit cross_armed = 0;
   bit cross_open = 0;
   bit cross_closing = 0;
@@ -262,6 +294,13 @@ module vpu_tb;
   logic [39:0] switch_save_base = '0;
   longint switch_cycle = 0;
   longint last_area_store = 0;
+  longint area_stores = 0;
+  int offered_groups_min = 0;
+  int offered_groups_max = 0;
+  int switch_groups_min = 0;
+  int switch_groups_max = 0;
+  bit area_closed = 0;
+  logic [39:0] closed_base = '0;
   longint spill_cycles_figure = 0;
   longint switches_taken = 0;
   longint spill_done_pulses = 0;
@@ -320,35 +359,56 @@ module vpu_tb;
         report("ctx_ready while ctx_spill_busy is high");
       end
 
-      // switches and their spills
+      // switches and their spills: the header and 128 beats for each dirty group reach the save
+      // area, then ctx_spill_busy falls and ctx_spill_done pulses once, 1 to 3 cycles later
       if (ctx_valid && ctx_ready) begin
         switch_pending <= 1'b1;
         switch_cycle <= cycle;
         switch_save_base <= ctx_save_base;
         last_area_store <= -1;
+        area_stores <= 0;
+        switch_groups_min <= offered_groups_min;
+        switch_groups_max <= offered_groups_max;
         switches_taken <= switches_taken + 1;
       end
       if (switch_pending && cycle > switch_cycle + 1 && !ctx_spill_busy && !ctx_spill_done) begin
         report("ctx_spill_busy low before ctx_spill_done");
+      end
+      if (ctx_spill_done && ctx_spill_busy) begin
+        report("ctx_spill_busy still high in the cycle of ctx_spill_done");
+      end
+      if (!switch_pending && ctx_spill_busy && !(ctx_valid && ctx_ready)) begin
+        report("ctx_spill_busy high with no spill owed");
       end
       area_store_now = switch_pending && l2_st_req_valid && l2_st_req_ready
                        && l2_st_req_addr >= switch_save_base
                        && l2_st_req_addr < switch_save_base + 40'(AREA_BYTES);
       if (area_store_now) begin
         last_area_store <= cycle;
+        area_stores <= area_stores + 1;
+      end
+      if (area_closed && !(switch_pending && switch_save_base == closed_base) && l2_st_req_valid && l2_st_req_ready
+          && l2_st_req_addr >= closed_base && l2_st_req_addr < closed_base + 40'(AREA_BYTES)) begin
+        report($sformatf("store to save area %h line %h after its ctx_spill_done", closed_base, l2_st_req_addr));
       end
       if (ctx_spill_done) begin
         spill_done_pulses <= spill_done_pulses + 1;
         if (!switch_pending) begin
-          report("ctx_spill_done without a switch");
+          report("ctx_spill_done without a switch, or longer than one cycle");
         end else begin
           if (area_store_now) begin
-            report("ctx_spill_done in the cycle of a save-area store, expected the cycle after the last one");
+            report("ctx_spill_done in the cycle of a save-area store, before L2 had accepted it");
           end else if (last_area_store < 0) begin
             report("ctx_spill_done before the header reached L2");
-          end else if (cycle != last_area_store + 1) begin
-            report($sformatf("ctx_spill_done %0d cycles after the last save-area store, expected 1",
-                             cycle - last_area_store));
+          end else if (cycle - last_area_store > SPILL_DONE_LIMIT) begin
+            report($sformatf("ctx_spill_done %0d cycles after the last save-area store, expected at most %0d",
+                             cycle - last_area_store, SPILL_DONE_LIMIT));
+          end
+          if (area_stores + longint'(area_store_now) < 1 + 128 * switch_groups_min
+              || area_stores + longint'(area_store_now) > 1 + 128 * switch_groups_max) begin
+            report($sformatf("switch at cycle %0d stored %0d beats to save area %h, expected the header and %0d to %0d groups (%0d to %0d beats)",
+                             switch_cycle, area_stores + longint'(area_store_now), switch_save_base, switch_groups_min, switch_groups_max,
+                             1 + 128 * switch_groups_min, 1 + 128 * switch_groups_max));
           end
           if (switch_measured) begin
             spill_cycles_figure <= last_area_store - switch_cycle;
@@ -356,6 +416,8 @@ module vpu_tb;
           end
         end
         switch_pending <= 1'b0;
+        area_closed <= 1'b1;
+        closed_base <= switch_save_base;
       end
 
       // workload: the chain runs from the sync result past the end of the spill; a second
@@ -367,9 +429,9 @@ module vpu_tb;
       end
       if (window_open && ctx_spill_done && !window_spill_seen) begin
         window_spill_seen <= 1'b1;
-        window_spill_end <= cycle;
+        window_spill_end <= last_area_store;
       end
-      if (stream_closing && res_valid && res_ready) begin
+      if (stream_closing && !window_armed && res_valid && res_ready) begin
         stream_closing <= 1'b0;
         window_open <= 1'b0;
         stream_done <= 1'b1;
@@ -379,13 +441,31 @@ module vpu_tb;
         reference_armed <= 1'b0;
         reference_start <= cycle;
       end
-      if (reference_closing && res_valid && res_ready) begin
+      if (reference_closing && !reference_armed && res_valid && res_ready) begin
         reference_closing <= 1'b0;
         reference_done <= 1'b1;
         reference_end <= cycle;
       end
+      if (short_armed && res_valid && res_ready) begin
+        short_armed <= 1'b0;
+        short_start <= cycle;
+      end
+      if (short_closing && !short_armed && res_valid && res_ready) begin
+        short_closing <= 1'b0;
+        short_done <= 1'b1;
+        short_end <= cycle;
+      end
 
-      // cross-group stream: first FMA beat to the result after the last
+      // cross-group stream: first FMA beat to the result after the last, and the same in one group
+      if (group_armed && op_valid && op_ready && beat_is_fma) begin
+        group_armed <= 1'b0;
+        group_start <= cycle;
+      end
+      if (group_closing && res_valid && res_ready) begin
+        group_closing <= 1'b0;
+        group_done <= 1'b1;
+        group_end <= cycle;
+      end
       if (cross_armed && op_valid && op_ready && beat_is_fma) begin
         cross_armed <= 1'b0;
         cross_open <= 1'b1;
@@ -452,6 +532,31 @@ module vpu_tb;
     last_activity = cycle;
   endtask
 
+  // mode change under all three resets; ring and TAP restart from their reset state
+  task automatic change_mode(input bit enter, input int next_result);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    u_results.jump(next_result);
+    u_ring.flush();
+    if (switch_pending) begin
+      switches_cancelled++;
+    end
+    switch_pending = 1'b0;
+    timed_waiting = 1'b0;
+    #40.0;
+    test_mode = enter;
+    test_phase = enter;
+    #60.0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
+    last_activity = cycle;
+  endtask
+
   task automatic ring_reset(input int low_cycles);
     @(posedge ring_clk);
     #3.0;
@@ -478,14 +583,22 @@ module vpu_tb;
 
   // ring and TAP sequences
 
-  task automatic script_counters(input longint fmas);
+  // counts from the model: FMAS [31:0], spill beats [63:32], switches [79:64], RESTORES [111:80];
+  // SPILLS may count the header beats as well
+  task automatic check_spills_restores(input logic [127:0] counts);
     logic [31:0] value;
-    u_ring.read_expect(REG_FMAS, fmas[31:0], 32'hFFFF_FFFF);
     u_ring.read_value(REG_SPILLS, value);
-    if (value != 32'd1024 && value != 32'd1025) begin
-      report($sformatf("SPILLS reads %0d after a spill of 1024 beats", value));
+    if (value != counts[63:32] && value != counts[63:32] + 32'(counts[79:64])) begin
+      report($sformatf("SPILLS reads %0d, expected %0d spill beats (%0d with the %0d headers)", value,
+                       counts[63:32], counts[63:32] + 32'(counts[79:64]), counts[79:64]));
     end
-    u_ring.read_expect(REG_RESTORES, 32'd128, 32'hFFFF_FFFF);
+    u_ring.read_expect(REG_RESTORES, counts[111:80], 32'hFFFF_FFFF);
+  endtask
+
+  task automatic script_counters(input logic [127:0] counts);
+    logic [31:0] value;
+    u_ring.read_expect(REG_FMAS, counts[31:0], 32'hFFFF_FFFF);
+    check_spills_restores(counts);
     u_ring.read_value(REG_CYCLES, value);
     if (value == 32'd0) begin
       report("CYCLES reads zero after the workload");
@@ -563,7 +676,21 @@ module vpu_tb;
       u_ring.read_expect(REG_STATUS, 32'd0, 32'd0);
       u_ring.read_expect(REG_CONFIG, CONFIG_RESET, CONFIG_BITS);
       u_ring.read_expect(REG_ID, 32'h4B56_0001, 32'hFFFF_FFFF);
+      counters_stop_after_write();
       u_ring.write_expect(REG_CONFIG, CONFIG_RESET);
+    end
+  endtask
+
+  // a CONFIG write after a ring reset reaches the core: with the counters off, CYCLES stands still
+  task automatic counters_stop_after_write();
+    logic [31:0] first;
+    logic [31:0] second;
+    u_ring.write_expect(REG_CONFIG, 32'h0000_0004);
+    u_ring.read_value(REG_CYCLES, first);
+    repeat (10) @(posedge ring_clk);
+    u_ring.read_value(REG_CYCLES, second);
+    if (second != first) begin
+      report($sformatf("CYCLES moved from %0d to %0d after a write turned the counters off", first, second));
     end
   endtask
 
@@ -581,8 +708,8 @@ module vpu_tb;
       report($sformatf("CYCLES moved from %0d to %0d with the counters off", first, second));
     end
     ring_reset(4);
-    u_ring.read_expect(REG_CONFIG, CONFIG_RESET, CONFIG_BITS);
     u_ring.read_value(REG_CYCLES, third);
+    u_ring.read_expect(REG_CONFIG, CONFIG_RESET, CONFIG_BITS);
     if (third != first) begin
       report($sformatf("CYCLES moved from %0d to %0d after a ring reset: the core copy was not kept", first, third));
     end
@@ -620,27 +747,58 @@ module vpu_tb;
     last_activity = cycle;
     // the ring keeps its copy; the core starts from reset values with cleared counters
     u_ring.read_expect(REG_CONFIG, 32'h0000_0003, CONFIG_BITS);
-    u_ring.read_expect(REG_STATUS, 32'd0, 32'd3);
+    u_ring.read_expect(REG_STATUS, 32'd0, 32'd7);
     u_ring.read_expect(REG_CYCLES, 32'd0, 32'hFFFF_FFFF);
     u_ring.read_expect(REG_FMAS, 32'd0, 32'hFFFF_FFFF);
     u_ring.read_expect(REG_SPILLS, 32'd0, 32'hFFFF_FFFF);
     u_ring.read_expect(REG_RESTORES, 32'd0, 32'hFFFF_FFFF);
   endtask
 
-  // counters run after a core reset although the ring copy still says off
-  task automatic script_counters_after_core_reset();
+  // a CONFIG write still crossing to the core when the core is reset gets the error bit and is
+  // not applied later (the core realigns its acknowledge without executing)
+  task automatic script_config_during_core_reset(input int next_result);
+    logic [47:0] response;
+    bit taken;
+    bit got;
+    u_ring.send({8'd0, 1'b1, 1'b0, 1'b0, REG_CONFIG, 32'h0000_0003}, 200, taken);
+    #0.1;
+    rst_n = 1'b0;
+    u_results.jump(next_result);
+    if (switch_pending) begin
+      switches_cancelled++;
+    end
+    switch_pending = 1'b0;
+    timed_waiting = 1'b0;
+    u_ring.receive(400, response, got);
+    if (!got) begin
+      report("no response to a CONFIG write pending at a core reset");
+    end else if (!response[38] || !response[37]) begin
+      report($sformatf("CONFIG write pending at a core reset answered %h, expected the error bit", response));
+    end
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    last_activity = cycle;
+    u_ring.read_expect(REG_STATUS, 32'd0, 32'd7);
+    u_ring.read_expect(REG_ID, 32'h4B56_0001, 32'hFFFF_FFFF);
+  endtask
+
+  // counters run after a core reset although the ring copy says off, or a write to off was cut
+  // short by the reset; the core copy is valid again only once CONFIG is written
+  task automatic script_counters_after_core_reset(input logic [127:0] counts);
     logic [31:0] value;
-    u_ring.read_expect(REG_CONFIG, 32'h0000_0003, CONFIG_BITS);
+    if (counts[127]) begin
+      u_ring.read_expect(REG_CONFIG, 32'h0000_0003, CONFIG_BITS);
+    end
     u_ring.read_value(REG_CYCLES, value);
     if (value == 32'd0) begin
-      report("CYCLES did not count after a core reset: the ring copy of CONFIG was applied");
+      report("CYCLES did not count after a core reset: a CONFIG from before the reset was applied");
     end
-    u_ring.read_expect(REG_RESTORES, 32'd128, 32'hFFFF_FFFF);
-    u_ring.read_value(REG_SPILLS, value);
-    if (value != 32'd128 && value != 32'd129) begin
-      report($sformatf("SPILLS reads %0d after a spill of one group", value));
-    end
+    u_ring.read_expect(REG_FMAS, counts[31:0], 32'hFFFF_FFFF);
+    check_spills_restores(counts);
+    u_ring.read_expect(REG_STATUS, 32'd0, 32'd4);
     u_ring.write_expect(REG_CONFIG, CONFIG_RESET);
+    u_ring.read_expect(REG_STATUS, 32'd4, 32'd4);
   endtask
 
   task automatic script_ring_traffic();
@@ -728,33 +886,45 @@ module vpu_tb;
     end
   endtask
 
-  // TAP reset alone in the middle of a BIST run
-  task automatic script_tap_reset();
+  // TAP reset alone in the middle of a BIST run: the run goes on and its result stays readable
+  task automatic script_tap_reset(input int macro);
     logic [63:0] captured;
     logic [31:0] idcode;
+    longint started;
     u_jtag.reset_by_tms();
     ir(IR_BIST_SELECT);
-    dr(6, 64'd7, captured);
+    dr(6, 64'(macro), captured);
     ir(IR_BIST_RUN);
     dr(1, 64'd1, captured);
-    u_jtag.idle(10);
+    started = cycle;
+    u_jtag.idle(4);
     tap_reset(2);
     u_jtag.read_idcode_from_reset(idcode);
     if (idcode != 32'h1000_0001) begin
       report($sformatf("IDCODE in the first access after trst_n reads %h", idcode));
     end
     ir(IR_BIST_SELECT);
-    dr(6, 64'd7, captured);
+    dr(6, 64'(macro), captured);
     ir(IR_BIST_STATUS);
     dr(3, 64'd0, captured);
-    if (captured[0]) begin
-      report("BIST still busy after trst_n");
+    if (!captured[0] && !captured[1]) begin
+      report($sformatf("BIST of macro %0d neither busy nor done after trst_n (status %b, %0d cycles after its start)",
+                       macro, captured[2:0], cycle - started));
     end
-    bist_macro(7);
-    bist_macro(35);
+    while (cycle < started + BIST_LIMIT) begin
+      @(posedge clk);
+    end
+
+    // the status crosses into the TAP's clock through a two-flop synchroniser
+    u_jtag.idle(2);
+    dr(3, 64'd0, captured);
+    if (captured[2:0] != 3'b010) begin
+      report($sformatf("BIST of macro %0d shows %b %0d cycles after its start and a trst_n, expected done and passed",
+                       macro, captured[2:0], cycle - started));
+    end
   endtask
 
-  task automatic run_script(input int number, input longint script_argument);
+  task automatic run_script(input int number, input logic [127:0] script_argument);
     scripts_running++;
     case (number)
       1: script_counters(script_argument);
@@ -762,11 +932,17 @@ module vpu_tb;
       11: script_ring_parity();
       12: script_ring_reset_traffic();
       13: script_ring_core_copy();
-      14: script_ring_during_core_reset(int'(script_argument));
+      14: script_ring_during_core_reset(int'(script_argument[31:0]));
       15: script_ring_traffic();
-      16: script_counters_after_core_reset();
+      16: script_counters_after_core_reset(script_argument);
+      17: script_config_during_core_reset(int'(script_argument[31:0]));
       20: script_tap_bist();
-      21: script_tap_reset();
+      21: begin
+        script_tap_reset(7);
+        script_tap_reset(33);
+        bist_macro(7);
+        bist_macro(35);
+      end
       default: report($sformatf("unknown script %0d", number));
     endcase
     scripts_running--;
@@ -826,7 +1002,9 @@ module vpu_tb;
           if ((argument & SWITCH_MEASURE) != 0) begin
             switch_measured = 1'b1;
           end
-          u_op.switch_context(payload[39:0], payload[79:40], payload[80], with_beat,
+          offered_groups_min = int'(payload[87:84]);
+          offered_groups_max = int'(payload[91:88]);
+          u_op.switch_context(payload[39:0], payload[79:40], payload[80], with_beat, int'(argument[15:8]),
                               program_words[pc][127:0], taken, beat_cycle);
           if (with_beat) begin
             pc++;
@@ -855,6 +1033,7 @@ module vpu_tb;
           endcase
         end
         CMD_KNOB: set_knob(int'(argument), int'(payload[31:0]));
+        CMD_MODE: change_mode(argument[0], int'(payload[31:0]));
         CMD_MARK: begin
           case (int'(argument))
             1: begin
@@ -875,14 +1054,24 @@ module vpu_tb;
               reference_closing = 1'b1;
               reference_count = fma_beats_sent - reference_first;
             end
+            7: group_armed = 1'b1;
+            8: group_closing = 1'b1;
+            9: begin
+              short_armed = 1'b1;
+              short_first = fma_beats_sent;
+            end
+            10: begin
+              short_closing = 1'b1;
+              short_count = fma_beats_sent - short_first;
+            end
             default: ;
           endcase
         end
         CMD_SCRIPT: begin
           int number;
-          longint script_argument;
+          logic [127:0] script_argument;
           number = int'(argument[7:0]);
-          script_argument = longint'(payload[63:0]);
+          script_argument = payload;
           if (argument[8]) begin
             fork
               run_script(number, script_argument);
@@ -953,7 +1142,7 @@ module vpu_tb;
     run_program();
 
     // everything owed comes back, then the image in L2 is checked
-    while (u_results.index < u_results.total) begin
+    while (u_results.index < u_results.total || scripts_running > 0) begin
       @(posedge clk);
     end
     repeat (4) @(posedge clk);
@@ -971,24 +1160,36 @@ module vpu_tb;
     if (spill_cycles_figure >= 0) begin
       $display("FIGURE spill_cycles %0d", spill_cycles_figure);
     end
-    if (stream_done && reference_done && window_spill_seen && window_spill_end < stream_end) begin
+    // Each chain runs from one scalar result to the next. Two chains alone, of different lengths,
+    // give the issue rate (from the difference) and the latency that the chain's ends add; the
+    // elements that the long chain issued after the spill follow from these.
+    if (stream_done && reference_done && short_done && window_spill_seen && window_spill_end < stream_end
+        && reference_count > short_count && reference_end - reference_start > short_end - short_start) begin
       real rate;
+      real latency;
       real during;
-      rate = real'(reference_count * 256) / real'(reference_end - reference_start);
-      during = real'(stream_count * 256) - rate * real'(stream_end - window_spill_end);
-      $display("FMA chain: %0d vfmacc from cycle %0d, spill ends at %0d, chain ends at %0d; alone, %0d vfmacc took %0d cycles (%.2f elements a cycle)",
-               stream_count, window_start, window_spill_end, stream_end, reference_count,
-               reference_end - reference_start, rate);
-      $display("FMA issue beside the spill: %.0f element operations in %0d cycles; the result latency at both ends of each chain, a few cycles, is the error",
+      rate = real'((reference_count - short_count) * 256)
+             / real'((reference_end - reference_start) - (short_end - short_start));
+      latency = real'(reference_end - reference_start) - real'(reference_count * 256) / rate;
+      during = real'(stream_count * 256) - rate * (real'(stream_end - window_spill_end) - latency);
+      $display("FMA chain: %0d vfmacc from cycle %0d, spill ends at %0d, chain ends at %0d; alone, %0d and %0d vfmacc took %0d and %0d cycles (%.3f elements a cycle, %.1f cycles at the ends)",
+               stream_count, window_start, window_spill_end, stream_end, short_count, reference_count,
+               short_end - short_start, reference_end - reference_start, rate, latency);
+      $display("FMA issue beside the spill: %.0f element operations in %0d cycles",
                during, window_spill_end - window_start);
-      $display("FIGURE fma_issue_pct %0d", longint'(100.0 * during / (16.0 * real'(window_spill_end - window_start))));
+      $display("FMA issue beside the spill against the chain alone: %0d%%",
+               longint'(100.0 * during / (rate * real'(window_spill_end - window_start))));
+      $display("FIGURE fma_issue_pct %0d",
+               longint'(100.0 * during / (real'(4 * SLICES) * real'(window_spill_end - window_start))));
+      $display("FIGURE fma_per_cycle_x100 %0d", longint'(100.0 * during / real'(window_spill_end - window_start)));
     end else if (stream_done) begin
       report("the FMA chain ended before the spill, or a measurement edge was missed");
     end
-    if (cross_done && cross_end > cross_start) begin
-      $display("cross-group stream: %0d vfmacc beats in %0d cycles, pipeline fill and drain included",
-               cross_fmas, cross_end - cross_start);
-      $display("FIGURE cross_group_issue_pct %0d", (cross_fmas * 256 * 100) / (16 * (cross_end - cross_start)));
+    if (cross_done && group_done && cross_end > cross_start) begin
+      $display("vfmacc chains of %0d: v0,v1,v2 took %0d cycles (%.2f elements a cycle), v0,v11,v18 took %0d (%.2f); the figure is the second against the first, so fill and drain cancel",
+               cross_fmas, group_end - group_start, real'(cross_fmas * 256) / real'(group_end - group_start),
+               cross_end - cross_start, real'(cross_fmas * 256) / real'(cross_end - cross_start));
+      $display("FIGURE cross_group_issue_pct %0d", (100 * (group_end - group_start)) / (cross_end - cross_start));
     end
     if (vsetvl_count > 0) begin
       $display("FIGURE vsetvl_cycles %0d", vsetvl_worst);

@@ -229,6 +229,15 @@ module vpu_tb_l2 (
     return (element % 4) * 2048 + (element / 4) * width + offset;
   endfunction
 
+  function automatic logic [63:0] fnv1a(input logic [8191:0] bits);
+    logic [63:0] value;
+    value = 64'hCBF2_9CE4_8422_2325;
+    for (int b = 0; b < 1024; b++) begin
+      value = (value ^ {56'd0, bits[8*b +: 8]}) * 64'h0000_0100_0000_01B3;
+    end
+    return value;
+  endfunction
+
   task automatic check_final(input string path, output int failures);
     int index;
     int errors_at_start;
@@ -274,6 +283,8 @@ module vpu_tb_l2 (
         while (check_words[index][255:248] == 8'h03) begin
           int r;
           bit has_mask;
+          bit hashed;
+          int data_words;
           logic [1:0] tag;
           logic [255:0] image [0:31];
           logic [8191:0] arch;
@@ -281,18 +292,24 @@ module vpu_tb_l2 (
           logic [8191:0] care;
           r = int'(check_words[index][4:0]);
           has_mask = check_words[index][8];
+          hashed = check_words[index][9];
+          data_words = hashed ? 0 : 32;
           tag = header[2*r +: 2];
           for (int w = 0; w < 32; w++) begin
             image[w] = read_line(base[39:5] + 35'd1 + 35'(128 * (r / 4) + 32 * (r % 4) + w));
-            expected_arch[256*w +: 256] = check_words[index + 1 + w];
-            care[256*w +: 256] = has_mask ? check_words[index + 33 + w] : {256{1'b1}};
+            expected_arch[256*w +: 256] = hashed ? '0 : check_words[index + 1 + w];
+            care[256*w +: 256] = has_mask ? check_words[index + 1 + data_words + w] : {256{1'b1}};
           end
           for (int a = 0; a < 8192; a++) begin
             int p;
             p = physical_bit(tag, a);
             arch[a] = image[(p % 2048) / 64][64 * (p / 2048) + p % 64];
           end
-          if (((arch ^ expected_arch) & care) != '0) begin
+          if (hashed) begin
+            if (fnv1a(arch & care) != check_words[index][127:64]) begin
+              report($sformatf("save area %h register v%0d (tag %0d) differs from the model", base, r, tag));
+            end
+          end else if (((arch ^ expected_arch) & care) != '0) begin
             for (int a = 0; a < 8192; a++) begin
               if (care[a] && arch[a] != expected_arch[a]) begin
                 report($sformatf("save area %h register v%0d (tag %0d) first differs at bit %0d",
@@ -301,8 +318,32 @@ module vpu_tb_l2 (
               end
             end
           end
-          index += has_mask ? 65 : 33;
+          index += 1 + data_words + (has_mask ? 32 : 0);
         end
+      end else if (head[255:248] == 8'h05) begin
+        int count;
+        bit has_masks;
+        count = int'(head[31:0]);
+        has_masks = head[32];
+        for (int k = 0; k < count; k++) begin
+          logic [34:0] line;
+          logic [255:0] expected;
+          logic [255:0] actual;
+          logic [31:0] known;
+          line = head[247:213] + 35'(k);
+          expected = check_words[index + 1 + k];
+          known = has_masks ? check_words[index + 1 + count + k][31:0] : 32'hFFFF_FFFF;
+          actual = read_line(line);
+          allowed[line] = 1'b1;
+          for (int b = 0; b < 32; b++) begin
+            if (known[b] && actual[8*b +: 8] != expected[8*b +: 8]) begin
+              report($sformatf("line %h byte %0d is %h, expected %h (line %h, expected %h)",
+                               {line, 5'd0}, b, actual[8*b +: 8], expected[8*b +: 8], actual, expected));
+              break;
+            end
+          end
+        end
+        index += 1 + (has_masks ? 2 * count : count);
       end else if (head[255:248] == 8'h04) begin
         for (int k = 0; k < int'(head[31:0]); k++) begin
           allowed[head[247:213] + 35'(k)] = 1'b1;

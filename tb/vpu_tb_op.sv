@@ -72,34 +72,36 @@ module vpu_tb_op (
     op_valid = 1'b0;
   endtask
 
-  // a switch, optionally offered together with the next operation beat
+  // a switch, with the next operation's beat offered in the same cycle or beat_delay cycles later;
+  // such a beat belongs to the incoming context, so it may be taken before the switch
   task automatic switch_context(input logic [39:0] save_base, input logic [39:0] restore_base,
-                                input logic fresh, input bit with_beat, input logic [127:0] beat,
-                                output longint switch_cycle, output longint beat_cycle);
+                                input logic fresh, input bit with_beat, input int beat_delay,
+                                input logic [127:0] beat, output longint switch_cycle,
+                                output longint beat_cycle);
     bit switch_taken;
     bit beat_taken;
     bit switch_now;
     bit beat_now;
+    int waited;
     align();
     ctx_valid = 1'b1;
     ctx_save_base = save_base;
     ctx_restore_base = restore_base;
     ctx_fresh = fresh;
-    if (with_beat) begin
-      op_valid = 1'b1;
-      op_data = beat;
-    end
     switch_taken = 1'b0;
     beat_taken = !with_beat;
     beat_cycle = 0;
+    waited = 0;
     while (!switch_taken || !beat_taken) begin
+      if (with_beat && !beat_taken && waited == beat_delay) begin
+        op_valid = 1'b1;
+        op_data = beat;
+      end
       @(negedge clk);
       switch_now = rst_n && ctx_valid && ctx_ready;
       beat_now = rst_n && op_valid && op_ready;
-      if (beat_now && !switch_taken && !switch_now) begin
-        report("operation beat taken before the switch offered with it");
-      end
       after_edge();
+      waited++;
       if (switch_now) begin
         switch_taken = 1'b1;
         switch_cycle = cycle;

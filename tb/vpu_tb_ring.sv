@@ -18,7 +18,6 @@ module vpu_tb_ring (
   logic [47:0] received [$];
   logic [47:0] held_data = '0;
   logic held = '0;
-  logic reset_seen = '0;
 
   function automatic bit chance(input int percent);
     random_state = random_state ^ (random_state << 13);

@@ -1,6 +1,7 @@
 // Unit bench of the context engine: switch handshake, header write and read, spill
-// beats and their save-area addresses, spill time, restore on first use and a switch
-// to a fresh context. Lanes, load/store unit and L2 are models in the bench.
+// beats and their save-area addresses, spill time, restore on first use, a switch to a
+// fresh context and the dirty bits after a fresh restore and after a core reset. Lanes,
+// load/store unit and L2 are models in the bench.
 module tb_vpu_context;
   import vpu_pkg::*;
 
@@ -50,6 +51,7 @@ module tb_vpu_context;
   logic [LANES-1:0]       spl_ready;
   logic                   imp_valid;
   logic                   imp_raw;
+  logic [LANES-1:0]       imp_pending;
   logic                   bist_en;
   logic [1:0]             bist_sel;
   logic                   bist_ce;
@@ -178,28 +180,46 @@ module tb_vpu_context;
     end
   end
 
-  // load/store unit model for restore words: the lanes take them a cycle later
+  // load/store unit model for restore words: the lanes take them a cycle later, queue
+  // them and write each, in order, 2 to 6 cycles after taking it, as a bank frees up
+  typedef struct {
+    logic [4:0]           r;
+    logic [4:0]           w;
+    logic [BEAT_BITS-1:0] data;
+    int                   due;
+  } lane_word_t;
+
   logic       import_stall;
   int         imported [GROUPS];
   logic [4:0] import_reg;
   logic [4:0] import_word;
   logic [BEAT_BITS-1:0] import_data;
+  lane_word_t lane_queue [$];
 
   assign cx_imp_ready = !import_stall;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     imp_valid <= cx_imp_valid && cx_imp_ready;
     imp_raw <= cx_imp_valid && cx_imp_ready;
     import_reg <= cx_imp_reg;
     import_word <= cx_imp_word;
     import_data <= cx_imp_data;
-    if (imp_valid && imp_raw) begin
-      regs[import_reg][import_word] <= import_data;
-      imported[import_reg / 4] <= imported[import_reg / 4] + 1;
+    if (!rst_n) begin
+      lane_queue.delete();
+    end else begin
+      if (lane_queue.size() != 0 && lane_queue[0].due <= cycle) begin
+        regs[lane_queue[0].r][lane_queue[0].w] <= lane_queue[0].data;
+        imported[lane_queue[0].r / 4] <= imported[lane_queue[0].r / 4] + 1;
+        void'(lane_queue.pop_front());
+      end
+      if (imp_valid && imp_raw) begin
+        lane_queue.push_back('{import_reg, import_word, import_data, cycle + 2 + int'($urandom % 5)});
+      end
     end
+    imp_pending <= (lane_queue.size() != 0) ? '1 : '0;
   end
 
-  // restored bits rise only after all 128 words of the group reached the lanes
+  // restored bits rise only after all 128 words of the group were written in the lanes
   logic [GROUPS-1:0] restored_seen;
   logic              restore_check;
 
@@ -378,7 +398,7 @@ module tb_vpu_context;
     stress = 1'b0;
     ordered_export = 1'b0;
     check("second spill beats", stores.size() == 257);
-    check("fresh context restored", grp_restored == '1);
+    check("fresh context: nothing restored before use", grp_restored == '0);
     bad = 0;
     for (int r = 0; r < 32; r++) begin
       for (int w = 0; w < 32; w++) begin
@@ -391,6 +411,33 @@ module tb_vpu_context;
       end
     end
     check($sformatf("second spill image (%0d bad beats)", bad), bad == 0);
+
+    // The fresh context reads group 3 without writing it. The group is restored without
+    // any load and marked dirty, so that the next switch saves what was read.
+    stores.delete();
+    grp_need = 8'b0000_1000;
+    timeout = 0;
+    while (!grp_restored[3] && timeout < 20) begin
+      check("fresh restore loads nothing", !cx_ld_valid && !cx_imp_valid);
+      @(negedge clk);
+      timeout++;
+    end
+    check("fresh group restored on use", grp_restored == 8'b0000_1000);
+    grp_need = '0;
+    switch_to(BASE_B, BASE_A, 1'b0);
+    timeout = 0;
+    while (!ctx_spill_done && timeout < 2000) begin
+      @(negedge clk);
+      timeout++;
+    end
+    check("group read in a fresh context spilled", stores.size() == 129 && stores[0] == BASE_B);
+    bad = 0;
+    for (int k = 1; k < stores.size(); k++) begin
+      if (((stores[k] - BASE_B - 40'd32) >> 12) != 40'd3) begin
+        bad++;
+      end
+    end
+    check($sformatf("only group 3 spilled (%0d other beats)", bad), bad == 0);
 
     // a core reset in the middle of a spill: every valid output low, bits back to reset
     grp_write = '1;
@@ -408,17 +455,19 @@ module tb_vpu_context;
     rst_n = 1'b1;
     @(negedge clk);
     check("reset state", grp_restored == '1 && !ctx_spill_busy && !ctx_hold && !restore_busy);
+
+    // after rst_n every group counts as dirty, written or not
     grp_write = 8'b0000_0100;
     @(negedge clk);
     grp_write = '0;
     stores.delete();
     switch_to(BASE_A, BASE_B, 1'b1);
     timeout = 0;
-    while (!ctx_spill_done && timeout < 2000) begin
+    while (!ctx_spill_done && timeout < 5000) begin
       @(negedge clk);
       timeout++;
     end
-    check("spill after reset", stores.size() == 129 && stores[0] == BASE_A);
+    check("spill after reset", stores.size() == 1025 && stores[0] == BASE_A);
 
     repeat (5) @(negedge clk);
     if (errors == 0) begin

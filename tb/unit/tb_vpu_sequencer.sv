@@ -1,5 +1,6 @@
 // Unit bench of the sequencer with the result return: decode, reshuffles, cutting into
-// micro-operations, load/store descriptors, illegal operations and vsetvl latency.
+// micro-operations, load/store descriptors (whole-register and mask accesses included),
+// illegal operations, vsetvl latency and the idle state after reset.
 // Lanes, load/store unit and context engine are simple models in the bench.
 module tb_vpu_sequencer;
   import vpu_pkg::*;
@@ -71,7 +72,7 @@ module tb_vpu_sequencer;
     .res_status (res_status)
   );
 
-  // lane model: takes a micro-operation when ready and retires it after a delay, in order
+  // lane model: takes every micro-operation offered and retires it after a delay, in order
   int   cycle;
   int   retire_at [$];
   uop_t seen [$];
@@ -80,6 +81,8 @@ module tb_vpu_sequencer;
   int   errors;
   logic stall_lanes;
   logic [31:0] scalar_value [LANES];
+  int   lane_held;
+  logic lanes_room;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -87,8 +90,8 @@ module tb_vpu_sequencer;
     scl_valid <= '0;
     fflags_set <= '0;
     if (uop_valid) begin
-      if (lane_uop_ready != '1) begin
-        $error("uop_valid while a lane is not ready");
+      if (!lanes_room) begin
+        $error("uop_valid while the registered AND of the lanes' ready is low");
         errors++;
       end
       seen.push_back(uop);
@@ -122,7 +125,26 @@ module tb_vpu_sequencer;
     end
   end
 
-  assign lane_uop_ready = stall_lanes ? 4'b0000 : 4'b1111;
+  // The lanes' queue as the specification has it: five entries, ready a flop that is high
+  // with two of them free, drained here one a cycle unless the lanes are stalled. The
+  // registered AND of the four ready is the one that the sequencer keeps.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_held <= 0;
+      lane_uop_ready <= '0;
+      lanes_room <= 1'b0;
+    end else begin
+      int held;
+      held = lane_held + int'(uop_valid) - int'(lane_held != 0 && !stall_lanes);
+      if (held > 5) begin
+        $error("the lanes' micro-operation queue overflows");
+        errors++;
+      end
+      lane_held <= held;
+      lane_uop_ready <= (held <= 3) ? '1 : '0;
+      lanes_room <= &lane_uop_ready;
+    end
+  end
   assign lane_busy = (retire_at.size() != 0) ? 4'b1111 : 4'b0000;
 
   // load/store model: takes descriptors, busy for a few cycles
@@ -385,6 +407,38 @@ module tb_vpu_sequencer;
           && seen[1].elem_base == 14'd0 && descs.size() == 2 && descs[0].eew == 2'd2
           && descs[0].elems == 14'd256 && descs[1].addr == 40'h4400);
 
+    // vs4r and vl4re32 cover four registers
+    seen.delete();
+    descs.delete();
+    send({3'd3, 1'b0, 2'b00, 1'b1, 5'b01000, 5'd10, 3'b000, 5'd8, 7'b0100111}, 64'h8000, 0, t);
+    drain();
+    check("vs4r", seen.size() == 4 && seen[3].vs2 == 5'd11 && seen[3].last && descs.size() == 4
+          && descs[3].addr == 40'h8c00);
+    results.delete();
+    seen.delete();
+    send({3'd3, 1'b0, 2'b00, 1'b1, 5'b01000, 5'd10, 3'b110, 5'd4, 7'b0000111}, 64'h8000, 0, t);
+    drain();
+    check("vl4re32", results.size() == 0 && seen.size() == 4 && seen[0].vd == 5'd4 && seen[3].vd == 5'd7);
+
+    // mask load and store at vl 1001 move 126 whole bytes; v3 is reshuffled to the mask
+    // layout first, because its tail is kept
+    send(vsetvli(5'd1, 5'd2, vt(0, 3)), 64'd1001, 0, t);
+    drain();
+    seen.delete();
+    descs.delete();
+    send(vmem(1'b0, 2'b00, 1'b1, 5'b01011, 3'b000, 5'd3), 64'h9000, 0, t);
+    drain();
+    n = seen.size();
+    check("vlm", n == 2 && seen[0].kind == UOP_RESHUFFLE && seen[n-1].kind == UOP_IMPORT
+          && seen[n-1].vl == 14'd1008 && descs.size() == 2 && descs[1].eew == EEW_MASK
+          && descs[1].elems == 14'd1008);
+    seen.delete();
+    descs.delete();
+    send(vmem(1'b1, 2'b00, 1'b1, 5'b01011, 3'b000, 5'd3), 64'h9400, 0, t);
+    drain();
+    check("vsm", seen.size() == 1 && seen[0].kind == UOP_EXPORT && seen[0].vl == 14'd1008
+          && descs.size() == 1 && descs[0].elems == 14'd1008);
+
     // overlap of a kept destination with a narrow source is illegal
     send(vsetvli(5'd1, 5'd2, vt(1, 0)), 64'd10, 0, t);
     drain();
@@ -478,6 +532,19 @@ module tb_vpu_sequencer;
     drain();
     check("chained FMAs", seen.size() == 2 && seen_at[1] - seen_at[0] < 6);
 
+    // Stalled lanes: the queue fills, ready falls, and the sequencer stops with at most
+    // the two micro-operations that its register lets through; nothing is lost after.
+    seen.delete();
+    stall_lanes = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      send(opv(6'b000000, 1'b1, 5'(8 + i), 5'(16 + i), 3'b000, 5'(i)), 0, 0, t);
+    end
+    repeat (20) @(negedge clk);
+    check("stalled lanes stop the sequencer", seen.size() >= 4 && seen.size() <= 5);
+    stall_lanes = 1'b0;
+    drain();
+    check("all micro-operations after the stall", seen.size() == 8);
+
     // a switch: an operation taken while ctx_hold is high waits for the new header
     send(vsetvli(5'd1, 5'd0, vt(2, 2)), 0, 0, t);
     drain();
@@ -524,6 +591,7 @@ module tb_vpu_sequencer;
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
     check("reset state", hdr_state == {14'd0, 1'b1, 8'd0, 64'd0});
+    check("idle from the first cycle after reset", seq_idle && !cnt_busy);
     results.delete();
     seen.delete();
     send(vsetvli(5'd1, 5'd2, vt(0, 3)), 64'd5000, 0, t);

@@ -3,7 +3,10 @@
 // The bench fills the registers through restore imports, runs micro-operations, reads registers
 // back through in-order exports and compares every word with its own model. It also measures the
 // FMA issue rate of chained vfmacc.vv streams, alone, with operands that share banks, and beside
-// a spill of four groups. FP values are small integers, so every FP32 result is exact.
+// a spill of four groups. FP values are small integers, so every FP32 result is exact. Like the
+// top, the bench offers micro-operations and import words on a registered AND of the four
+// lanes' ready, and it checks that a lane's imp_pending falls only once every restore word it
+// took is in its banks.
 module vpu_lane_tb;
   import vpu_pkg::*;
 
@@ -38,6 +41,7 @@ module vpu_lane_tb;
   logic [3:0] uop_retire;
   logic [3:0] lane_busy;
   logic [3:0] imp_ready;
+  logic [3:0] imp_pending;
   logic [3:0] exp_valid;
   logic [3:0] exp_spill;
   logic [3:0][5:0] exp_entry;
@@ -69,6 +73,7 @@ module vpu_lane_tb;
       .imp_reg    (imp_reg),
       .imp_word   (imp_word),
       .imp_data   (imp_data[l]),
+      .imp_pending(imp_pending[l]),
       .exp_ready  (exp_ready),
       .exp_valid  (exp_valid[l]),
       .exp_spill  (exp_spill[l]),
@@ -208,9 +213,23 @@ module vpu_lane_tb;
     return u;
   endfunction
 
+  // registered AND of the lanes' ready, as at the top
+  logic uop_room;
+  logic imp_room;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uop_room <= 1'b0;
+      imp_room <= 1'b0;
+    end else begin
+      uop_room <= &uop_ready;
+      imp_room <= &imp_ready;
+    end
+  end
+
   // port drivers
   task automatic send(input uop_t u);
-    while (uop_ready != 4'hf) begin
+    while (!uop_room) begin
       @(negedge clk);
     end
     uop = u;
@@ -220,7 +239,7 @@ module vpu_lane_tb;
   endtask
 
   task automatic import_word(input logic raw, input int r, input int w, input logic [3:0][63:0] data);
-    while (imp_ready != 4'hf) begin
+    while (!imp_room) begin
       @(negedge clk);
     end
     imp_valid = 1'b1;
@@ -278,9 +297,62 @@ module vpu_lane_tb;
       for (int l = 1; l < 4; l++) begin
         if (exp_valid[l] != exp_valid[0] || (exp_valid[0] && (exp_entry[l] != exp_entry[0] || exp_spill[l] != exp_spill[0]))
           || uop_ready[l] != uop_ready[0] || imp_ready[l] != imp_ready[0] || spl_ready[l] != spl_ready[0]
+          || imp_pending[l] != imp_pending[0]
           || uop_retire[l] != uop_retire[0] || scl_valid[l] != scl_valid[0]) begin
           $display("error: lane %0d left lockstep at cycle %0d", l, cycle);
           errors++;
+        end
+      end
+    end
+  end
+
+  // Restore words taken and not yet seen in the banks. In a cycle where imp_pending is low,
+  // every restore word that the lane took before that cycle must be in its bank.
+  typedef struct packed {
+    logic [4:0] r;
+    logic [4:0] w;
+    logic [3:0][63:0] data;
+  } raw_word_t;
+  raw_word_t raw_taken [$];
+  logic raw_just_taken;
+  int raw_last;
+  int raw_settle_max;
+
+  // The context engine counts on imp_pending from the cycle after the last word was taken.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      raw_taken.delete();
+      raw_just_taken <= 1'b0;
+    end else begin
+      if (raw_just_taken && imp_pending[0] !== 1'b1) begin
+        $display("error: imp_pending low in the cycle after a restore word was taken, cycle %0d", cycle);
+        errors++;
+      end
+      if (imp_pending == '0) begin
+        raw_taken.delete();
+      end else if (raw_taken.size() != 0 && cycle - raw_last > raw_settle_max) begin
+        raw_settle_max <= cycle - raw_last;
+      end
+      raw_just_taken <= imp_valid && imp_raw;
+      if (imp_valid && imp_raw) begin
+        raw_taken.push_back({imp_reg, imp_word, imp_data});
+        raw_last <= cycle;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_peek
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      always @(negedge clk) begin
+        if (rst_n && !imp_pending[l]) begin
+          foreach (raw_taken[i]) begin
+            if (bank_of(raw_taken[i].r, raw_taken[i].w) == 3'(b)
+                && g_lane[l].u_lane.g_bank[b].u_bank.u_macro.array[bank_addr_of(raw_taken[i].r, raw_taken[i].w)] !== raw_taken[i].data[l]) begin
+              $display("error: lane %0d dropped imp_pending at cycle %0d before v%0d word %0d was written", l, cycle,
+                raw_taken[i].r, raw_taken[i].w);
+              errors++;
+            end
+          end
         end
       end
     end
@@ -325,7 +397,7 @@ module vpu_lane_tb;
   end
 
   // read a register back and compare it with the model
-  task automatic check_register(input int r, input string what);
+  task automatic check_register(input int r, input string what, input bit quiet = 1'b0);
     int mismatches;
     for (int l = 0; l < 4; l++) begin
       ordered_data[l].delete();
@@ -351,7 +423,7 @@ module vpu_lane_tb;
       end
     end
     errors += mismatches;
-    if (mismatches == 0) begin
+    if (mismatches == 0 && !quiet) begin
       $display("ok   %s (v%0d)", what, r);
     end
   endtask
@@ -376,9 +448,9 @@ module vpu_lane_tb;
         int half_offset;
         int width;
         width = 8 << eew;
-        c = element(l, u.vd, eew, j);
-        b = element(l, u.vs2, eew, j);
-        a = (u.funct3 == OPIVX || u.funct3 == OPMVX || u.funct3 == OPFVF || u.funct3 == OPIVI) ? u.scalar : element(l, u.vs1, eew, j);
+        c = element(l, int'(u.vd), eew, j);
+        b = element(l, int'(u.vs2), eew, j);
+        a = (u.funct3 == OPIVX || u.funct3 == OPMVX || u.funct3 == OPFVF || u.funct3 == OPIVI) ? u.scalar : element(l, int'(u.vs1), eew, j);
         r = c;
         write[l][j] = active(l, u, j, u.funct6 != 6'b010111);
         case (u.funct6)
@@ -388,8 +460,8 @@ module vpu_lane_tb;
           6'b010111: r = (u.masked && !mask_bit(l, 0, int'(u.elem_base) / 4 + j)) ? b : a;
           6'b110000: begin
             half_offset = (256 >> eew);
-            a = element(l, u.vs1, eew - 1, j + (u.vs1_half ? half_offset : 0));
-            b = element(l, u.vs2, eew - 1, j + (u.vs2_half ? half_offset : 0));
+            a = element(l, int'(u.vs1), eew - 1, j + (u.vs1_half ? half_offset : 0));
+            b = element(l, int'(u.vs2), eew - 1, j + (u.vs2_half ? half_offset : 0));
             r = a + b;
           end
           default: r = c;
@@ -401,7 +473,7 @@ module vpu_lane_tb;
       end
       for (int j = 0; j < elements; j++) begin
         if (write[l][j]) begin
-          set_element(l, u.vd, eew, j, results[l][j]);
+          set_element(l, int'(u.vd), eew, j, results[l][j]);
         end
       end
     end
@@ -414,7 +486,7 @@ module vpu_lane_tb;
       int elements;
       elements = 256 >> u.sew;
       for (int j = 0; j < elements; j++) begin
-        bits[j] = (element(l, u.vs2, u.sew, j) == element(l, u.vs1, u.sew, j));
+        bits[j] = (element(l, int'(u.vs2), int'(u.sew), j) == element(l, int'(u.vs1), int'(u.sew), j));
         write[j] = active(l, u, j, 1'b1);
       end
       for (int j = 0; j < elements; j++) begin
@@ -442,7 +514,7 @@ module vpu_lane_tb;
     end
     fma_target = 0;
     wait_idle();
-    percent = (fma_total * 100) / ((fma_stop - fma_start) * 4);
+    percent = (fma_total * 100) / ((fma_stop - fma_start) * SLICES);
     $display("FIGURE %s_fma_issue_pct %0d (%0d FMAs in %0d cycles)", what, percent, fma_total, fma_stop - fma_start);
   endtask
 
@@ -451,14 +523,15 @@ module vpu_lane_tb;
   logic spill_finished;
   int spill_start;
   int spill_stop;
+  int spill_first_group;
 
-  initial begin
+  always begin
     int last_register;
     spill_finished = 1'b0;
     last_register = -1;
     wait (spill_go);
     spill_start = cycle;
-    for (int g = 4; g < 8; g++) begin
+    for (int g = spill_first_group; g < 8; g++) begin
       for (int h = 0; h < 2; h++) begin
         while (spl_ready != 4'hf) begin
           @(negedge clk);
@@ -481,6 +554,7 @@ module vpu_lane_tb;
     repeat (2) @(negedge clk);
     check_spill(last_register);
     spill_finished = 1'b1;
+    wait (!spill_go);
   end
 
   // compare the words of one spill half with the model
@@ -513,9 +587,224 @@ module vpu_lane_tb;
     end
   endtask
 
+  // BF16 contents: every element is a small integer, exact in BF16
+  task automatic fill_bf16(input int r);
+    logic [3:0][63:0] data;
+    for (int w = 0; w < 32; w++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] value;
+          value = f32(((w * 4 + k + l + r) % 9) - 4);
+          data[l][k * 16 +: 16] = value[31:16];
+        end
+        model[l][r][w] = data[l];
+      end
+      import_word(1'b1, r, w, data);
+    end
+  endtask
+
+  // BF16 conversions and widening multiply-add
+  task automatic model_bf16(input uop_t u);
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 64; k++) begin
+        logic [31:0] result;
+        logic [31:0] a;
+        logic [31:0] b;
+        int j;
+        j = k + (u.vs2_half ? 64 : 0);
+        a = {element(l, int'(u.vs1), 1, k + (u.vs1_half ? 64 : 0))[15:0], 16'd0};
+        b = {element(l, int'(u.vs2), 1, j)[15:0], 16'd0};
+        if (!active(l, u, k, 1'b1)) begin
+          continue;
+        end
+        if (u.funct6 == 6'b111011) begin
+          result = f32(integer_of(element(l, int'(u.vd), 2, k)) + integer_of(a) * integer_of(b));
+          set_element(l, int'(u.vd), 2, k, result);
+        end else if (u.vs1_field == 5'b01101) begin
+          set_element(l, int'(u.vd), 2, k, b);
+        end else begin
+          result = element(l, int'(u.vs2), 2, k);
+          set_element(l, int'(u.vd), 1, k + (u.vd_half ? 64 : 0), {16'd0, result[31:16]});
+        end
+      end
+    end
+  endtask
+
+  // A random mix of element-wise operations, compares, mask logic, loads, stores and
+  // reshuffles on random registers, widths and lengths. Stores are compared with the model as
+  // it stood when they were sent, which checks the order of reads and writes across engines.
+  logic [63:0] expected_words [4][$];
+  logic exp_jitter;
+
+  always @(negedge clk) begin
+    if (exp_jitter) begin
+      exp_ready <= ($urandom_range(0, 3) != 0);
+    end
+  end
+
+  task automatic random_sequence(input int count);
+    uop_t u;
+    logic [3:0][63:0] data;
+    int kind;
+    int sew;
+    int vmax;
+    int mismatches;
+    for (int l = 0; l < 4; l++) begin
+      ordered_data[l].delete();
+      expected_words[l].delete();
+    end
+    exp_jitter = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      kind = $urandom_range(0, 9);
+      sew = $urandom_range(0, 2);
+      vmax = 1024 >> sew;
+      case (kind)
+        0, 1, 2: begin
+          u = arith((kind == 2) ? 6'b101101 : 6'b000000, (kind == 2) ? OPMVV : ((kind == 1) ? OPIVX : OPIVV),
+            $urandom_range(0, 31), $urandom_range(0, 31), $urandom_range(0, 31), sew, $urandom_range(0, vmax));
+          u.scalar = $urandom();
+          u.masked = ($urandom_range(0, 3) == 0) && (u.vd != 5'd0);
+          if ($urandom_range(0, 7) == 0) begin
+            u.vstart = VL_BITS'($urandom_range(0, 40));
+          end
+          send(u);
+          model_arith(u);
+        end
+        3: begin
+          u = arith(6'b011000, OPIVV, $urandom_range(0, 31), $urandom_range(0, 31), $urandom_range(0, 31), sew, $urandom_range(0, vmax));
+          u.vd_eew = EEW_MASK;
+          u.masked = ($urandom_range(0, 1) == 0);
+          if (u.vd == u.vs1 || u.vd == u.vs2) begin
+            u.vd = u.vd + 5'd1;
+          end
+          send(u);
+          model_compare(u);
+        end
+        4: begin
+          u = '0;
+          u.kind = UOP_MASK;
+          u.funct6 = {3'b011, 3'($urandom_range(0, 7))};
+          u.funct3 = OPMVV;
+          u.vd = 5'($urandom_range(0, 31));
+          u.vs1 = 5'($urandom_range(0, 31));
+          u.vs2 = 5'($urandom_range(0, 31));
+          u.vl = VL_BITS'($urandom_range(0, 8192));
+          send(u);
+          for (int l = 0; l < 4; l++) begin
+            logic [63:0] result [32];
+            for (int w = 0; w < 32; w++) begin
+              logic [63:0] a;
+              logic [63:0] b;
+              a = model[l][u.vs1][w];
+              b = model[l][u.vs2][w];
+              case (u.funct6[2:0])
+                3'b000: result[w] = b & ~a;
+                3'b001: result[w] = b & a;
+                3'b010: result[w] = b | a;
+                3'b011: result[w] = b ^ a;
+                3'b100: result[w] = b | ~a;
+                3'b101: result[w] = ~(b & a);
+                3'b110: result[w] = ~(b | a);
+                default: result[w] = ~(b ^ a);
+              endcase
+            end
+            for (int p = 0; p < 2048; p++) begin
+              if (4 * p + l < int'(u.vl)) begin
+                model[l][u.vd][p / 64][p % 64] = result[p / 64][p % 64];
+              end
+            end
+          end
+        end
+        5, 6: begin
+          u = transfer(UOP_IMPORT, $urandom_range(0, 31), sew, $urandom_range(0, vmax));
+          u.masked = ($urandom_range(0, 3) == 0) && (u.vd != 5'd0);
+          send(u);
+          for (int w = 0; w < 32; w++) begin
+            for (int l = 0; l < 4; l++) begin
+              data[l] = {$urandom(), $urandom()};
+              for (int k = 0; k < (8 >> sew); k++) begin
+                if (active(l, u, w * (8 >> sew) + k, 1'b1)) begin
+                  for (int b = 0; b < (1 << sew); b++) begin
+                    model[l][u.vd][w][(k << sew) * 8 + b * 8 +: 8] = data[l][(k << sew) * 8 + b * 8 +: 8];
+                  end
+                end
+              end
+            end
+            import_word(1'b0, 0, 0, data);
+          end
+        end
+        7, 8: begin
+          u = transfer(UOP_EXPORT, $urandom_range(0, 31), 2, 256);
+          send(u);
+          for (int l = 0; l < 4; l++) begin
+            for (int w = 0; w < 32; w++) begin
+              expected_words[l].push_back(model[l][u.vs2][w]);
+            end
+          end
+        end
+        9: begin
+          int first;
+          u = transfer(UOP_RESHUFFLE, $urandom_range(0, 31), 2, 256);
+          first = expected_words[0].size();
+          send(u);
+          for (int l = 0; l < 4; l++) begin
+            for (int w = 0; w < 32; w++) begin
+              expected_words[l].push_back(model[l][u.vs2][w]);
+            end
+          end
+          for (int w = 0; w < 32; w++) begin
+            while (ordered_data[0].size() <= first + w) begin
+              @(negedge clk);
+            end
+            for (int l = 0; l < 4; l++) begin
+              data[l] = ordered_data[l][first + w];
+            end
+            import_word(1'b0, 0, 0, data);
+          end
+        end
+        default: begin
+        end
+      endcase
+      if ($test$plusargs("check_each")) begin
+        $display("op %0d: kind %0d vd %0d vs1 %0d vs2 %0d sew %0d vl %0d vstart %0d masked %0d", i, u.kind, u.vd, u.vs1, u.vs2, u.sew, u.vl, u.vstart, u.masked);
+        wait_idle();
+        check_register(int'(u.vd), "random step");
+        for (int l = 0; l < 4; l++) begin
+          ordered_data[l].delete();
+          expected_words[l].delete();
+        end
+      end
+    end
+    wait_idle();
+    exp_jitter = 1'b0;
+    @(negedge clk);
+    exp_ready = 1'b1;
+    mismatches = 0;
+    for (int l = 0; l < 4; l++) begin
+      if (ordered_data[l].size() != expected_words[l].size()) begin
+        mismatches++;
+      end
+      for (int w = 0; w < expected_words[l].size() && w < ordered_data[l].size(); w++) begin
+        if (ordered_data[l][w] !== expected_words[l][w]) begin
+          mismatches++;
+        end
+      end
+    end
+    if (mismatches != 0) begin
+      $display("error: random sequence: %0d stored words differ from the model", mismatches);
+      errors += mismatches;
+    end else begin
+      $display("ok   random sequence of %0d micro-operations, %0d words stored", count, expected_words[0].size());
+    end
+    for (int r = 0; r < 32; r++) begin
+      check_register(r, "after the random sequence", 1'b1);
+    end
+  endtask
+
   // stimulus
   initial begin
     int percent;
+    int fill_start;
     uop_t u;
     logic [3:0][63:0] data;
     errors = 0;
@@ -527,6 +816,7 @@ module vpu_lane_tb;
     measured = 1'b0;
     fma_target = 0;
     spill_go = 1'b0;
+    exp_jitter = 1'b0;
     rst_n = 1'b0;
     uop_valid = 1'b0;
     uop = '0;
@@ -549,7 +839,8 @@ module vpu_lane_tb;
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
-    // restore words fill every register
+    // restore words fill every register, one word a cycle
+    fill_start = cycle;
     for (int r = 0; r < 32; r++) begin
       for (int w = 0; w < 32; w++) begin
         for (int l = 0; l < 4; l++) begin
@@ -564,6 +855,11 @@ module vpu_lane_tb;
         end
         import_word(1'b1, r, w, data);
       end
+    end
+    $display("FIGURE restore_fill_cycles %0d for 1024 words", cycle - fill_start);
+    if (cycle - fill_start > 1024 + 4) begin
+      $display("error: restore words do not flow one a cycle");
+      errors++;
     end
     wait_idle();
     check_register(1, "restore words");
@@ -758,6 +1054,119 @@ module vpu_lane_tb;
       check_register(30, "reshuffle");
     end
 
+    // BF16 widening and narrowing
+    fill_bf16(12);
+    fill_bf16(13);
+    fill_small(14);
+    fill_small(15);
+    u = arith(6'b010010, OPFVV, 14, int'(5'b01101), 12, 1, 512);
+    u.vs2_half = 1'b1;
+    u.elem_base = 14'd256;
+    u.vd_eew = EEW_32;
+    send(u);
+    model_bf16(u);
+    check_register(14, "vfwcvtbf16.f.f.v upper half");
+    u = arith(6'b111011, OPFVV, 15, 12, 13, 1, 200);
+    u.vd_eew = EEW_32;
+    send(u);
+    model_bf16(u);
+    check_register(15, "vfwmaccbf16.vv vl=200");
+    u = arith(6'b010010, OPFVV, 11, int'(5'b11101), 14, 1, 512);
+    u.vd_half = 1'b1;
+    u.elem_base = 14'd256;
+    u.src_eew = EEW_32;
+    send(u);
+    model_bf16(u);
+    u = arith(6'b010010, OPFVV, 11, int'(5'b11101), 15, 1, 300);
+    u.src_eew = EEW_32;
+    send(u);
+    model_bf16(u);
+    check_register(11, "vfncvtbf16.f.f.w both halves");
+
+    // a compare at e8 fills four mask words
+    u = arith(6'b011000, OPIVV, 25, 1, 2, 0, 1000);
+    u.vd_eew = EEW_MASK;
+    u.masked = 1'b1;
+    send(u);
+    model_compare(u);
+    check_register(25, "masked vmseq.vv e8 vl=1000");
+
+    // a load and a store under exp_ready back-pressure
+    u = transfer(UOP_IMPORT, 29, 2, 100);
+    send(u);
+    for (int w = 0; w < 32; w++) begin
+      for (int l = 0; l < 4; l++) begin
+        data[l] = {$urandom(), $urandom()};
+        for (int k = 0; k < 2; k++) begin
+          if (active(l, u, w * 2 + k, 1'b0)) begin
+            model[l][29][w][k * 32 +: 32] = data[l][k * 32 +: 32];
+          end
+        end
+      end
+      import_word(1'b0, 0, 0, data);
+      if (w % 3 == 0) begin
+        import_word(1'b1, 31, w, data);
+        for (int l = 0; l < 4; l++) begin
+          model[l][31][w] = data[l];
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      ordered_data[l].delete();
+    end
+    send(transfer(UOP_EXPORT, 29, 2, 256));
+    for (int c = 0; c < 200 && ordered_data[0].size() < 32; c++) begin
+      exp_ready = ($urandom() % 3) != 0;
+      @(negedge clk);
+    end
+    exp_ready = 1'b1;
+    wait_idle();
+    begin
+      int mismatches;
+      mismatches = 0;
+      for (int l = 0; l < 4; l++) begin
+        for (int w = 0; w < 32; w++) begin
+          if (ordered_data[l].size() != 32 || ordered_data[l][w] !== model[l][29][w]) begin
+            mismatches++;
+          end
+        end
+      end
+      if (mismatches != 0) begin
+        $display("error: vse32 under back-pressure: %0d words wrong", mismatches);
+        errors += mismatches;
+      end else begin
+        $display("ok   vle32 vl=100 with restore words between, vse32 under back-pressure");
+      end
+    end
+    check_register(31, "restore words between load words");
+
+    // vmv.v.x is an unmasked merge
+    u = arith(6'b010111, OPIVX, 10, 0, 0, 1, 300);
+    u.scalar = 32'h0000_5a3c;
+    send(u);
+    model_arith(u);
+    check_register(10, "vmv.v.x e16 vl=300");
+
+    // vstart above zero, and an addition that chains on a load
+    u = arith(6'b000000, OPIVV, 5, 1, 2, 2, 201);
+    u.vstart = 14'd37;
+    send(u);
+    model_arith(u);
+    check_register(5, "vadd.vv e32 vstart=37 vl=201");
+    u = transfer(UOP_IMPORT, 20, 1, 512);
+    send(u);
+    u = arith(6'b000000, OPIVV, 22, 20, 1, 1, 512);
+    send(u);
+    for (int w = 0; w < 32; w++) begin
+      for (int l = 0; l < 4; l++) begin
+        data[l] = {$urandom(), $urandom()};
+        model[l][20][w] = data[l];
+      end
+      import_word(1'b0, 0, 0, data);
+    end
+    model_arith(u);
+    check_register(22, "vadd.vv e16 chained on a load");
+
     // a short, an empty and a masked producer followed by a full-length consumer
     u = arith(6'b000000, OPIVV, 20, 1, 2, 2, 10);
     send(u);
@@ -801,8 +1210,29 @@ module vpu_lane_tb;
     end
     check_register(0, "cross-group vfmacc.vv");
 
+    // restore words into group 6 while a chained FMA stream keeps write-back busy
+    fork
+      fma_stream(8, 16, 17, 16, "restore_beside", percent);
+      begin
+        repeat (40) @(negedge clk);
+        for (int r = 24; r < 28; r++) begin
+          fill_small(r);
+        end
+      end
+    join
+    if (percent < 95) begin
+      $display("error: vfmacc.vv beside restore words issues %0d%% of peak", percent);
+      errors++;
+    end
+    wait_idle();
+    for (int r = 24; r < 28; r++) begin
+      check_register(r, "restore words beside a chained vfmacc.vv");
+    end
+    check_register(8, "chained vfmacc.vv beside restore words");
+
     // spill of groups 4 to 7 beside a chained FMA stream on group 2
     spill_words = 0;
+    spill_first_group = 4;
     spill_go = 1'b1;
     fma_stream(8, 9, 10, 32, "spill", percent);
     while (!spill_finished) begin
@@ -818,6 +1248,45 @@ module vpu_lane_tb;
       errors++;
     end
     check_register(8, "vfmacc.vv beside a spill");
+    spill_go = 1'b0;
+    @(negedge clk);
+
+    // spill of groups 6 and 7 beside cross-group FMAs, taking priority after one cycle
+    patience = 3'd1;
+    spill_words = 0;
+    spill_first_group = 6;
+    spill_go = 1'b1;
+    fma_stream(0, 11, 18, 16, "spill_cross_group", percent);
+    while (!spill_finished) begin
+      @(negedge clk);
+    end
+    spill_go = 1'b0;
+    $display("FIGURE spill_cross_group_words %0d in %0d cycles", spill_words, spill_stop - spill_start);
+    if (spill_words != 256) begin
+      $display("error: spill exported %0d words, expected 256", spill_words);
+      errors++;
+    end
+    check_register(0, "cross-group vfmacc.vv beside a spill");
+    patience = 3'd4;
+
+    // reset in the middle of an FMA stream, then an operation in the first cycle it is taken
+    u = arith(6'b101100, OPFVV, 8, 9, 10, 2, 256);
+    send(u);
+    send(u);
+    repeat (10) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    if (uop_ready != '0 || imp_ready != '0 || spl_ready != '0 || imp_pending != '0) begin
+      $display("error: a port is ready in the first cycle after reset");
+      errors++;
+    end
+    u = arith(6'b000000, OPIVV, 3, 1, 2, 2, 256);
+    send(u);
+    model_arith(u);
+    check_register(3, "vadd.vv right after a reset");
+
+    random_sequence(400);
 
     // memory BIST on one bank
     bist_bank = 3'd5;
@@ -833,6 +1302,7 @@ module vpu_lane_tb;
     end
 
     $display("%0d micro-operations retired", retired);
+    $display("FIGURE restore_pending_max %0d cycles after the last restore word", raw_settle_max);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end

@@ -193,7 +193,12 @@ module vpu_lsu_tb;
     end
   end
 
-  // lanes: import checker
+  // lanes: import queues and checker. Each lane holds five words and writes one in a cycle
+  // with a free bank (imp_ready_pct); its ready is a flop that is high with two entries
+  // free, and it takes every word offered. The unit may offer only while the registered
+  // AND of the four ready is high.
+  int                   lane_held [LANES];
+  logic                 lanes_room;
   logic [BEAT_BITS-1:0] imp_expect [$];
   logic [BEAT_BITS-1:0] imp_care [$];
   logic [4:0]           imp_expect_word [$];
@@ -204,12 +209,23 @@ module vpu_lsu_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       imp_ready <= '0;
+      lanes_room <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_held[lane] <= 0;
+      end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        imp_ready[lane] <= $urandom_range(1, 100) <= imp_ready_pct;
+        int held;
+        held = lane_held[lane] + int'(imp_valid) - int'(lane_held[lane] != 0 && $urandom_range(1, 100) <= imp_ready_pct);
+        if (held > 5) begin
+          report($sformatf("lane %0d import queue overflows", lane));
+        end
+        lane_held[lane] <= held;
+        imp_ready[lane] <= held <= 3;
       end
-      if (imp_valid && imp_ready != '1) begin
-        report($sformatf("imp_valid while a lane is not ready"));
+      lanes_room <= &imp_ready;
+      if (imp_valid && !lanes_room) begin
+        report($sformatf("imp_valid while the registered AND of the lanes' ready is low"));
       end
       if (imp_valid && imp_raw) begin
         if (raw_expect.size() == 0) begin

@@ -1,4 +1,5 @@
-// Unit bench of vpu_mbist on a RAM model with injectable faults, at staging-buffer and bank sizes
+// Unit bench of vpu_mbist on a RAM model with injectable faults, at staging-buffer size with
+// the read register (as the top uses it) and at bank size without (as in the lanes)
 module vpu_mbist_tb;
 
   logic clk = 1'b0;
@@ -30,7 +31,7 @@ module vpu_mbist_tb;
   logic [63:0] bank_wdata;
   logic [63:0] bank_rdata;
 
-  vpu_mbist #(.ADDR_BITS(6), .DATA_BITS(256)) u_stage_bist (
+  vpu_mbist #(.ADDR_BITS(6), .DATA_BITS(256), .REGISTER_READ(1'b1)) u_stage_bist (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (stage_start),
@@ -64,11 +65,30 @@ module vpu_mbist_tb;
   localparam int FAULT_STUCK1 = 2;
   localparam int FAULT_ALIAS = 3;
   localparam int FAULT_COUPLE = 4;
+  localparam int FAULT_ONE_READ = 5;
 
   int fault_kind = FAULT_NONE;
   int fault_addr = 0;
   int fault_bit = 0;
   int alias_addr = 0;
+  int fault_read = 0;
+
+  // reads since the last start, for a fault seen by one read alone
+  int stage_reads = 0;
+  int bank_reads = 0;
+
+  always_ff @(posedge clk) begin
+    if (stage_start) begin
+      stage_reads <= 0;
+    end else if (stage_re) begin
+      stage_reads <= stage_reads + 1;
+    end
+    if (bank_start) begin
+      bank_reads <= 0;
+    end else if (bank_re) begin
+      bank_reads <= bank_reads + 1;
+    end
+  end
 
   // staging-buffer RAM model: read data one cycle after the read
   logic [255:0] stage_array [64];
@@ -91,6 +111,9 @@ module vpu_mbist_tb;
       if (int'(stage_addr) == fault_addr && fault_kind == FAULT_STUCK1) begin
         stage_rdata[fault_bit] <= 1'b1;
       end
+      if (stage_reads == fault_read && fault_kind == FAULT_ONE_READ) begin
+        stage_rdata[fault_bit] <= !stage_array[stage_addr][fault_bit];
+      end
     end
   end
 
@@ -108,6 +131,9 @@ module vpu_mbist_tb;
       end
       if (int'(bank_addr) == fault_addr && fault_kind == FAULT_STUCK0) begin
         bank_rdata[fault_bit] <= 1'b0;
+      end
+      if (bank_reads == fault_read && fault_kind == FAULT_ONE_READ) begin
+        bank_rdata[fault_bit] <= !bank_array[bank_addr][fault_bit];
       end
     end
   end
@@ -191,6 +217,16 @@ module vpu_mbist_tb;
     fault_kind = FAULT_NONE;
     run_stage("stage clean again", 1'b0, cycles);
 
+    // a fault that only the last read sees must still fail the run
+    fault_kind = FAULT_ONE_READ;
+    fault_read = stage_reads - 1;
+    fault_bit = 131;
+    run_stage("stage last read", 1'b1, cycles);
+    fault_read = 0;
+    fault_bit = 0;
+    run_stage("stage first read", 1'b1, cycles);
+    fault_kind = FAULT_NONE;
+
     run_bank("bank clean", 1'b0);
     fault_kind = FAULT_STUCK1;
     fault_addr = 100;
@@ -200,6 +236,12 @@ module vpu_mbist_tb;
     fault_addr = 0;
     fault_bit = 63;
     run_bank("bank stuck-at-0", 1'b1);
+    fault_kind = FAULT_NONE;
+    run_bank("bank clean again", 1'b0);
+    fault_kind = FAULT_ONE_READ;
+    fault_read = bank_reads - 1;
+    fault_bit = 17;
+    run_bank("bank last read", 1'b1);
 
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin

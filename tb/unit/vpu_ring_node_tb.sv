@@ -1,4 +1,5 @@
-// Unit bench of vpu_ring_node: register accesses, forwarding, and each reset alone in mid-transfer
+// Unit bench of vpu_ring_node: register accesses, forwarding, each reset alone in mid-transfer,
+// and a ring reset that follows a core reset closely
 module vpu_ring_node_tb;
 
   logic clk = 1'b0;
@@ -172,8 +173,22 @@ module vpu_ring_node_tb;
     expect_message(name, want);
   endtask
 
+  // FMAs counted by the bench, and reads that found a carry between the counter halves
+  longint fma_total = 0;
+  int     carry_waits = 0;
+
+  always @(posedge clk) begin
+    fma_total <= fma_total + longint'(cnt_fma);
+  end
+
+  always @(posedge clk) begin
+    if (dut.u_core.state == dut.u_core.S_READ && dut.u_core.read_carry) begin
+      carry_waits <= carry_waits + 1;
+    end
+  end
+
   initial begin
-    #500us;
+    #2ms;
     $fatal(1, "vpu_ring_node_tb timed out");
   end
 
@@ -317,6 +332,52 @@ module vpu_ring_node_tb;
     ring_out_ready = 1'b1;
     expect_message("after back-pressure", response(1'b0, 1'b0, 5'd0, 32'h4B56_0001));
 
+    // Ring reset alone with the core running, and a CONFIG write already offered when
+    // the synchroniser releases: it is taken in the first ring cycle and served.
+    ring_rst_n_pin = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = request(8'd0, 1'b1, 5'd1, 32'h0000_0106);
+    ring_rst_n_pin = 1'b1;
+    @(posedge ring_rst_n);
+    while (!ring_in_ready) begin
+      @(negedge ring_clk);
+    end
+    @(posedge ring_clk);
+    #1ps;
+    ring_in_valid = 1'b0;
+    expect_message("write in the first cycle after ring reset", response(1'b1, 1'b0, 5'd1, 32'h0000_0106));
+    check_bit("applied after ring reset", cfg_patience == 3'd6, 1'b1);
+
+    // A core reset cuts off a CONFIG write, and a ring reset follows 0 to 12 core cycles
+    // after the core synchroniser has released. The core half must absorb the toggle
+    // that the ring reset clears, so that no stale write is applied later.
+    for (int delay = 0; delay <= 12; delay++) begin
+      core_idle = 1'b0;
+      send(request(8'd0, 1'b1, 5'd1, 32'h0000_0102));
+      repeat (6) @(posedge ring_clk);
+      @(posedge clk);
+      rst_n_pin = 1'b0;
+      expect_message("write cut off by core reset", response(1'b1, 1'b1, 5'd1, 32'd0));
+      core_idle = 1'b1;
+      @(posedge clk);
+      #1ps;
+      rst_n_pin = 1'b1;
+      @(posedge rst_n);
+      repeat (delay) @(posedge clk);
+      #1ps;
+      ring_rst_n_pin = 1'b0;
+      #2ns;
+      ring_rst_n_pin = 1'b1;
+      repeat (30) @(posedge ring_clk);
+      check_bit("no stale write applied", cfg_patience == 3'd4, 1'b1);
+      transact("core copy not valid", request(8'd0, 1'b0, 5'd2, 32'd0), response(1'b0, 1'b0, 5'd2, 32'd0));
+      transact("write after both resets", request(8'd0, 1'b1, 5'd1, 32'h0000_0103),
+               response(1'b1, 1'b0, 5'd1, 32'h0000_0103));
+      check_bit("write applied after both resets", cfg_patience == 3'd3, 1'b1);
+    end
+
     // Sweep a short reset of each side across the whole life of a CONFIG write. Every
     // request gets at most one answer, the link comes back, and nothing is applied later.
     for (int offset = 0; offset < 48; offset++) begin
@@ -344,11 +405,60 @@ module vpu_ring_node_tb;
       settled = cfg_patience;
       transact("sweep read", request(8'd0, 1'b0, 5'd0, 32'd0), response(1'b0, 1'b0, 5'd0, 32'h4B56_0001));
       transact("sweep core read", request(8'd0, 1'b0, 5'd18, 32'd0), response(1'b0, 1'b0, 5'd18,
-               (offset % 2 == 0) ? 32'd0 : dut.u_core.spills));
+               (offset % 2 == 0) ? 32'd0 : {dut.u_core.count_high[2], dut.u_core.count_low[2]}));
       check_bit("sweep nothing applied late", cfg_patience == settled, 1'b1);
     end
     transact("write after sweep", request(8'd0, 1'b1, 5'd1, 32'h0000_0102), response(1'b1, 1'b0, 5'd1, 32'h0000_0102));
     check_bit("applied after sweep", cfg_patience == 3'd2, 1'b1);
+
+    // CYCLES past the carry between its halves
+    transact("CYCLES before long count", request(8'd0, 1'b0, 5'd16, 32'd0), response(1'b0, 1'b0, 5'd16, 32'd0));
+    @(posedge clk);
+    #1ps;
+    cnt_busy = 1'b1;
+    repeat (70000) @(posedge clk);
+    #1ps;
+    cnt_busy = 1'b0;
+    repeat (4) @(posedge clk);
+    transact("CYCLES after long count", request(8'd0, 1'b0, 5'd16, 32'd0), response(1'b0, 1'b0, 5'd16, 32'd70000));
+
+    // Read FMAS again and again while 31 FMAs a cycle are counted, until some reads
+    // have met a pending carry. Every value must lie between the counts at the request
+    // and at the answer, and never fall.
+    begin
+      longint low_bound;
+      longint previous;
+      logic [47:0] answer;
+      int reads;
+      previous = 0;
+      reads = 0;
+      fma_total = 0;
+      transact("FMAS before long count", request(8'd0, 1'b0, 5'd17, 32'd0), response(1'b0, 1'b0, 5'd17, 32'd0));
+      @(posedge clk);
+      #1ps;
+      cnt_fma = 5'd31;
+      while (carry_waits < 3 && reads < 20000) begin
+        low_bound = fma_total - 31 * 3;
+        send(request(8'd0, 1'b0, 5'd17, 32'd0));
+        while (received.size() == 0) begin
+          @(posedge ring_clk);
+        end
+        answer = received.pop_front();
+        reads++;
+        checks++;
+        if (answer[47:32] != {8'd0, 1'b0, 1'b1, 1'b0, 5'd17} || longint'(answer[31:0]) < low_bound ||
+            longint'(answer[31:0]) > fma_total || longint'(answer[31:0]) < previous) begin
+          failures++;
+          $display("FAIL FMAS read %0d: %h, counted %0d", reads, answer, fma_total);
+        end
+        previous = longint'(answer[31:0]);
+      end
+      @(posedge clk);
+      #1ps;
+      cnt_fma = 5'd0;
+      $display("FMAS: %0d reads, %0d met a pending carry", reads, carry_waits);
+      check_bit("reads met a pending carry", carry_waits >= 3, 1'b1);
+    end
 
     expect_nothing("end", 20);
     $display("%0d passed, %0d failed", checks - failures, failures);

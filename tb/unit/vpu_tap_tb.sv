@@ -140,6 +140,27 @@ module vpu_tap_tb;
     end
   end
 
+  // From a start until its engine reports done, the clk-side status must not show done.
+  logic       run_open = 1'b0;
+  logic [2:0] run_engine;
+  logic [4:0] engine_done;
+
+  assign engine_done = {u_bist_ctrl.top_done, lane_bist_done};
+
+  always @(posedge clk) begin
+    if (run_open && u_bist_ctrl.status[1]) begin
+      failures++;
+      $display("FAIL status shows done before engine %0d has finished, at %t", run_engine, $time);
+    end
+    if (|lane_bist_start || u_bist_ctrl.top_start) begin
+      run_open <= 1'b1;
+      run_engine <= u_bist_ctrl.top_start ? 3'd4 : 3'($clog2(lane_bist_start));
+    end else if (run_open && engine_done[run_engine] && !(run_engine == 3'd4 ? u_bist_ctrl.top_busy
+                                                                            : lane_bist_busy[run_engine[1:0]])) begin
+      run_open <= 1'b0;
+    end
+  end
+
   // JTAG driver: tms and tdi change on the falling edge, tdo is sampled on the rising edge
   task automatic step(input logic mode, input logic data, output logic out);
     @(negedge tck);
