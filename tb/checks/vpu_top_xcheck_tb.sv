@@ -91,23 +91,41 @@ module vpu_top_xcheck_tb;
     .scan_out         (scan_out)
   );
 
-  int unknown_cycles = 0;
-  int unknown_count [string];
+  localparam int OUTPUTS = 12;
 
-  task automatic judge(input string name, input logic [5:0] value, input int cycle);
+  function automatic string name_of(input int index);
+    case (index)
+      0: return "op_ready";
+      1: return "ctx_ready";
+      2: return "ctx_spill_busy";
+      3: return "ctx_spill_done";
+      4: return "res_valid";
+      5: return "res_status";
+      6: return "l2_ld_req_valid";
+      7: return "l2_ld_rsp_ready";
+      8: return "l2_st_req_valid";
+      9: return "ring_in_ready";
+      10: return "ring_out_valid";
+      default: return "tdo";
+    endcase
+  endfunction
+
+  int unknown_cycles = 0;
+  int unknown_count [OUTPUTS];
+
+  task automatic judge(input int index, input logic [5:0] value, input int cycle);
     if ($isunknown(value)) begin
       unknown_cycles++;
-      if (!unknown_count.exists(name)) begin
-        unknown_count[name] = 0;
-        $display("XCHECK unknown %s = %b in cycle %0d after reset", name, value, cycle);
+      if (unknown_count[index] == 0) begin
+        $display("XCHECK unknown %s = %b in cycle %0d after reset", name_of(index), value, cycle);
       end
-      unknown_count[name]++;
+      unknown_count[index]++;
     end
   endtask
 
   // Every reset is asserted ahead of the first clock edge, held for several
-  // cycles of the slowest clock and released together; the check starts once the ring domain, the slowest to leave reset,
-  // has had its synchroniser cycles.
+  // cycles of the slowest clock and released together. The check starts once the
+  // ring domain, the slowest to leave reset, has had its synchroniser cycles.
   initial begin
     #0.1;
     rst_n = 1'b0;
@@ -121,23 +139,26 @@ module vpu_top_xcheck_tb;
     repeat (SETTLE_RING_CYCLES) @(posedge ring_clk);
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge clk);
-      judge("op_ready", 6'(op_ready), cycle);
-      judge("ctx_ready", 6'(ctx_ready), cycle);
-      judge("ctx_spill_busy", 6'(ctx_spill_busy), cycle);
-      judge("ctx_spill_done", 6'(ctx_spill_done), cycle);
-      judge("res_valid", 6'(res_valid), cycle);
-      judge("res_status", res_status, cycle);
-      judge("l2_ld_req_valid", 6'(l2_ld_req_valid), cycle);
-      judge("l2_ld_rsp_ready", 6'(l2_ld_rsp_ready), cycle);
-      judge("l2_st_req_valid", 6'(l2_st_req_valid), cycle);
-      judge("ring_in_ready", 6'(ring_in_ready), cycle);
-      judge("ring_out_valid", 6'(ring_out_valid), cycle);
-      judge("tdo", 6'(tdo), cycle);
+      judge(0, {5'd0, op_ready}, cycle);
+      judge(1, {5'd0, ctx_ready}, cycle);
+      judge(2, {5'd0, ctx_spill_busy}, cycle);
+      judge(3, {5'd0, ctx_spill_done}, cycle);
+      judge(4, {5'd0, res_valid}, cycle);
+      judge(5, res_status, cycle);
+      judge(6, {5'd0, l2_ld_req_valid}, cycle);
+      judge(7, {5'd0, l2_ld_rsp_ready}, cycle);
+      judge(8, {5'd0, l2_st_req_valid}, cycle);
+      judge(9, {5'd0, ring_in_ready}, cycle);
+      judge(10, {5'd0, ring_out_valid}, cycle);
+      judge(11, {5'd0, tdo}, cycle);
     end
-    foreach (unknown_count[name]) begin
-      $display("XCHECK %s unknown in %0d of %0d cycles", name, unknown_count[name], CHECK_CYCLES);
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (unknown_count[index] != 0) begin
+        $display("XCHECK %s unknown in %0d of %0d cycles", name_of(index), unknown_count[index], CHECK_CYCLES);
+      end
     end
-    $display("XCHECK checked 12 control outputs over %0d core cycles: %0d unknown values", CHECK_CYCLES, unknown_cycles);
+    $display("XCHECK checked %0d control outputs over %0d core cycles: %0d unknown values", OUTPUTS, CHECK_CYCLES,
+             unknown_cycles);
     if (unknown_cycles == 0) begin
       $display("XCHECK PASS");
     end else begin

@@ -29,6 +29,7 @@ module tb_vpu_context;
   logic [86:0]            hdr_load;
   logic                   cx_st_valid;
   logic                   cx_st_ready;
+  logic                   cx_st_pending;
   logic [ADDR_BITS-1:0]   cx_st_addr;
   logic [BEAT_BITS-1:0]   cx_st_data;
   logic                   cx_ld_valid;
@@ -148,23 +149,62 @@ module tb_vpu_context;
   int                   header_store_at;
   int                   first_spill_store;
 
-  assign cx_st_ready = !store_stall;
+  // The load/store unit holds up to two stores in its port registers, and L2 takes one
+  // in each cycle that it does not stall. cx_st_pending is high while a store waits there.
+  typedef struct {
+    logic [ADDR_BITS-1:0] addr;
+    logic [BEAT_BITS-1:0] data;
+    logic                 spill;
+  } port_store_t;
+
+  port_store_t st_port [$];
+  int          st_held;
+  int          last_l2_store;
+
+  assign cx_st_ready = st_held < 2;
+  assign cx_st_pending = st_held != 0;
   assign cx_ld_ready = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      st_port.delete();
+    end else begin
+      if (st_port.size() != 0 && !store_stall) begin
+        l2[st_port[0].addr[39:5]] = st_port[0].data;
+        stores.push_back(st_port[0].addr);
+        last_l2_store <= cycle;
+        if (st_port[0].spill) begin
+          last_spill_store <= cycle;
+          if (first_spill_store < 0) begin
+            first_spill_store <= cycle;
+          end
+        end else begin
+          header_store_at <= cycle;
+        end
+        void'(st_port.pop_front());
+      end
+      if (cx_st_valid && cx_st_ready) begin
+        st_port.push_back('{cx_st_addr, cx_st_data, cnt_spill});
+      end
+    end
+    st_held <= st_port.size();
+  end
+
+  // ctx_spill_done comes once L2 has taken every store, at most three cycles later
+  always @(posedge clk) begin
+    if (rst_n && ctx_spill_done) begin
+      if (st_held != 0) begin
+        $display("ERROR ctx_spill_done while %0d stores wait for L2", st_held);
+        errors++;
+      end else if (cycle - last_l2_store > 3) begin
+        $display("ERROR ctx_spill_done %0d cycles after the last store", cycle - last_l2_store);
+        errors++;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     cx_rsp_valid <= 1'b0;
-    if (cx_st_valid && cx_st_ready) begin
-      l2[cx_st_addr[39:5]] = cx_st_data;
-      stores.push_back(cx_st_addr);
-      if (cnt_spill) begin
-        last_spill_store <= cycle;
-        if (first_spill_store < 0) begin
-          first_spill_store <= cycle;
-        end
-      end else begin
-        header_store_at <= cycle;
-      end
-    end
     if (cx_ld_valid && cx_ld_ready) begin
       load_due.push_back(cycle + 8);
       load_addr.push_back(cx_ld_addr);

@@ -30,6 +30,7 @@ module vpu_lsu_tb;
   logic                   cx_st_ready;
   logic [ADDR_BITS-1:0]   cx_st_addr = '0;
   logic [BEAT_BITS-1:0]   cx_st_data = '0;
+  logic                   cx_st_pending;
   logic                   cx_ld_valid = 1'b0;
   logic                   cx_ld_ready;
   logic [ADDR_BITS-1:0]   cx_ld_addr = '0;
@@ -290,6 +291,27 @@ module vpu_lsu_tb;
       end else begin
         exp_valid <= '0;
         exp_spill <= '0;
+      end
+    end
+  end
+
+  // context stores taken and not yet accepted by L2, which cx_st_pending reports
+  int cx_st_taken = 0;
+  int cx_st_done = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cx_st_taken <= 0;
+      cx_st_done <= 0;
+    end else begin
+      if (cx_st_pending !== (cx_st_taken != cx_st_done)) begin
+        report($sformatf("cx_st_pending %b with %0d context stores in the port", cx_st_pending, cx_st_taken - cx_st_done));
+      end
+      if (cx_st_valid && cx_st_ready) begin
+        cx_st_taken <= cx_st_taken + 1;
+      end
+      if (l2_st_req_valid && l2_st_req_ready && l2_st_req_addr >= CX_STORE_BASE && l2_st_req_addr < CX_STORE_BASE + 40'h1_0000) begin
+        cx_st_done <= cx_st_done + 1;
       end
     end
   end

@@ -173,9 +173,11 @@ module vpu_ring_node_tb;
     expect_message(name, want);
   endtask
 
-  // FMAs counted by the bench, and reads that found a carry between the counter halves
+  // FMAs counted by the bench, and reads that found a carry between counter bytes, beyond
+  // the low byte in the deep case
   longint fma_total = 0;
   int     carry_waits = 0;
+  int     deep_carry_waits = 0;
 
   always @(posedge clk) begin
     fma_total <= fma_total + longint'(cnt_fma);
@@ -184,6 +186,9 @@ module vpu_ring_node_tb;
   always @(posedge clk) begin
     if (dut.u_core.state == dut.u_core.S_READ && dut.u_core.read_carry) begin
       carry_waits <= carry_waits + 1;
+      if (|dut.u_core.count_carry[dut.u_core.read_index[1:0]][2:1]) begin
+        deep_carry_waits <= deep_carry_waits + 1;
+      end
     end
   end
 
@@ -405,7 +410,7 @@ module vpu_ring_node_tb;
       settled = cfg_patience;
       transact("sweep read", request(8'd0, 1'b0, 5'd0, 32'd0), response(1'b0, 1'b0, 5'd0, 32'h4B56_0001));
       transact("sweep core read", request(8'd0, 1'b0, 5'd18, 32'd0), response(1'b0, 1'b0, 5'd18,
-               (offset % 2 == 0) ? 32'd0 : {dut.u_core.count_high[2], dut.u_core.count_low[2]}));
+               (offset % 2 == 0) ? 32'd0 : dut.u_core.count[2]));
       check_bit("sweep nothing applied late", cfg_patience == settled, 1'b1);
     end
     transact("write after sweep", request(8'd0, 1'b1, 5'd1, 32'h0000_0102), response(1'b1, 1'b0, 5'd1, 32'h0000_0102));
@@ -423,7 +428,7 @@ module vpu_ring_node_tb;
     transact("CYCLES after long count", request(8'd0, 1'b0, 5'd16, 32'd0), response(1'b0, 1'b0, 5'd16, 32'd70000));
 
     // Read FMAS again and again while 31 FMAs a cycle are counted, until some reads
-    // have met a pending carry. Every value must lie between the counts at the request
+    // have met a carry on its way into the upper bytes. Every value must lie between the counts at the request
     // and at the answer, and never fall.
     begin
       longint low_bound;
@@ -437,7 +442,7 @@ module vpu_ring_node_tb;
       @(posedge clk);
       #1ps;
       cnt_fma = 5'd31;
-      while (carry_waits < 3 && reads < 20000) begin
+      while (deep_carry_waits < 3 && reads < 20000) begin
         low_bound = fma_total - 31 * 3;
         send(request(8'd0, 1'b0, 5'd17, 32'd0));
         while (received.size() == 0) begin
@@ -456,8 +461,9 @@ module vpu_ring_node_tb;
       @(posedge clk);
       #1ps;
       cnt_fma = 5'd0;
-      $display("FMAS: %0d reads, %0d met a pending carry", reads, carry_waits);
-      check_bit("reads met a pending carry", carry_waits >= 3, 1'b1);
+      $display("FMAS: %0d reads, %0d met a pending carry, %0d beyond the low byte", reads, carry_waits,
+               deep_carry_waits);
+      check_bit("reads met a carry beyond the low byte", deep_carry_waits >= 3, 1'b1);
     end
 
     expect_nothing("end", 20);

@@ -1,0 +1,36 @@
+# Repair, detailed placement and the placed design's reports
+
+source flow/libraries.tcl
+read_stage 5_scan_stitch
+
+if {$level eq "vpu_lane"} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+estimate_parasitics -placement
+
+# scan_en and its inverted copy reach every scan flop; the fanout limit gives
+# them a buffer tree, placed by the loads.
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+
+# The late paths as the netlist has them, before repair changes their logic.
+estimate_parasitics -placement
+report_failing_paths -format tsv -max_count 200 -file $build/reports/6_failing_paths_before_repair.tsv
+
+repair_timing -setup -setup_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+check_placement -verbose > $build/reports/6_check_placement.txt
+report_stage 6_detail_place
+report_failing_paths -format tsv -max_count 200 -file $build/reports/6_failing_paths.tsv
+save_stage 6_detail_place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/6_detail_place.v
+
+# Routability: a global route of the saved placement, whose overflow table the
+# log keeps.
+check_routability -report_file $build/reports/6_congestion.rpt > $build/reports/6_routability.txt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/6_global_route_congestion.rpt

@@ -1,0 +1,75 @@
+# The project's own checks on each level's latest netlist and database, and their
+# tests on the bad inputs in tests/cases/checks
+
+include tools/checks.mk
+
+CHECK_DIR = $(BUILD)/checks
+CHECK_RTL = $(RTL_SOURCES) $(wildcard rtl/macros/*.sv) $(wildcard tb/cells/*.sv)
+CHECK_MACROS = $(wildcard rtl/macros/*.sv)
+LANE_LEF_VIEW = $(LANE_DIR)/views/vpu_lane.lef
+
+# latest layout of each level: the final one once it exists, else the placed one
+latest = $(firstword $(wildcard $(1)/final/$(2).$(3)) $(1)/$(4).$(3))
+LANE_CHECK_DEF ?= $(call latest,$(LANE_DIR),vpu_lane,def,6_detail_place)
+LANE_CHECK_NETLIST ?= $(call latest,$(LANE_DIR),vpu_lane,v,6_detail_place)
+LANE_CHECK_CHAINS ?= $(LANE_DIR)/reports/chains.tsv
+TOP_CHECK_DEF ?= $(call latest,$(TOP_DIR),vpu_top,def,6_detail_place)
+TOP_CHECK_NETLIST ?= $(call latest,$(TOP_DIR),vpu_top,v,6_detail_place)
+TOP_CHECK_CHAINS ?= $(TOP_DIR)/reports/chains.tsv
+
+# databases after clock tree synthesis; until then the placed ones, which fail
+LANE_CLOCK_DATABASE ?= $(firstword $(wildcard $(LANE_DIR)/final/vpu_lane.def) $(LANE_DIR)/6_detail_place.odb)
+TOP_CLOCK_DATABASE ?= $(firstword $(wildcard $(TOP_DIR)/final/vpu_top.def) $(TOP_DIR)/6_detail_place.odb)
+CLOCK_CORNER ?= SS
+
+CHECKS = checks-scan-chains checks-scan-shift checks-xcheck checks-vt checks-clock checks-bist
+.PHONY: checks test-checks checks-bist-synth $(CHECKS)
+
+checks:
+	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "PASS checks"
+
+# chain lengths, balance and hops, traced through the placed connectivity
+checks-scan-chains:
+	@mkdir -p $(CHECK_DIR)/scan_chains
+	python3 scripts/scan_chains.py --level vpu_lane --def $(LANE_CHECK_DEF) --report $(CHECK_DIR)/scan_chains/vpu_lane.tsv
+	python3 scripts/scan_chains.py --level vpu_top --def $(TOP_CHECK_DEF) --lane-def $(LANE_CHECK_DEF) \
+		--lane-lef $(LANE_LEF_VIEW) --report $(CHECK_DIR)/scan_chains/vpu_top.tsv
+
+# shift through every chain of the netlists
+checks-scan-shift:
+	python3 scripts/scan_shift.py --level vpu_lane --netlist $(LANE_CHECK_NETLIST) --def $(LANE_CHECK_DEF) \
+		--chains $(LANE_CHECK_CHAINS) --work $(CHECK_DIR)/scan_shift/vpu_lane --simulator $(CHECK_NETLIST_SIM)
+	python3 scripts/scan_shift.py --level vpu_top --netlist $(TOP_CHECK_NETLIST) --def $(TOP_CHECK_DEF) \
+		--chains $(TOP_CHECK_CHAINS) --lane-netlist $(LANE_CHECK_NETLIST) --lane-def $(LANE_CHECK_DEF) \
+		--lane-lef $(LANE_LEF_VIEW) --lane-chains $(LANE_CHECK_CHAINS) --work $(CHECK_DIR)/scan_shift/vpu_top \
+		--simulator $(CHECK_NETLIST_SIM)
+
+# control outputs known after reset, on the RTL and on the netlists
+checks-xcheck: $(BUILD)/rtl.f
+	python3 scripts/xcheck.py --sources $(CHECK_RTL) --work $(CHECK_DIR)/xcheck/rtl --simulator $(CHECK_FOURSTATE_SIM)
+	python3 scripts/xcheck.py --sources $(CHECK_MACROS) --netlists $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST) \
+		--label "$(notdir $(TOP_CHECK_NETLIST)) netlists" --work $(CHECK_DIR)/xcheck/netlist --simulator $(CHECK_FOURSTATE_SIM)
+
+# SLVT share over all levels, and flat utilization
+checks-vt:
+	python3 scripts/vt_utilization.py --top-def $(TOP_CHECK_DEF) --lane-def $(LANE_CHECK_DEF) --lane-lef $(LANE_LEF_VIEW)
+
+# skew and insertion delay of the built trees
+checks-clock:
+	python3 scripts/clock_tree.py --lane-database $(LANE_CLOCK_DATABASE) --top-database $(TOP_CLOCK_DATABASE) \
+		--lane-lef $(LANE_LEF_VIEW) --corner $(CLOCK_CORNER) --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree
+
+# March C- on all 36 macros through the TAP, on the latest or the synthesized netlists
+checks-bist:
+	python3 scripts/bist_tap.py --sources $(CHECK_MACROS) --netlists $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST) \
+		--label "$(notdir $(TOP_CHECK_NETLIST)) netlists" --work $(CHECK_DIR)/bist/latest --simulator $(CHECK_FOURSTATE_SIM)
+
+checks-bist-synth:
+	python3 scripts/bist_tap.py --sources $(CHECK_MACROS) --netlists $(TOP_DIR)/synth/vpu_top.v $(LANE_DIR)/synth/vpu_lane.v \
+		--label "synthesized netlists" --work $(CHECK_DIR)/bist/synth --simulator $(CHECK_FOURSTATE_SIM)
+
+# every check above, seen to fail on its bad input
+test-checks: $(BUILD)/rtl.f
+	@python3 scripts/test_checks.py --simulator $(CHECK_NETLIST_SIM) --fourstate $(CHECK_FOURSTATE_SIM) --timer "$(CHECK_TIMER)" \
+		--rtl $(RTL_SOURCES) --bench-cells $(wildcard tb/cells/*.sv) --work $(CHECK_DIR)/tests

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Each of the project's own checks must refuse its bad input in tests/cases/checks."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASES = os.path.join("tests", "cases", "checks")
+
+
+def cases(options):
+    work = options.work
+    bad_lane = [os.path.join(CASES, "scan_bad_lane.def")]
+    rtl = options.rtl
+    return [
+        ("scan chains from the database", 1,
+         ["scripts/scan_chains.py", "--level", "vpu_lane", "--def"] + bad_lane,
+         ["scan hops over 30.0 um without a lockup latch, such as ['9:chain9_flop4 40.0 um']",
+          "lane chains from 3 to 5 flops, beyond 2%", "FAIL scan chains of vpu_lane"]),
+        ("chain balance in the floorplan check", 1,
+         ["scripts/check_floorplan.py", "--level", "vpu_lane", "--def"] + bad_lane
+         + ["--chains", os.path.join(CASES, "scan_bad_lane_chains.tsv")],
+         ["lane chains from 3 to 5 flops, beyond 2%"]),
+        ("scan shift", 1,
+         ["scripts/scan_shift.py", "--level", "vpu_lane", "--netlist", os.path.join(CASES, "scan_bad_lane.v"),
+          "--def"] + bad_lane + ["--chains", os.path.join(CASES, "scan_bad_lane_chains.tsv"),
+                                 "--work", os.path.join(work, "scan_shift"), "--simulator", options.simulator],
+         ["chain 1: the pattern never emerges intact", "chain 4: the pattern never emerges intact",
+          "chain 7: the stitch step describes 4 flops, the database holds 3", "chains from 3 to 5 flops, beyond 2%",
+          "FAIL scan shift of vpu_lane"]),
+        ("four-state reset check", 1,
+         ["scripts/xcheck.py", "--sources", "rtl/vpu_pkg.sv", os.path.join(CASES, "xcheck_bad_top.sv"),
+          "--work", os.path.join(work, "xcheck"), "--simulator", options.fourstate, "--label", "bad top"],
+         ["XCHECK unknown res_valid", "FAIL four-state reset check of bad top"]),
+        ("threshold mix and utilization", 1,
+         ["scripts/vt_utilization.py", "--top-def", os.path.join(CASES, "vt_bad_top.def"), "--lane-def"] + bad_lane
+         + ["--lane-lef", os.path.join(CASES, "vt_bad_lane.lef")],
+         ["SLVT share 51.8%, over 32%", "4 SRAMs counted, not 36", "flat utilization 35.9%",
+          "FAIL threshold mix and utilization"]),
+        ("clock tree skew", 1,
+         ["scripts/clock_tree.py", "--lane-database", os.path.join(CASES, "clock_bad_lane.def"),
+          "--timer", options.timer, "--work", os.path.join(work, "clock_bad")],
+         ["vpu_lane clk: skew", "FAIL clock trees of the lane"]),
+        ("clock tree, balanced control", 0,
+         ["scripts/clock_tree.py", "--lane-database", os.path.join(CASES, "clock_balanced_lane.def"),
+          "--timer", options.timer, "--work", os.path.join(work, "clock_balanced")],
+         ["PASS clock trees of the lane"]),
+        ("BIST through the TAP", 1,
+         ["scripts/bist_tap.py", "--sources"] + rtl
+         + [os.path.join("rtl", "macros", "fakeram7_64x256.sv"), os.path.join(CASES, "bist_bad_fakeregfile_128x64.sv")]
+         + options.bench_cells + ["--work", os.path.join(work, "bist"), "--simulator", options.fourstate],
+         ["BIST macro 21 FAIL", "BIST summary: 35 passed, 1 failed", "FAIL BIST through the TAP"]),
+    ]
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulator", required=True, help="netlist simulator kind for tools/check_sim.sh")
+    parser.add_argument("--fourstate", required=True, help="four-state simulator kind for tools/check_sim.sh")
+    parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--rtl", nargs="+", required=True, help="the RTL sources in compile order")
+    parser.add_argument("--bench-cells", nargs="*", default=[], help="the bench's models of instantiated kit cells")
+    parser.add_argument("--work", required=True)
+    options = parser.parse_args(arguments)
+    os.makedirs(options.work, exist_ok=True)
+
+    failed = 0
+    for name, wanted_code, command, phrases in cases(options):
+        run = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True)
+        text = run.stdout + run.stderr
+        problems = []
+        if (run.returncode != 0) != bool(wanted_code):
+            problems.append(f"exit code {run.returncode}")
+        problems += [f"missing: {phrase}" for phrase in phrases if phrase not in text]
+        if problems:
+            failed += 1
+            print(f"FAIL {name}: " + "; ".join(problems))
+            print("    " + "\n    ".join(text.strip().splitlines()[-15:]))
+        else:
+            print(f"pass {name}: {'refuses its bad input' if wanted_code else 'accepts its good input'}")
+    verdict = "FAIL" if failed else "PASS"
+    print(f"{verdict} check tests: {failed} of the project's own checks missed their case")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
