@@ -169,11 +169,10 @@ These points were open in the plan and were settled while writing the models.
   L2), not beat by beat. The first restore then waits for the last spill half to drain,
   about 64 cycles, which the 1,300-cycle spill budget does not see.
 * The restore of a group needs to know when the lanes have written the last word
-  (rule P7). The lane interface has no such signal. The choice left to the lane is
-  either a status output that is high while an import word is queued, which the engine
-  waits for, or an operand fetch that holds while a raw import word for its register is
-  queued. ``lane_busy`` is not suitable because it stays high through the incoming
-  context's own work.
+  (rule P7). Each lane has an ``imp_pending`` output, a flop that is high while a restore
+  word is queued or not yet written, and the engine sets the restored bit only once all
+  four are low after its last restore word. ``lane_busy`` would not serve, because it
+  stays high through the incoming context's own work.
 * After ``rst_n`` every group is restored and dirty (rule P8). "All groups restored,
   none dirty" would lose the values that the first context reads without writing. The
   model's variant, a fresh context with no group restored, saves the same values with

@@ -13,14 +13,14 @@ the unit is built.
 Levels
 ------
 
-===========  =====================================================  =========  ===============================
-Level        Contents                                               Instances  SRAMs
-===========  =====================================================  =========  ===============================
-``vpu_lane`` register banks, operand queues, bank arbiter and       4          8 x ``fakeregfile_128x64`` (1R1W)
-             crossbar, SLICES element slices, lane BIST
-``vpu_top``  sequencer, context engine, load/store unit, result,    1          4 x ``fakeram7_64x256`` (1RW)
-             ring node, TAP, BIST control, clock and reset
-===========  =====================================================  =========  ===============================
+============  =====================================================  =========  ===============================
+Level         Contents                                               Instances  SRAMs
+============  =====================================================  =========  ===============================
+``vpu_lane``  register banks, operand queues, bank arbiter and       4          8 x ``fakeregfile_128x64`` (1R1W)
+              crossbar, SLICES element slices, lane BIST
+``vpu_top``   sequencer, context engine, load/store unit, result,    1          4 x ``fakeram7_64x256`` (1RW)
+              ring node, TAP, BIST control, clock and reset
+============  =====================================================  =========  ===============================
 
 SLICES is set in ``vpu_pkg``. It may be 2 or 4: the lane moves SLICES/2 words of each
 operand per cycle, so an odd count is not supported. The first synthesis of the whole
@@ -63,25 +63,26 @@ Port               Dir  Width      Meaning
 ``clk``            in   1          core clock, or ``scan_clk`` through the top's mux
 ``rst_n``          in   1          reset from the top's synchroniser through a pipeline flop beside the lane (both bypassed in test mode)
 ``lane_id``        in   2          the lane's index, tied at the top
-``uop_valid``      in   1          a micro-operation; raised only while every lane's ``uop_ready`` is high
+``uop_valid``      in   1          a micro-operation, always taken
 ``uop``            in   UOP_BITS   ``vpu_pkg::uop_t``
-``uop_ready``      out  1          the lane can take a micro-operation
+``uop_ready``      out  1          flop: the micro-operation queue has at least two free entries
 ``uop_retire``     out  1          one pulse for each micro-operation, in order, once its last write or read is done
 ``lane_busy``      out  1          some micro-operation or spill half is still in progress
-``imp_valid``      in   1          an import word; raised only while every lane's ``imp_ready`` is high
-``imp_ready``      out  1          the lane can take an import word
+``imp_valid``      in   1          an import word, always taken
+``imp_ready``      out  1          flop: the import queue has at least two free entries
 ``imp_raw``        in   1          restore word: written whole to ``imp_reg``/``imp_word``
 ``imp_reg``        in   5          register of a restore word
 ``imp_word``       in   5          word of a restore word
 ``imp_data``       in   64         the lane's 64 bits of the beat
+``imp_pending``    out  1          flop: a restore word is queued or not yet written to its bank
 ``exp_ready``      in   1          an in-order export read may start this cycle
 ``exp_valid``      out  1          an export word
 ``exp_spill``      out  1          the word belongs to the current spill half
 ``exp_entry``      out  6          spill: entry in the staging half; in order: word index
 ``exp_data``       out  64         the word
 ``exp_bytes``      out  8          in order: bytes that belong to active elements
-``spl_valid``      in   1          start a spill half
-``spl_ready``      out  1          the export reader is free
+``spl_valid``      in   1          start a spill half, held until a cycle with ``spl_ready`` high
+``spl_ready``      out  1          flop: the export reader is free
 ``spl_group``      in   3          group to spill
 ``spl_half``       in   1          0: registers 4g and 4g+1; 1: registers 4g+2 and 4g+3
 ``patience``       in   3          cycles without a bank before the export reader takes priority
@@ -99,6 +100,27 @@ Port               Dir  Width      Meaning
 ``scan_in``        in   10         chain inputs
 ``scan_out``       out  10         chain outputs (tied low in the RTL; the scan step connects them)
 =================  ===  =========  ==============================================================
+
+The lanes stand up to 450 um from the top's units, too far for a handshake that goes from
+one lane through the top to another lane within a cycle. Every signal between lane and top
+therefore leaves a flop and enters one. ``uop_ready`` (and ``imp_ready``) is a flop that is
+high when the lane's queue has at least two free entries. The top registers the AND of the
+four lanes' ready and may raise ``uop_valid`` (``imp_valid``) from a flop in any cycle where
+that registered AND is high; the lane takes every valid it sees.
+
+Two entries are enough because ``uop_ready`` in cycle t already counts the transfer of cycle
+t-1. The registered AND that it produces is seen by the top in cycle t+1, so only the
+transfers of cycles t and t+1 can arrive after the lane's last look. The micro-operation
+queue holds five micro-operations and the import queue five words. That is one more than a
+handshake without the register would need, and it keeps the rates of both ports: a chained
+``vfmacc.vv`` stream issues without a bubble, and restore and import words enter at one a
+cycle while their banks are free.
+
+``spl_valid`` needs no credit. The context engine raises it from a flop with ``spl_group``
+and ``spl_half`` and holds it until a cycle where all four ``spl_ready`` are high, which is
+the transfer. The lanes see the same ``spl_ready`` in the same cycle, because they are in
+lockstep. ``exp_ready`` is registered in the lane (see below), and ``patience`` and the BIST
+ports come from flops at the top.
 
 Micro-operations
 ~~~~~~~~~~~~~~~~
@@ -141,6 +163,17 @@ for one cycle. A spill half ends when its 64 words have been exported.
 
 In-order exports are read only in cycles where ``exp_ready`` is high, and up to three
 words may still arrive after ``exp_ready`` falls.
+
+Import words come in the order sent. A restore word (``imp_raw``) is written whole to the
+word that ``imp_reg`` and ``imp_word`` name, and the words of a load or reshuffle go in word
+order to the register of the oldest import micro-operation. The lane writes an import word
+only into a bank that write-back leaves free, so a word can wait in the queue for some
+cycles. ``imp_pending`` is a flop that is high from the cycle after a restore word was taken
+until the cycle after the last restore word was written. The context engine sets a group's
+restored bit only once the four lanes' ``imp_pending`` are low, looking from the second
+cycle after it sent the group's last restore word, since it sees the flags through a
+register of its own. An operation that waits for the group therefore never reads a word
+before it is in the banks.
 
 Top units
 ---------

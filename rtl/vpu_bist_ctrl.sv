@@ -3,7 +3,9 @@
 // beside it; the clk side starts the lane engine of a register bank, or the top engine on
 // a staging buffer. The status of the last run ({fail, done, busy}) returns to tck through
 // synchronisers and is taken only when two samples in a row agree, so a capture never
-// mixes the bits of two states. A request while a run is busy is ignored.
+// mixes the bits of two states. A request while a run is busy is ignored. The engines'
+// status is registered on entry, and a run counts as started only once that copy shows
+// the engine busy.
 module vpu_bist_ctrl (
   // tck side
   input  logic          tck,
@@ -54,6 +56,12 @@ module vpu_bist_ctrl (
   logic       macro_stage;
   logic [1:0] lane;
   logic       pending;
+  logic [3:0] lane_busy;
+  logic [3:0] lane_done;
+  logic [3:0] lane_fail;
+  logic       stage_busy;
+  logic       stage_done;
+  logic       stage_fail;
   logic       engine_busy;
   logic       engine_done;
   logic       engine_fail;
@@ -103,21 +111,23 @@ module vpu_bist_ctrl (
 
   assign request = alive_sync && (toggle_sync != toggle_seen) && !run_busy;
 
-  // macro under test, held from the request to the next one
+  // macro under test, held from the request to the next one; the bank and buffer
+  // selects have flops of their own, since they fan out across the band
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro <= 6'd0;
       lane_bist_bank <= 3'd0;
+      bist_sel <= 2'd0;
     end else if (request) begin
       macro <= run_macro;
       lane_bist_bank <= run_macro[2:0];
+      bist_sel <= run_macro[1:0];
     end
   end
 
   assign macro_lane = (macro < 6'(LANE_MACROS));
   assign macro_stage = !macro_lane && (macro < 6'(ALL_MACROS));
   assign lane = macro[4:3];
-  assign bist_sel = macro[1:0];
 
   assign request_lane = (run_macro < 6'(LANE_MACROS));
   assign request_stage = !request_lane && (run_macro < 6'(ALL_MACROS));
@@ -141,23 +151,43 @@ module vpu_bist_ctrl (
         if (engine_busy || !(macro_lane || macro_stage)) begin
           pending <= 1'b0;
         end
-        if (!pending && !top_busy) begin
+        if (!pending && !stage_busy) begin
           bist_en <= 1'b0;
         end
       end
     end
   end
 
+  // Engine status, registered before any logic. The lanes' bits come from 350 um away,
+  // and pending covers the extra cycle until a fresh run shows busy here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_busy <= 4'd0;
+      lane_done <= 4'd0;
+      lane_fail <= 4'd0;
+      stage_busy <= 1'b0;
+      stage_done <= 1'b0;
+      stage_fail <= 1'b0;
+    end else begin
+      lane_busy <= lane_bist_busy;
+      lane_done <= lane_bist_done;
+      lane_fail <= lane_bist_fail;
+      stage_busy <= top_busy;
+      stage_done <= top_done;
+      stage_fail <= top_fail;
+    end
+  end
+
   // status of the engine holding the last macro; an index beyond the macros fails at once
   always_comb begin
     if (macro_lane) begin
-      engine_busy = lane_bist_busy[lane];
-      engine_done = lane_bist_done[lane];
-      engine_fail = lane_bist_fail[lane];
+      engine_busy = lane_busy[lane];
+      engine_done = lane_done[lane];
+      engine_fail = lane_fail[lane];
     end else if (macro_stage) begin
-      engine_busy = top_busy;
-      engine_done = top_done;
-      engine_fail = top_fail;
+      engine_busy = stage_busy;
+      engine_done = stage_done;
+      engine_fail = stage_fail;
     end else begin
       engine_busy = 1'b0;
       engine_done = 1'b1;
@@ -178,7 +208,9 @@ module vpu_bist_ctrl (
   end
 
   // staging-buffer engine
-  vpu_mbist #(.ADDR_BITS(6), .DATA_BITS(256)) u_mbist (
+  // The read data comes from one of four buffers through the context engine's select,
+  // so the engine registers it before the compare.
+  vpu_mbist #(.ADDR_BITS(6), .DATA_BITS(256), .REGISTER_READ(1'b1)) u_mbist (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (top_start),

@@ -33,6 +33,7 @@ module vpu_context
   input  logic                        cx_st_ready,
   output logic [ADDR_BITS-1:0]        cx_st_addr,
   output logic [BEAT_BITS-1:0]        cx_st_data,
+  input  logic                        cx_st_pending,
   output logic                        cx_ld_valid,
   input  logic                        cx_ld_ready,
   output logic [ADDR_BITS-1:0]        cx_ld_addr,
@@ -55,6 +56,7 @@ module vpu_context
   input  logic [LANES-1:0]            spl_ready,
   input  logic                        imp_valid,
   input  logic                        imp_raw,
+  input  logic [LANES-1:0]            imp_pending,
 
   // staging buffer test, buffer s = bist_sel
   input  logic                        bist_en,
@@ -104,6 +106,7 @@ module vpu_context
   logic                    restore_ld_valid;
   logic [ADDR_BITS-1:0]    restore_ld_addr;
   logic                    lane_taken;
+  logic                    lane_pending;
 
   logic [1:0]              spill_bist_en;
   logic [1:0]              restore_bist_en;
@@ -209,6 +212,7 @@ module vpu_context
     .cx_st_ready   (cx_st_ready),
     .cx_st_addr    (cx_st_addr),
     .cx_st_data    (cx_st_data),
+    .cx_st_pending (cx_st_pending),
     .beat_stored   (cnt_spill),
     .header_stored (header_stored),
     .bist_en       (spill_bist_en),
@@ -242,6 +246,15 @@ module vpu_context
   assign lane_taken = imp_valid & imp_raw;
   assign cnt_restore = lane_taken;
 
+  // pending restore words of the four lanes, registered because the lanes are far
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_pending <= 1'b0;
+    end else begin
+      lane_pending <= |imp_pending;
+    end
+  end
+
   vpu_ctx_restore u_restore (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -262,6 +275,7 @@ module vpu_context
     .cx_imp_word  (cx_imp_word),
     .cx_imp_data  (cx_imp_data),
     .lane_taken   (lane_taken),
+    .lane_pending (lane_pending),
     .bist_en      (restore_bist_en),
     .bist_ce      (bist_ce),
     .bist_we      (bist_we),

@@ -2,7 +2,7 @@
 // The 128 beats are read from L2 into the restore pair, half 0 into the first buffer
 // and half 1 into the second, and each half is written to the lanes as raw import
 // words once it is complete. The group counts as restored when the lanes have taken
-// its last word.
+// its last word and report no restore word still waiting for a bank.
 module vpu_ctx_restore
   import vpu_pkg::*;
 (
@@ -28,6 +28,7 @@ module vpu_ctx_restore
   output logic [4:0]                 cx_imp_word,
   output logic [BEAT_BITS-1:0]       cx_imp_data,
   input  logic                       lane_taken,
+  input  logic                       lane_pending,
 
   input  logic [1:0]                 bist_en,
   input  logic                       bist_ce,
@@ -41,6 +42,8 @@ module vpu_ctx_restore
   logic [7:0] write_index;
   logic [7:0] drain_index;
   logic [7:0] taken;
+  logic       settle;
+  logic       settle_seen;
 
   // L2 reads: beat i of group g at 32 + 4096 g + 32 i
   assign cx_ld_valid = busy & ~read_index[7];
@@ -130,12 +133,15 @@ module vpu_ctx_restore
       write_index <= 8'd0;
       drain_index <= 8'd0;
       taken <= 8'd0;
+      settle <= 1'b0;
+      settle_seen <= 1'b0;
       read_valid <= 1'b0;
       queue_rd <= 1'b0;
       queue_wr <= 1'b0;
       queue_count <= 2'd0;
     end else begin
       done <= 1'b0;
+      settle_seen <= settle;
       if (start) begin
         busy <= 1'b1;
         group <= start_group;
@@ -156,9 +162,15 @@ module vpu_ctx_restore
         if (busy & lane_taken) begin
           taken <= taken + 8'd1;
           if (taken == 8'd127) begin
-            busy <= 1'b0;
-            done <= 1'b1;
+            settle <= 1'b1;
           end
+        end
+        // A lane flags the last word from the cycle after it was taken, and the flag
+        // reaches us a cycle later still, so it counts from the second cycle on.
+        if (settle & settle_seen & ~lane_pending) begin
+          settle <= 1'b0;
+          busy <= 1'b0;
+          done <= 1'b1;
         end
       end
       read_valid <= drain_read;

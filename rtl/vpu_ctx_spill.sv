@@ -33,6 +33,7 @@ module vpu_ctx_spill
   input  logic                       cx_st_ready,
   output logic [ADDR_BITS-1:0]       cx_st_addr,
   output logic [BEAT_BITS-1:0]       cx_st_data,
+  input  logic                       cx_st_pending,
   output logic                       beat_stored,
   output logic                       header_stored,
 
@@ -191,13 +192,14 @@ module vpu_ctx_spill
   assign beat_stored = queue_pop & queue_spill[queue_rd];
   assign header_stored = queue_pop & ~queue_spill[queue_rd];
 
-  // The last beat leaves when nothing is left to pick, read or store.
+  // The spill ends when nothing is left to pick, read or store, and L2 has taken every
+  // beat that the load/store unit still held in its port registers.
   logic [GROUPS-1:0] stored;
 
   assign stored = (queue_pop & queue_last[queue_rd]) ? (GROUPS'(1) << queue_group[queue_rd]) : '0;
   assign finish = spill_busy & header_sent & (open == '0) & ~active & ~offer
                 & (state[0] == BUF_FREE) & (state[1] == BUF_FREE) & ~read_valid & ~word_valid
-                & ((draining & ~stored) == '0) & ((queue_count - 2'(queue_pop)) == 2'd0);
+                & ((draining & ~stored) == '0) & (queue_count == 2'd0) & ~cx_st_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

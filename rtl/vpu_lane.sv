@@ -23,6 +23,7 @@ module vpu_lane
   input  logic [4:0]                    imp_reg,
   input  logic [4:0]                    imp_word,
   input  logic [63:0]                   imp_data,
+  output logic                          imp_pending,
 
   input  logic                          exp_ready,
   output logic                          exp_valid,
@@ -424,6 +425,7 @@ module vpu_lane
     .imp_reg              (imp_reg),
     .imp_word             (imp_word),
     .imp_data             (imp_data),
+    .imp_pending          (imp_pending),
     .job_push             (import_push),
     .job                  (import_job),
     .job_ready            (import_ready),

@@ -60,7 +60,7 @@ module vpu_lane_control
   output logic [SLOTS-1:0]           exported
 );
 
-  localparam int UOP_DEPTH = 4;
+  localparam int UOP_DEPTH = 5;
 
   // The lane index is tied at the top; a register keeps that port out of the decode timing.
   logic [1:0] lane_index;
@@ -69,7 +69,7 @@ module vpu_lane_control
     lane_index <= lane_id;
   end
 
-  // input register
+  // input register, which takes every micro-operation offered
   logic in_valid;
   uop_t in_uop;
 
@@ -77,12 +77,12 @@ module vpu_lane_control
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= uop_valid && uop_ready;
+      in_valid <= uop_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (uop_valid && uop_ready) begin
+    if (uop_valid) begin
       in_uop <= uop;
     end
   end
@@ -92,14 +92,18 @@ module vpu_lane_control
   logic signed [15:0] queue_vl_offset [UOP_DEPTH];
   logic signed [15:0] queue_lane_high [UOP_DEPTH];
   logic signed [15:0] queue_lane_low [UOP_DEPTH];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
   logic [2:0] queue_level;
   logic queue_pop;
   logic [2:0] queue_level_next;
+  logic [3:0] queue_held;
 
   assign queue_level_next = queue_level + {2'b00, in_valid} - {2'b00, queue_pop};
+  assign queue_held = {1'b0, queue_level_next} + {3'b000, uop_valid};
 
+  // The top offers a micro-operation on a registered AND of the four lanes' ready, so two
+  // more may arrive after ready falls. Ready therefore asks for two free entries.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
@@ -108,13 +112,36 @@ module vpu_lane_control
       uop_ready <= 1'b0;
     end else begin
       if (in_valid) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= (queue_write == 3'(UOP_DEPTH - 1)) ? '0 : queue_write + 3'd1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= (queue_read == 3'(UOP_DEPTH - 1)) ? '0 : queue_read + 3'd1;
       end
       queue_level <= queue_level_next;
-      uop_ready <= ({1'b0, queue_level_next} + {3'b000, uop_valid && uop_ready}) <= 4'(UOP_DEPTH - 1);
+      uop_ready <= queue_held <= 4'(UOP_DEPTH - 2);
+    end
+  end
+
+  assert property (@(posedge clk) queue_held <= 4'(UOP_DEPTH));
+
+  // queue head; the compare loop keeps the read within the five entries
+  uop_t head_uop;
+  logic signed [15:0] head_vl_offset;
+  logic signed [15:0] head_lane_high;
+  logic signed [15:0] head_lane_low;
+
+  always_comb begin
+    head_uop = queue[0];
+    head_vl_offset = queue_vl_offset[0];
+    head_lane_high = queue_lane_high[0];
+    head_lane_low = queue_lane_low[0];
+    for (int i = 1; i < UOP_DEPTH; i++) begin
+      if (queue_read == 3'(i)) begin
+        head_uop = queue[i];
+        head_vl_offset = queue_vl_offset[i];
+        head_lane_high = queue_lane_high[i];
+        head_lane_low = queue_lane_low[i];
+      end
     end
   end
 
@@ -179,11 +206,11 @@ module vpu_lane_control
   logic [3:0] next_shift;
 
   vpu_lane_decode u_decode (
-    .uop            (queue[queue_read]),
+    .uop            (head_uop),
     .lane_id        (lane_index),
-    .vl_offset      (queue_vl_offset[queue_read]),
-    .lane_high      (queue_lane_high[queue_read]),
-    .lane_low       (queue_lane_low[queue_read]),
+    .vl_offset      (head_vl_offset),
+    .lane_high      (head_lane_high),
+    .lane_low       (head_lane_low),
     .engine_arith   (next_arith),
     .engine_import  (next_import),
     .engine_export  (next_export),
@@ -228,7 +255,7 @@ module vpu_lane_control
 
   always_ff @(posedge clk) begin
     if (decode_load) begin
-      decode_uop <= queue[queue_read];
+      decode_uop <= head_uop;
       decode_arith <= next_arith;
       decode_import <= next_import;
       decode_export <= next_export;

@@ -1,7 +1,8 @@
 // Import writer. Import words wait in a short queue; a restore word is written whole to the
 // register and word that it names, and the words of a load or reshuffle are written in word order
 // to the register of the oldest import micro-operation, with bit masks for the inactive elements.
-// The writer takes a bank only where write-back has left it free.
+// The writer takes a bank only where write-back has left it free, so a restore word may wait;
+// imp_pending tells the context engine when every restore word has reached the banks.
 module vpu_lane_importer
   import vpu_pkg::*;
   import vpu_lane_pkg::*;
@@ -15,6 +16,7 @@ module vpu_lane_importer
   input  logic [4:0]                        imp_reg,
   input  logic [4:0]                        imp_word,
   input  logic [63:0]                       imp_data,
+  output logic                              imp_pending,
 
   input  logic                              job_push,
   input  transfer_t                         job,
@@ -53,24 +55,26 @@ module vpu_lane_importer
   output logic [TAG_BITS-1:0]               done_tag
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
   localparam int JOBS = 2;
 
-  // import word queue
+  // import word queue, which takes every word offered
   logic queue_raw [DEPTH];
   logic [4:0] queue_reg [DEPTH];
   logic [4:0] queue_word [DEPTH];
   logic [63:0] queue_data [DEPTH];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
   logic [2:0] queue_level;
   logic [2:0] queue_level_next;
   logic queue_push;
   logic queue_pop;
 
-  assign queue_push = imp_valid && imp_ready;
+  assign queue_push = imp_valid;
   assign queue_level_next = queue_level + {2'b00, queue_push} - {2'b00, queue_pop};
 
+  // The top offers a word on a registered AND of the four lanes' ready, so two more may
+  // arrive after ready falls. Ready therefore asks for two free entries.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
@@ -79,13 +83,36 @@ module vpu_lane_importer
       imp_ready <= 1'b0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= (queue_write == 3'(DEPTH - 1)) ? '0 : queue_write + 3'd1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= (queue_read == 3'(DEPTH - 1)) ? '0 : queue_read + 3'd1;
       end
       queue_level <= queue_level_next;
-      imp_ready <= queue_level_next < 3'(DEPTH);
+      imp_ready <= queue_level_next <= 3'(DEPTH - 2);
+    end
+  end
+
+  assert property (@(posedge clk) {1'b0, queue_level} + {3'b000, queue_push} <= 4'(DEPTH));
+
+  // queue head; the compare loop keeps the read within the five entries
+  logic head_raw;
+  logic [4:0] head_reg;
+  logic [4:0] head_word;
+  logic [63:0] head_data;
+
+  always_comb begin
+    head_raw = queue_raw[0];
+    head_reg = queue_reg[0];
+    head_word = queue_word[0];
+    head_data = queue_data[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (queue_read == 3'(i)) begin
+        head_raw = queue_raw[i];
+        head_reg = queue_reg[i];
+        head_word = queue_word[i];
+        head_data = queue_data[i];
+      end
     end
   end
 
@@ -226,11 +253,9 @@ module vpu_lane_importer
   // a reshuffle writes a word only after its own export has read it
   logic export_passed;
   logic head_valid;
-  logic head_raw;
 
   assign export_passed = exported[current.tag[2:0]] || (export_active && (export_tag == current.tag) && (export_words > {1'b0, word_index}));
   assign head_valid = (queue_level != '0);
-  assign head_raw = queue_raw[queue_read];
 
   // write request stage
   logic request_valid;
@@ -277,9 +302,9 @@ module vpu_lane_importer
       request_raw <= head_raw;
       request_tag <= current.tag;
       if (head_raw) begin
-        request_word <= queue_word[queue_read];
-        write_bank <= bank_of(queue_reg[queue_read], queue_word[queue_read]);
-        write_address <= bank_addr_of(queue_reg[queue_read], queue_word[queue_read]);
+        request_word <= head_word;
+        write_bank <= bank_of(head_reg, head_word);
+        write_address <= bank_addr_of(head_reg, head_word);
         write_mask <= '1;
       end else begin
         request_word <= word_index;
@@ -287,7 +312,7 @@ module vpu_lane_importer
         write_address <= bank_addr_of(current.vreg, word_index);
         write_mask <= bit_mask;
       end
-      write_data <= queue_data[queue_read];
+      write_data <= head_data;
     end
     count_tag <= request_tag;
     count <= {1'b0, request_word} + 6'd1;
@@ -295,5 +320,21 @@ module vpu_lane_importer
   end
 
   assign write_valid = request_granted;
+
+  // restore words taken and not yet written
+  logic [2:0] raw_count;
+  logic [2:0] raw_count_next;
+
+  assign raw_count_next = raw_count + {2'b00, imp_valid && imp_raw} - {2'b00, request_granted && request_raw};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_count <= '0;
+      imp_pending <= 1'b0;
+    end else begin
+      raw_count <= raw_count_next;
+      imp_pending <= raw_count_next != '0;
+    end
+  end
 
 endmodule

@@ -24,6 +24,7 @@ module vpu_lsu
   output logic                   cx_st_ready,
   input  logic [ADDR_BITS-1:0]   cx_st_addr,
   input  logic [BEAT_BITS-1:0]   cx_st_data,
+  output logic                   cx_st_pending,
   input  logic                   cx_ld_valid,
   output logic                   cx_ld_ready,
   input  logic [ADDR_BITS-1:0]   cx_ld_addr,
@@ -262,6 +263,7 @@ module vpu_lsu
     .cx_st_ready(cx_st_ready),
     .cx_st_addr(cx_st_addr),
     .cx_st_data(cx_st_data),
+    .cx_st_pending(cx_st_pending),
     .cx_rsp_valid(cx_rsp_valid),
     .cx_rsp_data(cx_rsp_data),
     .vec_ld_valid(vec_ld_valid),
@@ -295,6 +297,7 @@ module vpu_lsu
   // import port: restore words first, then load and reshuffle beats in lane order
   logic                 imp_accept;
   logic                 imp_grant_vec;
+  logic                 imp_room;
   logic [1:0]           imp_used;
   logic [1:0]           imp_used_next;
   logic [1:0]           imp_vec;
@@ -354,10 +357,12 @@ module vpu_lsu
     if (!rst_n) begin
       imp_accept <= 1'b0;
       imp_grant_vec <= 1'b0;
+      imp_room <= 1'b0;
       imp_used <= 2'b00;
       imp_vec <= 2'b00;
     end else begin
       imp_grant_vec <= ~cx_imp_valid;
+      imp_room <= &imp_ready;
       imp_accept <= ~(imp_used_next[0] & imp_used_next[1]);
       imp_used <= imp_used_next;
       imp_vec <= imp_vec_next;
@@ -377,7 +382,9 @@ module vpu_lsu
     end
   end
 
-  assign imp_valid = imp_used[0] & (&imp_ready);
+  // The AND of the lanes' ready is registered, so imp_valid leaves flops and no lane's
+  // ready reaches the lanes within a cycle. The lanes take every word offered.
+  assign imp_valid = imp_used[0] & imp_room;
   assign imp_raw = imp_entry[0][IMP_BITS-1];
   assign imp_reg = imp_entry[0][IMP_BITS-2 -: 5];
   assign imp_word = imp_entry[0][IMP_BITS-7 -: 5];

@@ -37,6 +37,7 @@ module vpu_lsu_arbiter
   output logic [BEAT_BITS-1:0]   vec_rsp_data,
   output logic [5:0]             vec_rsp_tag,
   output logic                   vec_st_pending,
+  output logic                   cx_st_pending,
   output logic                   vec_ld_pending,
 
   output logic                   l2_ld_req_valid,
@@ -126,6 +127,7 @@ module vpu_lsu_arbiter
     .fire(ld_fire),
     .count(ld_count),
     .vec_pending(ld_vec_pending),
+    .cx_pending(),
     .other_fire(st_fire),
     .other_count(st_count),
     .other_push(st_push)
@@ -147,6 +149,7 @@ module vpu_lsu_arbiter
     .fire(st_fire),
     .count(st_count),
     .vec_pending(vec_st_pending),
+    .cx_pending(cx_st_pending),
     .other_fire(ld_fire),
     .other_count(ld_count),
     .other_push(ld_push)

@@ -21,6 +21,7 @@ module vpu_lsu_l2_port #(
   output logic             fire,
   output logic [1:0]       count,
   output logic             vec_pending,
+  output logic             cx_pending,
 
   input  logic             other_fire,
   input  logic [1:0]       other_count,
@@ -42,6 +43,7 @@ module vpu_lsu_l2_port #(
   assign fire = go & pin_ready;
   assign count = {1'b0, used[0]} + {1'b0, used[1]};
   assign vec_pending = |vec;
+  assign cx_pending = |(used & ~vec);
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin

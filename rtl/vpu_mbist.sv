@@ -2,12 +2,13 @@
 // A start pulse runs the six March C- elements over every address, first with a solid
 // background (all zeros, its complement all ones) and then with a checkerboard that
 // alternates between neighbouring bits and neighbouring addresses. One operation is
-// issued per cycle; read data is expected one cycle after mem_re and is compared over two
-// cycles. done is set when the last compare has been made and, like fail, holds until the
-// next start.
+// issued per cycle; read data is expected one cycle after mem_re, is registered once more
+// where REGISTER_READ is set, and is compared over two cycles. done is set when the last
+// compare has been made and, like fail, holds until the next start.
 module vpu_mbist #(
   parameter int ADDR_BITS = 6,
-  parameter int DATA_BITS = 256
+  parameter int DATA_BITS = 256,
+  parameter bit REGISTER_READ = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -44,10 +45,15 @@ module vpu_mbist #(
   logic                 out_background;
   logic                 out_value;
 
+  logic                 read_valid;
+  logic                 read_background;
+  logic                 read_value;
+  logic                 read_row;
   logic                 check_valid;
   logic                 check_background;
   logic                 check_value;
   logic                 check_row;
+  logic [DATA_BITS-1:0] check_data;
   logic [DATA_BITS-1:0] expected;
   logic [SLICES-1:0]    slice_error;
   logic                 compare_valid;
@@ -144,26 +150,52 @@ module vpu_mbist #(
 
   assign mem_wdata = pattern(out_background, out_value, mem_addr[0]);
 
-  // read check, one cycle after the read
+  // read data at the port, one cycle after the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_valid <= 1'b0;
-      check_background <= 1'b0;
-      check_value <= 1'b0;
-      check_row <= 1'b0;
+      read_valid <= 1'b0;
+      read_background <= 1'b0;
+      read_value <= 1'b0;
+      read_row <= 1'b0;
     end else begin
-      check_valid <= mem_re;
-      check_background <= out_background;
-      check_value <= out_value;
-      check_row <= mem_addr[0];
+      read_valid <= mem_re;
+      read_background <= out_background;
+      read_value <= out_value;
+      read_row <= mem_addr[0];
     end
+  end
+
+  if (REGISTER_READ) begin : g_read_register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        check_valid <= 1'b0;
+        check_background <= 1'b0;
+        check_value <= 1'b0;
+        check_row <= 1'b0;
+      end else begin
+        check_valid <= read_valid;
+        check_background <= read_background;
+        check_value <= read_value;
+        check_row <= read_row;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      check_data <= mem_rdata;
+    end
+  end else begin : g_read_direct
+    assign check_valid = read_valid;
+    assign check_background = read_background;
+    assign check_value = read_value;
+    assign check_row = read_row;
+    assign check_data = mem_rdata;
   end
 
   assign expected = pattern(check_background, check_value, check_row);
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      slice_error[s] = |(mem_rdata[s*SLICE_BITS +: SLICE_BITS] ^ expected[s*SLICE_BITS +: SLICE_BITS]);
+      slice_error[s] = |(check_data[s*SLICE_BITS +: SLICE_BITS] ^ expected[s*SLICE_BITS +: SLICE_BITS]);
     end
   end
 
@@ -191,7 +223,7 @@ module vpu_mbist #(
       if (compare_valid && (|compare_error)) begin
         fail <= 1'b1;
       end
-      if (busy && !running && !mem_re && !check_valid && !compare_valid) begin
+      if (busy && !running && !mem_re && !read_valid && !check_valid && !compare_valid) begin
         busy <= 1'b0;
         done <= 1'b1;
       end

@@ -1,8 +1,8 @@
 // Core-domain half of the configuration ring node.
 // It keeps the core copy of CONFIG and the event counters, and serves the ring half's
-// requests: a read is answered at once, a CONFIG write holds op_ready low and is applied
-// in the first cycle between operations. After a reset of either side the half stays
-// down until the ring half has dropped its link, then reports itself up again, and
+// requests: a read is answered within a few cycles, a CONFIG write holds op_ready low and
+// is applied in the first cycle between operations. After a reset of either side the half
+// stays down until the ring half has dropped its link, then reports itself up again, and
 // absorbs any request toggle without executing it until it sees the link come back.
 module vpu_ring_core (
   input  logic        clk,
@@ -33,11 +33,21 @@ module vpu_ring_core (
   output logic [31:0] ack_data
 );
 
-  typedef enum logic [1:0] {
+  // counters in the order of their ring indexes 16 to 19
+  localparam int COUNTERS = 4;
+  localparam int CYCLES = 0;
+  localparam int FMAS = 1;
+  localparam int SPILLS = 2;
+  localparam int RESTORES = 3;
+  localparam int SEGMENTS = 4;
+  localparam int SEGMENT_BITS = 8;
+
+  typedef enum logic [2:0] {
     S_DOWN,
     S_WAIT_LINK,
     S_LINKED,
-    S_APPLY
+    S_APPLY,
+    S_READ
   } state_e;
 
   state_e      state;
@@ -53,12 +63,17 @@ module vpu_ring_core (
   logic [4:0]  fma_event;
   logic        spill_event;
   logic        restore_event;
+  logic        events_enable;
   logic        spill_state;
   logic        restore_state;
-  logic [31:0] cycles;
-  logic [31:0] fmas;
-  logic [31:0] spills;
-  logic [31:0] restores;
+
+  logic [COUNTERS-1:0][4:0]                            increment;
+  logic [COUNTERS-1:0][SEGMENTS-1:0][SEGMENT_BITS-1:0] count;
+  logic [COUNTERS-1:0][SEGMENTS-2:0]                   count_carry;
+
+  logic [4:0]  read_index;
+  logic        read_counter;
+  logic        read_carry;
   logic [31:0] read_value;
 
   // crossings from the ring half; the link resets to up, so that only a fresh sample of
@@ -131,7 +146,19 @@ module vpu_ring_core (
             cfg_hold <= 1'b1;
             state <= S_APPLY;
           end else if (request) begin
+            state <= S_READ;
+          end
+        end
+        // A counter with a carry still on its way between bytes is read once the carry
+        // has arrived, at most three cycles later.
+        S_READ: begin
+          if (!link_sync) begin
+            core_up <= 1'b0;
+            down_count <= 2'd0;
+            state <= S_DOWN;
+          end else if (!read_carry) begin
             ack_toggle <= req_sync;
+            state <= S_LINKED;
           end
         end
         default: begin
@@ -170,45 +197,65 @@ module vpu_ring_core (
       fma_event <= 5'd0;
       spill_event <= 1'b0;
       restore_event <= 1'b0;
+      events_enable <= 1'b0;
       spill_state <= 1'b0;
       restore_state <= 1'b0;
     end else begin
-      busy_event <= cnt_busy && counters_enable;
-      fma_event <= counters_enable ? cnt_fma : 5'd0;
-      spill_event <= cnt_spill && counters_enable;
-      restore_event <= cnt_restore && counters_enable;
+      busy_event <= cnt_busy;
+      fma_event <= cnt_fma;
+      spill_event <= cnt_spill;
+      restore_event <= cnt_restore;
+      events_enable <= counters_enable;
       spill_state <= spill_busy;
       restore_state <= restore_busy;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cycles <= 32'd0;
-      fmas <= 32'd0;
-      spills <= 32'd0;
-      restores <= 32'd0;
-    end else begin
-      cycles <= cycles + {31'd0, busy_event};
-      fmas <= fmas + {27'd0, fma_event};
-      spills <= spills + {31'd0, spill_event};
-      restores <= restores + {31'd0, restore_event};
+  always_comb begin
+    increment = '0;
+    if (events_enable) begin
+      increment[CYCLES] = {4'd0, busy_event};
+      increment[FMAS] = fma_event;
+      increment[SPILLS] = {4'd0, spill_event};
+      increment[RESTORES] = {4'd0, restore_event};
     end
   end
 
-  // read data, held until the next request
-  always_comb begin
-    case (req_index)
-      5'd16: read_value = cycles;
-      5'd17: read_value = fmas;
-      5'd18: read_value = spills;
-      5'd19: read_value = restores;
-      default: read_value = {29'd0, copy_valid, restore_state, spill_state};
-    endcase
+  // Each counter is four bytes with the carries between them registered. The low byte
+  // gains at most 31 a cycle, so it wraps at most once in eight cycles, and three cycles
+  // after a wrap its carry has passed through the upper bytes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      count_carry <= '0;
+    end else begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        {count_carry[c][0], count[c][0]} <= {1'b0, count[c][0]} + {4'd0, increment[c]};
+        for (int s = 1; s < SEGMENTS - 1; s++) begin
+          {count_carry[c][s], count[c][s]} <= {1'b0, count[c][s]} + {8'd0, count_carry[c][s-1]};
+        end
+        count[c][SEGMENTS-1] <= count[c][SEGMENTS-1] + {7'd0, count_carry[c][SEGMENTS-2]};
+      end
+    end
   end
 
+  // register to read, taken when the request is seen
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= 5'd0;
+    end else if (state == S_LINKED && request && !req_write) begin
+      read_index <= req_index;
+    end
+  end
+
+  assign read_counter = (read_index[4:2] == 3'b100);
+  assign read_carry = read_counter && (|count_carry[read_index[1:0]]);
+  assign read_value = read_counter ? count[read_index[1:0]] : {29'd0, copy_valid, restore_state, spill_state};
+
+  // Read data, held until the next request. It is loaded in every read cycle, and the
+  // acknowledge leaves with the last load.
   always_ff @(posedge clk) begin
-    if (state == S_LINKED && link_sync && request && !req_write) begin
+    if (state == S_READ) begin
       ack_data <= read_value;
     end
   end

@@ -2,9 +2,9 @@
 // then one micro-operation per destination register (or half register, or source
 // register for mask destinations), sends the load/store descriptor of each memory or
 // reshuffle micro-operation, and broadcasts the micro-operations to the four lanes.
-// A candidate issues once its groups are restored, all lanes are ready and the
-// scoreboard shows no conflict with an in-flight micro-operation that the lanes
-// do not order themselves (anything but arithmetic after arithmetic).
+// A candidate issues once its groups are restored, all lanes had room in the previous
+// cycle and the scoreboard shows no conflict with an in-flight micro-operation that the
+// lanes do not order themselves (anything but arithmetic after arithmetic).
 module vpu_seq_issue
   import vpu_pkg::*;
   import vpu_seq_pkg::*;
@@ -262,13 +262,15 @@ module vpu_seq_issue
     end
   end
 
-  // Issue handshake. The conflict check of a candidate is registered, so the lanes see
-  // uop_valid from flops and their own ready; it stays true while the candidate waits,
-  // because in-flight entries only leave and restored groups only join meanwhile.
+  // Issue handshake. The conflict check of a candidate and the AND of the lanes' ready are
+  // both registered, so uop_valid leaves flops and no lane's ready reaches the lanes within
+  // a cycle. The check stays true while the candidate waits, because in-flight entries only
+  // leave and restored groups only join meanwhile.
   logic ready_to_go;
+  logic lanes_room;
 
   assign mem_valid = ready_to_go & cand_mem & ~sent;
-  assign fire = ready_to_go & (&lane_uop_ready) & (~cand_mem | sent | mem_ready);
+  assign fire = ready_to_go & lanes_room & (~cand_mem | sent | mem_ready);
   assign uop_valid = fire;
   assign uop = cand;
   assign load = gen_valid & (~cand_valid | fire);
@@ -321,6 +323,7 @@ module vpu_seq_issue
       step <= 4'd0;
       cand_valid <= 1'b0;
       ready_to_go <= 1'b0;
+      lanes_room <= 1'b0;
       sent <= 1'b0;
       track_rd <= '0;
       track_wr <= '0;
@@ -351,6 +354,7 @@ module vpu_seq_issue
       end
       ready_to_go <= cand_valid & ~fire & ~hazard & ((cand_groups & ~grp_restored) == '0)
                    & (track_count != ($clog2(TRACKS)+1)'(TRACKS));
+      lanes_room <= &lane_uop_ready;
 
       if (fire) begin
         sent <= 1'b0;

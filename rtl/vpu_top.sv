@@ -106,6 +106,7 @@ module vpu_top
   logic                 cx_st_ready;
   logic [ADDR_BITS-1:0] cx_st_addr;
   logic [BEAT_BITS-1:0] cx_st_data;
+  logic                 cx_st_pending;
   logic                 cx_ld_valid;
   logic                 cx_ld_ready;
   logic [ADDR_BITS-1:0] cx_ld_addr;
@@ -124,6 +125,7 @@ module vpu_top
   logic [4:0]           imp_reg;
   logic [4:0]           imp_word;
   logic [BEAT_BITS-1:0] imp_data;
+  logic [LANES-1:0]     imp_pending;
   logic                 exp_ready;
   logic [LANES-1:0]     exp_valid;
   logic [LANES-1:0]     exp_spill;
@@ -314,6 +316,7 @@ module vpu_top
     .cx_st_ready      (cx_st_ready),
     .cx_st_addr       (cx_st_addr),
     .cx_st_data       (cx_st_data),
+    .cx_st_pending    (cx_st_pending),
     .cx_ld_valid      (cx_ld_valid),
     .cx_ld_ready      (cx_ld_ready),
     .cx_ld_addr       (cx_ld_addr),
@@ -334,6 +337,7 @@ module vpu_top
     .spl_ready        (spl_ready),
     .imp_valid        (imp_valid),
     .imp_raw          (imp_raw),
+    .imp_pending      (imp_pending),
     .bist_en          (bist_en),
     .bist_sel         (bist_sel),
     .bist_ce          (bist_ce),
@@ -362,6 +366,7 @@ module vpu_top
     .cx_st_ready     (cx_st_ready),
     .cx_st_addr      (cx_st_addr),
     .cx_st_data      (cx_st_data),
+    .cx_st_pending   (cx_st_pending),
     .cx_ld_valid     (cx_ld_valid),
     .cx_ld_ready     (cx_ld_ready),
     .cx_ld_addr      (cx_ld_addr),
@@ -492,6 +497,7 @@ module vpu_top
     .imp_reg    (imp_reg),
     .imp_word   (imp_word),
     .imp_data   (imp_data[63:0]),
+    .imp_pending (imp_pending[0]),
     .exp_ready  (exp_ready),
     .exp_valid  (exp_valid[0]),
     .exp_spill  (exp_spill[0]),
@@ -533,6 +539,7 @@ module vpu_top
     .imp_reg    (imp_reg),
     .imp_word   (imp_word),
     .imp_data   (imp_data[127:64]),
+    .imp_pending (imp_pending[1]),
     .exp_ready  (exp_ready),
     .exp_valid  (exp_valid[1]),
     .exp_spill  (exp_spill[1]),
@@ -574,6 +581,7 @@ module vpu_top
     .imp_reg    (imp_reg),
     .imp_word   (imp_word),
     .imp_data   (imp_data[191:128]),
+    .imp_pending (imp_pending[2]),
     .exp_ready  (exp_ready),
     .exp_valid  (exp_valid[2]),
     .exp_spill  (exp_spill[2]),
@@ -615,6 +623,7 @@ module vpu_top
     .imp_reg    (imp_reg),
     .imp_word   (imp_word),
     .imp_data   (imp_data[255:192]),
+    .imp_pending (imp_pending[3]),
     .exp_ready  (exp_ready),
     .exp_valid  (exp_valid[3]),
     .exp_spill  (exp_spill[3]),

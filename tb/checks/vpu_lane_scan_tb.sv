@@ -27,6 +27,7 @@ module vpu_lane_scan_tb;
     .lane_busy  (),
     .imp_valid  (1'b0),
     .imp_ready  (),
+    .imp_pending (),
     .imp_raw    (1'b0),
     .imp_reg    (5'd0),
     .imp_word   (5'd0),

@@ -304,7 +304,7 @@ module vpu_lsu_tb;
       cx_st_taken <= 0;
       cx_st_done <= 0;
     end else begin
-      if (cx_st_pending !== (cx_st_taken != cx_st_done)) begin
+      if (reset_seen && cx_st_pending !== (cx_st_taken != cx_st_done)) begin
         report($sformatf("cx_st_pending %b with %0d context stores in the port", cx_st_pending, cx_st_taken - cx_st_done));
       end
       if (cx_st_valid && cx_st_ready) begin
@@ -727,7 +727,7 @@ module vpu_lsu_tb;
 
   // control outputs are never unknown, and valid and ready outputs are low in reset
   always @(posedge clk) begin
-    if (reset_seen && $isunknown({mem_ready, lsu_busy, cx_st_ready, cx_ld_ready, cx_rsp_valid, cx_imp_ready, imp_valid, exp_ready, l2_ld_req_valid, l2_ld_rsp_ready, l2_st_req_valid})) begin
+    if (reset_seen && $isunknown({mem_ready, lsu_busy, cx_st_ready, cx_st_pending, cx_ld_ready, cx_rsp_valid, cx_imp_ready, imp_valid, exp_ready, l2_ld_req_valid, l2_ld_rsp_ready, l2_st_req_valid})) begin
       report("control output unknown");
     end
     if (!rst_n) begin

@@ -416,7 +416,7 @@ module vpu_ring_node_tb;
     transact("write after sweep", request(8'd0, 1'b1, 5'd1, 32'h0000_0102), response(1'b1, 1'b0, 5'd1, 32'h0000_0102));
     check_bit("applied after sweep", cfg_patience == 3'd2, 1'b1);
 
-    // CYCLES past the carry between its halves
+    // CYCLES past a carry into its third byte
     transact("CYCLES before long count", request(8'd0, 1'b0, 5'd16, 32'd0), response(1'b0, 1'b0, 5'd16, 32'd0));
     @(posedge clk);
     #1ps;
@@ -428,8 +428,8 @@ module vpu_ring_node_tb;
     transact("CYCLES after long count", request(8'd0, 1'b0, 5'd16, 32'd0), response(1'b0, 1'b0, 5'd16, 32'd70000));
 
     // Read FMAS again and again while 31 FMAs a cycle are counted, until some reads
-    // have met a carry on its way into the upper bytes. Every value must lie between the counts at the request
-    // and at the answer, and never fall.
+    // have met a carry on its way into the upper bytes. Every value must be a multiple
+    // of 31, lie between the counts at the request and at the answer, and never fall.
     begin
       longint low_bound;
       longint previous;
@@ -452,7 +452,8 @@ module vpu_ring_node_tb;
         reads++;
         checks++;
         if (answer[47:32] != {8'd0, 1'b0, 1'b1, 1'b0, 5'd17} || longint'(answer[31:0]) < low_bound ||
-            longint'(answer[31:0]) > fma_total || longint'(answer[31:0]) < previous) begin
+            longint'(answer[31:0]) > fma_total || longint'(answer[31:0]) < previous ||
+            longint'(answer[31:0]) % 31 != 0) begin
           failures++;
           $display("FAIL FMAS read %0d: %h, counted %0d", reads, answer, fma_total);
         end
