@@ -12,6 +12,11 @@ gds = "build/vpu_lane/final/vpu_lane.gds"
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# the top's staging buffers, only for the top bench that tests the lane where it stands
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vpu_lane.sdc"]
