@@ -58,8 +58,11 @@ module vpu_lane_writeback
   // result words and element masks
   logic [BITS-1:0] wide_data;
   logic [BITS-1:0] wide_mask;
+  logic [SLICES*16-1:0] narrow_half;
+  logic [SLICES*16-1:0] narrow_half_mask;
   logic [63:0] narrow_data;
   logic [63:0] narrow_mask;
+  logic [63:0] narrow_place;
   logic [CHUNK_ELEMENTS-1:0] compare_bits;
 
   always_comb begin
@@ -73,12 +76,15 @@ module vpu_lane_writeback
         default: wide_mask[b] = step.active[b / 32];
       endcase
     end
-    narrow_data = '0;
-    narrow_mask = '0;
+    // The half is placed by shifting the whole word. A part-select on the left at a moving
+    // offset reaches the netlist as a select below bit 0, which the simulator reads wrongly.
     for (int c = 0; c < SLICES; c++) begin
-      narrow_data[(step.part ? SLICES * 16 : 0) + c * 16 +: 16] = slice_result[c][15:0];
-      narrow_mask[(step.part ? SLICES * 16 : 0) + c * 16 +: 16] = {16{step.active[c]}};
+      narrow_half[c * 16 +: 16] = slice_result[c][15:0];
+      narrow_half_mask[c * 16 +: 16] = {16{step.active[c]}};
     end
+    narrow_data = 64'(narrow_half) << (step.part ? SLICES * 16 : 0);
+    narrow_mask = 64'(narrow_half_mask) << (step.part ? SLICES * 16 : 0);
+    narrow_place = 64'({SLICES * 16{1'b1}}) << (step.part ? SLICES * 16 : 0);
     compare_bits = '0;
     for (int c = 0; c < SLICES; c++) begin
       for (int e = 0; e < 4; e++) begin
@@ -119,7 +125,8 @@ module vpu_lane_writeback
       merged_data = (gather_data & ~place) | (bits & place);
       merged_mask = gather_mask | (keep & place);
     end else begin
-      merged_data = gather_data | narrow_data;
+      // the new half replaces the gathered bits, which have no reset
+      merged_data = (gather_data & ~narrow_place) | narrow_data;
       merged_mask = gather_mask | narrow_mask;
     end
   end

@@ -1,0 +1,37 @@
+# Continuous integration: what a landing must pass. The README's test command is `make ci`.
+
+SIGNOFF = signoff run
+CI_TOP_STAGE ?= place-top
+CI_LANE_STAGE ?= route-lane
+
+.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-floorplan ci-gate test-ci-gate
+
+# lock, design, bench and mutants of both levels; the lane is tested through the top bench
+ci-function:
+	$(SIGNOFF) signoff/vpu_lane.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_lane_function
+	$(SIGNOFF) signoff/vpu_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
+
+# the flow at full size, each level as far as it goes
+ci-flow:
+	$(MAKE) $(CI_LANE_STAGE)
+	$(MAKE) $(CI_TOP_STAGE)
+
+ci-early: ci-flow
+	$(SIGNOFF) signoff/vpu_lane.toml --early $(LANE_DIR)/6_detail_place.def --out $(BUILD)/signoff/ci_lane_early
+	$(SIGNOFF) signoff/vpu_top.toml --early $(TOP_DIR)/6_detail_place.def --out $(BUILD)/signoff/ci_top_early
+
+ci-equiv: ci-flow
+	$(MAKE) eqcheck-lane eqcheck-top
+
+ci-floorplan: ci-flow
+	$(MAKE) check-floorplan
+
+ci-gate: ci-flow
+	python3 scripts/ci_gate.py vpu_lane=$(LANE_DIR) vpu_top=$(TOP_DIR)
+
+# the gate must fail on a report with an unlisted negative slack
+test-ci-gate:
+	! python3 scripts/ci_gate.py bad=tests/cases/ci_gate --pending /dev/null > /dev/null
+	! python3 scripts/ci_gate.py missing=tests/cases/ci_gate/none --pending /dev/null > /dev/null
+
+ci: lint test-checks test-ci-gate ci-function ci-flow ci-early ci-equiv ci-floorplan ci-gate
