@@ -2,6 +2,7 @@
 """Writes the testbench runs into tests/cases/<run>/ (python3 model/gen_cases.py)."""
 
 import os
+import random
 import struct
 import sys
 
@@ -278,6 +279,7 @@ def int_run():
             store_group(p, out, sew, vd, p.vpu.vl)
 
     mask_section(p, out)
+    lane_mask_section(p)
     kept_elements_section(p, out)
     chaining_section(p, out)
     overlap_section(p, out)
@@ -304,6 +306,29 @@ def mask_section(p, out):
     p.op(asm.opv(MUL["unary"], OPMVV, 0, 3, 0b10000))
     p.vset(8, 1, None)
     p.op(asm.vsr(1, 3), rs1=out.take(1024), cycles=50)
+
+
+def lane_mask_section(p):
+    """vcpop.m and vfirst.m on masks whose set bits all lie in one lane, so that each lane's
+    count and first index must reach the result on its own."""
+    rng = random.Random(22)
+    base = DATA + 0x50000
+    for lane in range(4):
+        spread = [i for i in range(8192) if i % 4 == lane and rng.random() < 0.2]
+        single = [4 * rng.randint(1024, 2047) + lane]
+        for k, bits in enumerate((spread, single)):
+            address = base + 0x800 * lane + 0x400 * k
+            image = bytearray(1024)
+            for i in bits:
+                image[i // 8] |= 1 << (i % 8)
+            p.preload(address, bytes(image))
+            p.vset(8, 8, 8192)
+            p.op(asm.vlm(3), rs1=address)
+            for vl in (8192, rng.randint(1, 8191)):
+                p.vset(8, 8, vl)
+                for masked in (False, True):
+                    p.op(asm.opv(MUL["unary"], OPMVV, 0, 3, 0b10000, masked=masked))
+                    p.op(asm.opv(MUL["unary"], OPMVV, 0, 3, 0b10001, masked=masked))
 
 
 def kept_elements_section(p, out):
@@ -536,6 +561,7 @@ def fp_run():
     bf16_section(p, out, loaded)
     frm_section(p, out, loaded)
     cross_group_section(p, out)
+    every_position_section(p, out)
     p.set_frm(0)
     p.vset(32, 1, 256, timed=True)
     return p
@@ -630,6 +656,78 @@ def cross_group_section(p, out):
     store_group(p, out, 32, 0, 256)
 
 
+def every_position_section(p, out):
+    """Whole registers, so that every lane and slice sees the case: conversions of wide
+    integers and floats, and NaNs placed in one element class at a time, where element i is
+    in class i mod 16 (its lane and its slice at up to four slices)."""
+    rng = random.Random(33)
+    p.set_frm(0)
+    p.vset(32, 1, 256)
+    base = DATA + 0xC000
+    registers = {
+        # below -2^30, so bit 30 is clear
+        12: [0x80000000 | rng.getrandbits(30) for _ in range(256)],
+        13: [rng.getrandbits(32) for _ in range(256)],
+        14: [(rng.getrandbits(1) << 31) | (rng.randint(120, 165) << 23) | rng.getrandbits(23)
+             for _ in range(256)],
+        15: [f32(rng.uniform(-100, 100)) for _ in range(256)],
+        16: [(rng.getrandbits(1) << 31) | 0x7FC00000 | rng.getrandbits(22) for _ in range(256)],
+    }
+    for k, (vd, words) in enumerate(registers.items()):
+        p.preload(base + 1024 * k, words_to_bytes(words))
+        load_group(p, 32, vd, base + 1024 * k, 256)
+    for rm in range(5):
+        p.set_frm(rm)
+        for vs2, names in ((12, ("f.x", "f.xu")), (13, ("f.x", "f.xu")), (14, ("x.f", "xu.f"))):
+            for name in names:
+                p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 24, vs2, CVT[name]))
+                store_group(p, out, 32, 24, 256)
+    p.set_frm(0)
+
+    # quiet NaNs everywhere: equality, minimum and maximum raise no flag
+    def segment(instruction, rs1=0):
+        p.op(instruction, rs1=rs1)
+        p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 15, 0), exact=True, cycles=10)
+
+    quiet, plain = 16, 15
+    for name in ("vmfeq", "vmfne"):
+        segment(asm.opv(FLOAT[name], OPFVV, 3, quiet, plain))
+        segment(asm.opv(FLOAT[name], OPFVV, 3, plain, quiet))
+        segment(asm.opv(FLOAT[name], OPFVF, 3, quiet, 0), rs1=f32(1.5))
+        segment(asm.opv(FLOAT[name], OPFVF, 3, plain, 0), rs1=0x7FC00001)
+        p.op(asm.vsm(3), rs1=out.take(32))
+    for name in ("vfmin", "vfmax"):
+        segment(asm.opv(FLOAT[name], OPFVV, 24, quiet, plain))
+        segment(asm.opv(FLOAT[name], OPFVV, 25, plain, quiet))
+        store_group(p, out, 32, 24, 256)
+        store_group(p, out, 32, 25, 256)
+
+    # one NaN class at a time among ordinary values
+    base += 0x2000
+    for c in range(16):
+        signaling = [0x7F800000 | (rng.getrandbits(1) << 31) | rng.randint(1, 0x3FFFFF)
+                     if i % 16 == c else registers[plain][i] for i in range(256)]
+        quiet_class = [0x7FC00000 | (rng.getrandbits(1) << 31) | rng.getrandbits(22)
+                       if i % 16 == c else registers[plain][i] for i in range(256)]
+        p.preload(base + 2048 * c, words_to_bytes(signaling))
+        p.preload(base + 2048 * c + 1024, words_to_bytes(quiet_class))
+        load_group(p, 32, 17, base + 2048 * c, 256)
+        load_group(p, 32, 18, base + 2048 * c + 1024, 256)
+        segment(asm.opv(FLOAT["vmfeq"], OPFVV, 4, 17, plain))
+        segment(asm.opv(FLOAT["vmfeq"], OPFVV, 5, plain, 17))
+        segment(asm.opv(FLOAT["vfmin"], OPFVV, 24, 17, plain))
+        segment(asm.opv(FLOAT["vfmax"], OPFVV, 25, plain, 17))
+        segment(asm.opv(FLOAT["vmfeq"], OPFVV, 6, 18, plain))
+        segment(asm.opv(FLOAT["vmflt"], OPFVV, 7, 18, plain))
+        segment(asm.opv(FLOAT["vmfle"], OPFVV, 8, plain, 18))
+        segment(asm.opv(FLOAT["vfmin"], OPFVV, 26, plain, 18))
+        for vd in (4, 5, 6, 7, 8):
+            p.op(asm.vsm(vd), rs1=out.take(32))
+        if c % 4 == 0:
+            for vd in (24, 25, 26):
+                store_group(p, out, 32, vd, 256)
+
+
 # loads and stores
 
 def memory_run():
@@ -722,8 +820,40 @@ def memory_run():
     # forty-bit addresses
     p.op(asm.vle(32, 12), rs1=0xFF_FFFF_FF00, cycles=40)
     p.op(asm.vse(32, 12), rs1=0xF0_0000_0040, cycles=40)
+
+    late_start_stores(p, out)
+    masked_group_accesses(p, out)
     p.vset(32, 1, 256, timed=True)
     return p
+
+
+def late_start_stores(p, out):
+    """Unit-stride stores that start in the upper half of a line, each right behind another store,
+    so that the bytes ahead of the start in the first line keep their old contents."""
+    rng = random.Random(42)
+    p.vset(32, 8, 2048)
+    p.op(asm.vle(32, 24), rs1=DATA + 0x50000, cycles=300)
+    for eew, offsets in ((8, (16, 23, 31)), (16, (18, 24, 30)), (32, (16, 20, 28))):
+        for offset in offsets:
+            vlmax = 8192 // eew
+            vl = rng.choice([vlmax, rng.randint(1, 40), rng.randint(41, vlmax)])
+            p.vset(eew, 1, vl)
+            earlier = out.take(vl * eew // 8 + 64) + rng.randrange(0, 32, eew // 8)
+            p.op(asm.vse(eew, 24 + rng.randrange(4)), rs1=earlier, cycles=60)
+            destination = out.take(vl * eew // 8 + 64) + offset
+            p.op(asm.vse(eew, 28 + rng.randrange(4), rng.random() < 0.3), rs1=destination, cycles=60)
+
+
+def masked_group_accesses(p, out):
+    """Masked loads and stores of eight-register groups, so that v0 is read from every bank."""
+    p.vset(8, 8, 8192)
+    p.op(asm.vlm(0), rs1=DATA + 0x58000)
+    for k, eew in enumerate((8, 16, 32)):
+        p.vset(eew, 8, None)
+        p.op(asm.vle(eew, 16), rs1=DATA + 0x60000 + 0x2000 * k, cycles=300)
+        p.op(asm.vle(eew, 16, masked=True), rs1=DATA + 0x68000 + 0x2000 * k, cycles=300)
+        p.op(asm.vse(eew, 16), rs1=out.take(8192), cycles=300)
+        p.op(asm.vse(eew, 24, masked=True), rs1=out.take(8192), cycles=300)
 
 
 # context switches
@@ -816,16 +946,40 @@ def context_run():
     p.vset(8, 1, None)
     p.op(asm.opv(MUL["unary"], OPMVV, 0, 20, 0))
     store_group(p, out, 8, 20, 1024)
+
+    # A context saved to the area it was restored from reads back the header it has just
+    # written, which must reach L2 first. vl and vtype differ from the area's older header.
+    p.vset(16, 2, 300)
+    p.op(asm.opv(INT["vadd"], OPIVX, 12, 4, 0), rs1=0x123)
+    p.knob(KNOB_ST_READY, 30)
+    p.switch(AREA_D, AREA_D, fresh=False)
+    p.op(asm.vsetvli(0, 0, asm.vtype(16, 2)))
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 12, 0))
+    store_group(p, out, 16, 12, 300)
+    p.vset(32, 1, 77)
+    p.op(asm.opv(INT["vxor"], OPIVX, 16, 20, 0), rs1=0x5A5A)
+    p.switch(AREA_D, AREA_D, fresh=False)
+    p.knob(KNOB_ST_READY, 100)
+    p.op(asm.vsetvli(0, 0, asm.vtype(32, 1)))
+    p.switch(AREA_D, AREA_D, fresh=False)
+    p.op(asm.vsetvli(0, 0, asm.vtype(32, 1)))
+    store_group(p, out, 32, 16, 77)
+
+    # a two-beat operation offered with the request belongs to the incoming context too
+    p.switch(AREA_D, AREA_B, fresh=False, with_beat=True)
+    incoming_beat(p, 0x4444, force_second=True)
+    p.switch(AREA_B, AREA_D, fresh=False, with_beat=True)
+    incoming_beat(p, 0x5555, force_second=True)
     p.switch(AREA_D, AREA_C, fresh=False)
     p.vset(32, 1, 256, timed=True)
     return p
 
 
-def incoming_beat(p, value):
+def incoming_beat(p, value, force_second=False):
     """An add into v0 in whatever vtype the incoming context holds, then a read of it."""
     if p.vpu.vill or p.vpu.vl == 0:
         p.vset(32, 1, 256)
-    p.op(asm.opv(INT["vadd"], OPIVX, 0, 0, 0), rs1=value)
+    p.op(asm.opv(INT["vadd"], OPIVX, 0, 0, 0), rs1=value, force_second=force_second)
     p.op(asm.opv(MUL["unary"], OPMVV, 0, 0, 0))
 
 
@@ -1020,8 +1174,32 @@ def backpressure_run():
     for vd in (4, 5, 6, 7, 10, 11):
         store_group(p, out, 32, vd, 256)
     p.join()
+    dependent_pairs(p, out)
     p.vset(32, 1, 256, timed=True)
     return p
+
+
+def dependent_pairs(p, out):
+    """Each access followed at once by an arithmetic operation on the same register: a load and
+    its reader, a store and an overwrite, a mask load and a masked operation, a scalar move and
+    its reader. A round is seven micro-operations, so that over eight rounds each pair meets
+    every slot of the in-flight records."""
+    rng = random.Random(92)
+    p.vset(32, 1, 256)
+    for k in range(24):
+        address = DATA + 0x48000 + 0x400 * (k % 8)
+        p.op(asm.vle(32, 13), rs1=address)
+        p.op(asm.opv(INT["vadd"], OPIVX, 14, 13, 0), rs1=k)
+        p.op(asm.vse(32, 14), rs1=out.take(1024))
+        p.op(asm.opv(INT["vxor"], OPIVX, 14, 1, 0), rs1=rng.getrandbits(32))
+        p.op(asm.vlm(0), rs1=address + 0x2000)
+        p.op(asm.opv(INT["vsub"], OPIVV, 15, 14, 2, masked=True))
+        p.op(asm.opv(MUL["unary"], OPMVX, 15, 0, 0), rs1=rng.getrandbits(32))
+        if k % 6 == 5:
+            p.op(asm.opv(INT["vadd"], OPIVV, 3, 15, 13))
+            store_group(p, out, 32, 3, 256)
+    for vd in (13, 14, 15):
+        store_group(p, out, 32, vd, 256)
 
 
 def masks(p):

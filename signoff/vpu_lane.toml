@@ -32,3 +32,60 @@ sdc = ["constraints/vpu_lane.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/vpu_lane.sdc"]
+
+# Port budgets of the lane, derived from the top's placement (see constraints/vpu_lane.sdc).
+# The first entry that matches a port binds.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5855]
+[[timing.port]]
+name = ["scan_out*", "test_mode", "scan_en"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4054]
+output_ns = [0.0, 0.4054]
+[[timing.port]]
+name = ["imp_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.2702]
+output_ns = [0.0, 0.3603]
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4054]
+output_ns = [0.0, 0.3603]
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 6.5]
+[[timing.port]]
+name = ["scan_out*", "test_mode", "scan_en"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan is inserted by the layout flow; the RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan segments of different clock trees or far-apart flops"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "uop[0]"]
+reason = "test_mode selects the clock at the top's mux and reaches no lane logic once no clock gate remains; uop[0] is the micro-operation's last flag, which only the top's sequencer reads"
