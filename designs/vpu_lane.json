@@ -84,7 +84,17 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=spill_stall",
+      "+test=integer",
+      "+test=float",
+      "+test=memory",
+      "+test=context",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=bist",
+      "+test=backpressure",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

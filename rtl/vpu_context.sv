@@ -289,11 +289,5 @@ module vpu_context
   assign restore_bist_en = {bist_en & (bist_sel == 2'd3), bist_en & (bist_sel == 2'd2)};
   assign bist_rdata = bist_sel[1] ? restore_bist_rdata[bist_sel[0]] : spill_bist_rdata[bist_sel[0]];
 
-  // The lanes run in lockstep: they take a spill half together and pick the same spill
-  // word in every cycle.
-  assert property (@(posedge clk) (spl_ready == '0) || (spl_ready == '1));
-  assert property (@(posedge clk) !(exp_valid[0] & exp_spill[0])
-                   || (((exp_valid & exp_spill) == '1) && (exp_entry[1] == exp_entry[0])
-                       && (exp_entry[2] == exp_entry[0]) && (exp_entry[3] == exp_entry[0])));
 
 endmodule

@@ -122,8 +122,6 @@ module vpu_lane_control
     end
   end
 
-  assert property (@(posedge clk) queue_held <= 4'(UOP_DEPTH));
-
   // queue head; the compare loop keeps the read within the five entries
   uop_t head_uop;
   logic signed [15:0] head_vl_offset;

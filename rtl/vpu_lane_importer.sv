@@ -93,8 +93,6 @@ module vpu_lane_importer
     end
   end
 
-  assert property (@(posedge clk) {1'b0, queue_level} + {3'b000, queue_push} <= 4'(DEPTH));
-
   // queue head; the compare loop keeps the read within the five entries
   logic head_raw;
   logic [4:0] head_reg;

@@ -206,7 +206,5 @@ module vpu_result
     end
   end
 
-  // The lanes run in lockstep, so their scalar results arrive together.
-  assert property (@(posedge clk) (scl_valid == '0) || (scl_valid == '1));
 
 endmodule

@@ -650,7 +650,18 @@ module vpu_top
     .scan_out   (scan_out[39:30])
   );
 
-  // the four lanes retire together
-  assert property (@(posedge core_clk) lane_uop_retire == {LANES{lane_uop_retire[0]}});
+  // Lockstep of the four lanes: they retire, take spill halves, export spill words and
+  // return scalars together, and pick the same spill entry in every cycle. The checks are
+  // held off by the reset pin itself, since every flop behind it starts unknown.
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   lane_uop_retire == {LANES{lane_uop_retire[0]}});
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   (spl_ready == '0) || (spl_ready == '1));
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   (scl_valid == '0) || (scl_valid == '1));
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   !(exp_valid[0] & exp_spill[0])
+                   || (((exp_valid & exp_spill) == '1) && (exp_entry[1] == exp_entry[0])
+                       && (exp_entry[2] == exp_entry[0]) && (exp_entry[3] == exp_entry[0])));
 
 endmodule
