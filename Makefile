@@ -4,7 +4,9 @@
 
 include tools/flow.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
+include scripts/ci.mk
 -include tb/*.mk
 
 PYTHON_SCRIPTS = $(wildcard scripts/*.py) $(wildcard tools/*.py)
@@ -20,7 +22,7 @@ endif
 .PHONY: help lint lint-rtl lint-python test-scripts ci
 
 help:
-	@echo "targets: synth-lane place-lane views-lane synth-top place-top check-floorplan eqcheck-lane eqcheck-top lint model"
+	@echo "targets: synth-lane place-lane views-lane synth-top place-top check-floorplan eqcheck-lane eqcheck-top lane-modes top-modes lint model"
 
 lint: lint-rtl lint-python test-scripts
 
@@ -33,5 +35,3 @@ lint-python:
 test-scripts:
 	python3 scripts/test_check_floorplan.py
 
-CI_TARGETS += lint
-ci: $(CI_TARGETS)

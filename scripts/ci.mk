@@ -4,7 +4,7 @@ SIGNOFF = signoff run
 CI_TOP_STAGE ?= place-top
 CI_LANE_STAGE ?= route-lane
 
-.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-floorplan ci-gate test-ci-gate
+.PHONY: ci ci-parallel ci-function ci-flow ci-early ci-equiv ci-floorplan ci-gate test-ci-gate
 
 # lock, design, bench and mutants of both levels; the lane is tested through the top bench
 ci-function:
@@ -34,4 +34,10 @@ test-ci-gate:
 	! python3 scripts/ci_gate.py bad=tests/cases/ci_gate --pending /dev/null > /dev/null
 	! python3 scripts/ci_gate.py missing=tests/cases/ci_gate/none --pending /dev/null > /dev/null
 
-ci: lint test-checks test-ci-gate ci-function ci-flow ci-early ci-equiv ci-floorplan ci-gate
+# The function checks and the flow share no files, so they run side by side.
+ci-parallel:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci: lint test-checks test-ci-gate
+	$(MAKE) ci-parallel
+	$(MAKE) ci-early ci-equiv ci-floorplan ci-gate
