@@ -2,7 +2,8 @@
 # Equivalence of one netlist: tools/eqcheck.sh LEVEL FOLDER NETLIST [GOLDEN_NETLIST]
 # Without a golden netlist the netlist is proved against the RTL. With one (the
 # synthesized netlist), a placed netlist is proved against it register by
-# register, with scan_en held low, scan_out left out and the lockup latches cut.
+# register, with scan_en and scan_in held low, scan_out left out and the lockup
+# latches cut.
 set -e
 level=$1
 folder=$(realpath -m "$2")
@@ -19,25 +20,24 @@ for flavour in RVT LVT SLVT; do
 done
 libs="$libs --lib $lib_dir/fakeregfile_128x64.lib --lib $lib_dir/fakeram7_64x256.lib"
 if [ "$level" = vpu_top ]; then
-    libs="$libs --lib build/vpu_lane/views/vpu_lane_SS.lib"
     clocks="--clock clk --clock ring_clk --clock tck --clock scan_clk"
 else
     clocks="--clock clk"
 fi
 
+boxes=""
+if [ "$level" = vpu_top ]; then
+    boxes="--blackbox vpu_lane"
+fi
 rm -rf "$folder"
-mkdir -p "$folder"
+mkdir -p "$folder/reference"
+gatesyn ref --top "$level" $libs $boxes --threads 8 -o "$folder/reference/ref.v" \
+    --findings "$folder/reference/ref.findings" $(cat build/rtl.f) > "$folder/reference.log" 2>&1
 if [ -n "$golden" ]; then
     python3 tools/eqcheck_job.py --folder "$folder/run" --top "$level" --paired --golden "$golden" --netlist "$netlist" \
-        $libs $clocks --constant scan_en=0 --drop-port scan_out --cut-lockups
+        --boxes "$folder/reference/ref.v.boxes" $libs $clocks --constant scan_en=0 --hold-low scan_in --drop-port scan_out \
+        --cut-lockups
 else
-    boxes=""
-    if [ "$level" = vpu_top ]; then
-        boxes="--blackbox vpu_lane"
-    fi
-    mkdir -p "$folder/reference"
-    gatesyn ref --top "$level" $libs $boxes --threads 8 -o "$folder/reference/ref.v" \
-        --findings "$folder/reference/ref.findings" $(cat build/rtl.f) > "$folder/reference.log" 2>&1
     python3 tools/eqcheck_job.py --folder "$folder/run" --top "$level" --golden "$folder/reference/ref.v" \
         --findings "$folder/reference/ref.findings" --netlist "$netlist" $libs $clocks --hints "build/$level/synth/stages"
 fi

@@ -64,12 +64,14 @@ def main():
     parser.add_argument("--golden", required=True, help="reference of gatesyn ref, or with --paired a netlist")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--paired", action="store_true", help="netlist against netlist, register by register")
+    parser.add_argument("--boxes", help="black boxes of a paired check, as gatesyn ref writes them")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hints")
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--drop-port", action="append", default=[])
     parser.add_argument("--cut-lockups", action="store_true")
+    parser.add_argument("--hold-low", action="append", default=[], help="an input bus held at 0 bit by bit")
     parser.add_argument("--findings")
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=8)
@@ -96,10 +98,16 @@ def main():
     lines = []
     if options.paired:
         golden = prepared(options.golden, "golden.v", False)
-        lines += [
-            f"input_paths: [{quote(relative(golden))}, {quote(relative(netlist))}]",
-            "registers: paired",
-        ]
+        if options.boxes:
+            boxes = copy_into(options.boxes, inputs)
+            lines += [
+                "input_paths:",
+                f"  - [{quote(relative(golden))}, {quote(relative(boxes))}]",
+                f"  - [{quote(relative(netlist))}, {quote(relative(boxes))}]",
+            ]
+        else:
+            lines.append(f"input_paths: [{quote(relative(golden))}, {quote(relative(netlist))}]")
+        lines.append("registers: paired")
     else:
         golden = copy_into(options.golden, inputs)
         boxes = copy_into(options.golden + ".boxes", inputs)
@@ -130,6 +138,16 @@ def main():
     # repair rebuilt logic ahead of registers.
     if len(options.clock) > 1 or options.paired:
         lines.append("control_rule: off")
+    # The top's scan inputs reach the lanes' boxes straight in the synthesized
+    # netlist and through the chains in the placed one, so with scan_en held low
+    # they are held low too, and the boxes' pins compare.
+    with open(options.netlist) as stream:
+        header = stream.read()
+    for bus in options.hold_low:
+        found = re.search(r"^\s*input\s+\[(\d+):(\d+)\]\s+" + re.escape(bus) + r"\s*;", header, re.M)
+        if found:
+            low, high = sorted((int(found.group(1)), int(found.group(2))))
+            options.constant += [f"{bus}[{bit}]=0" for bit in range(low, high + 1)]
     if options.constant:
         pairs = [constant.split("=") for constant in options.constant]
         lines.append("constants: {" + ", ".join(f"{quote(name)}: {value}" for name, value in pairs) + "}")
