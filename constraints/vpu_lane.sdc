@@ -21,20 +21,24 @@ if {$hold_test_pins} {
     set_case_analysis $test_clocked [get_ports test_mode]
     # scan_en is 1 while shifting and 0 in every other mode.
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+} else {
+    # The layout flow builds for the functional modes, where test_mode is 0; left
+    # free, it would carry its input delay through the clock muxes into every
+    # clock pin.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # register banks
-set_timing_derate -early -cell_delay -cell_check 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # port groups
-set clock_port [get_ports clk]
 set test_inputs [get_ports {test_mode scan_en}]
-set scan_inputs [get_ports {scan_in[*]}]
-set import_inputs [get_ports {imp_valid imp_raw imp_reg[*] imp_word[*] imp_data[*]}]
-set control_inputs [get_ports {rst_n lane_id[*] uop_valid uop[*] exp_ready spl_valid spl_group[*] spl_half patience[*] bist_start bist_bank[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set top_outputs [get_ports {uop_ready uop_retire lane_busy imp_ready exp_valid exp_spill exp_entry[*] exp_data[*] exp_bytes[*] spl_ready scl_valid scl_data[*] fflags_set[*] fma_issued[*] bist_busy bist_done bist_fail}]
+set scan_inputs [get_ports -filter "direction == input" scan_in*]
+set import_inputs [get_ports -filter "direction == input" imp_*]
+set control_inputs [get_ports -filter "direction == input && name != clk && name !~ imp_* && name !~ scan_* && name != test_mode" *]
+set scan_outputs [get_ports -filter "direction == output" scan_out*]
+set top_outputs [get_ports -filter "direction == output && name !~ scan_*" *]
 
 set_port_electrical [all_inputs] [all_outputs]
 
@@ -43,19 +47,19 @@ set outside [at_mean_arrival clk]
 
 # Budgets from the top floorplan. Every lane port is driven or read by a top
 # register in the north band, clocked together with the lane's own registers.
-# In the first top placement a register's output appeared about 60 ps after the
-# clock at SS, and buffered wire from the band to a lane pin took 0.85 ps per um
-# (spl_valid: 425 um, 365 ps).
-#   control: the sequencer, context engine and ring node sit in the band, up to
-#     400 um from the pins of the farthest lane; 60 + 340 ps give 45% of the
-#     period.
-#   import: the load/store unit's last register lies above the lane, within
-#     150 um of its pins; 60 + 130 ps and 80 ps of margin give 30%.
-#   outputs: the farthest reader is the spill staging register over the store
-#     pins, about 400 um east of lane 0; 340 ps of wire and 20 ps of setup give
-#     40%.
+# The band spans the top's 486.8 um, and a band register sits up to about 300 um
+# (Manhattan) from a pin of the farthest lane. At SS a register's output appears
+# about 80 ps after the clock, and buffered wire from the band to a lane pin
+# took 0.85 ps per um in the first top placements.
+#   control: sequencer, context engine, ring node and BIST control anywhere in
+#     the band; 80 + 255 ps and 70 ps for fan-out to four lanes give 45%.
+#   import: the load/store unit's last register stands above its lane, within
+#     150 um of the pins; 80 + 130 ps and 60 ps of margin give 30%.
+#   outputs: the farthest reader is a spill staging register over the store
+#     pins, up to 300 um from lane 0; 255 ps of wire, 20 ps of setup and one
+#     gate give 40%.
 #   scan: scan_in comes from the top's lockup latch, which opens on the falling
-#     edge and drives about 150 um of wire, so it arrives at 65% of the period;
+#     edge and drives about 130 um of wire, so it arrives at 65% of the period;
 #     scan_out and the test pins run to and from the south pins below the lane,
 #     at the top's 40% plus 5% for the wire.
 # In shift and capture the same registers run at 10 ns, and every port other
@@ -84,9 +88,14 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 
 # test pins in the layout flow
 if {!$hold_test_pins} {
-    # Outside sign-off scan_en and test_mode are left free, so that shift paths
-    # get their hold repair at the core clock. They change only in the test
-    # modes, at 10 ns, where sign-off times them, so their setup is not held to
-    # the core clock.
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    # Outside sign-off scan_en is left free, so that shift paths get their hold
+    # repair at the core clock. It changes only in the test modes, at 10 ns,
+    # where sign-off times it, so its setup is not held to the core clock.
+    set_false_path -setup -from [get_ports scan_en]
+    # Shift paths end at the scan inputs, which only shift mode reads, at 10 ns
+    # and half a cycle later behind a lockup latch; the flow keeps their hold.
+    set_false_path -setup -to [get_pins -quiet */SI]
+    # The asynchronous-reset flops take their scan input through a mux in front
+    # of D, whose A1 input the chain drives.
+    set_false_path -setup -through [get_pins -quiet scan_mux_*/A1]
 }

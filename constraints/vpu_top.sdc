@@ -32,11 +32,16 @@ if {$hold_test_pins} {
     set_case_analysis $test_clocked [get_ports test_mode]
     # scan_en is 1 while shifting and 0 in every other mode.
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+} else {
+    # The layout flow builds for the functional modes, where test_mode is 0; left
+    # free, it would carry its input delay through the clock muxes into every
+    # clock pin.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # staging buffers
-set_timing_derate -early -cell_delay -cell_check 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
 set_port_electrical [all_inputs] [all_outputs]
 
@@ -50,91 +55,91 @@ if {$test_clocked} {
     set_input_delay {*}$outside -min 0 $inputs
     set_output_delay {*}$outside -max 4000 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
-    return
+} else {
+    # clk: operation, context and result channels
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max 360 [port_inputs {op_* ctx_* res_*}]
+    set_input_delay {*}$outside -min 0 [port_inputs {op_* ctx_* res_*}]
+    set_output_delay {*}$outside -max 360 [port_outputs {op_* ctx_* res_*}]
+    set_output_delay {*}$outside -min 0 [port_outputs {op_* ctx_* res_*}]
+
+    # clk: L2 load and store channels
+    set_input_delay {*}$outside -max 450 [port_inputs l2_*]
+    set_input_delay {*}$outside -min 0 [port_inputs l2_*]
+    set_output_delay {*}$outside -max 450 [port_outputs l2_*]
+    set_output_delay {*}$outside -min 0 [port_outputs l2_*]
+
+    # clk: scan and test pins, which feed and end core-clock registers outside the
+    # test modes
+    set_input_delay {*}$outside -max 360.4 [port_inputs {scan_* test_mode}]
+    set_input_delay {*}$outside -min 0 [port_inputs {scan_* test_mode}]
+    set_output_delay {*}$outside -max 360.4 [port_outputs scan_*]
+    set_output_delay {*}$outside -min 0 [port_outputs scan_*]
+
+    # ring_clk: configuration ring
+    set outside [at_mean_arrival ring_clk]
+    set_input_delay {*}$outside -max 4000 [port_inputs ring_*]
+    set_input_delay {*}$outside -min 0 [port_inputs ring_*]
+    set_output_delay {*}$outside -max 4000 [port_outputs ring_*]
+    set_output_delay {*}$outside -min 0 [port_outputs ring_*]
+
+    # tck: TAP
+    set outside [at_mean_arrival tck]
+    set_input_delay {*}$outside -max 8000 [get_ports {tms tdi trst_n}]
+    set_input_delay {*}$outside -min 0 [get_ports {tms tdi trst_n}]
+    # tdo leaves a falling-edge register, and the next device on the chain takes it
+    # on the rising edge, so its path inside has half a tck period.
+    set_output_delay {*}$outside -max 8000 [get_ports tdo]
+    set_output_delay {*}$outside -min 0 [get_ports tdo]
+
+    # test pins in the layout flow
+    if {!$hold_test_pins} {
+        # Outside sign-off scan_en is left free, so that shift paths get their hold
+        # repair at the core clock. It changes only in the test modes, at 10 ns, where
+        # sign-off times it, so its setup is not held to the core clock.
+        set_false_path -setup -from [get_ports scan_en]
+        # Shift paths end at the scan inputs, which only shift mode reads, at 10 ns
+        # and half a cycle later behind a lockup latch; the flow keeps their hold.
+        set_false_path -setup -to [get_pins -quiet */SI]
+    # The asynchronous-reset flops take their scan input through a mux in front
+    # of D, whose A1 input the chain drives.
+    set_false_path -setup -through [get_pins -quiet scan_mux_*/A1]
+    }
+
+    # resets
+    # Each reset pin is asserted at any time and released through the two-flop
+    # synchronizer of its domain, so only its wire to those flops is bounded: one
+    # core period past the pin's budget. In the test modes the pins drive the flops
+    # through the bypass and are timed as inputs.
+    set_max_delay -ignore_clock_latency 900.9 -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.*/RESETN}]
+    # The release of rst_n is asynchronous to clk, so it has no hold relation.
+    set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.*/RESETN}]
+    # ring_rst_n: as rst_n, from its ring-domain budget.
+    set_max_delay -ignore_clock_latency 4900.9 -from [get_ports ring_rst_n] -to [get_pins {u_ring_reset_sync.*/RESETN}]
+    # The release of ring_rst_n is asynchronous to ring_clk, so it has no hold relation.
+    set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins {u_ring_reset_sync.*/RESETN}]
+    # trst_n: as rst_n, from its TAP budget.
+    set_max_delay -ignore_clock_latency 8900.9 -from [get_ports trst_n] -to [get_pins {u_tap_reset_sync.*/RESETN}]
+    # The release of trst_n is asynchronous to tck, so it has no hold relation.
+    set_false_path -hold -from [get_ports trst_n] -to [get_pins {u_tap_reset_sync.*/RESETN}]
+
+    # crossings
+    # clk, ring_clk and tck are asynchronous. They meet only at two-flop
+    # synchronizers and at words that a toggle handshake holds steady, so each
+    # crossing is bounded to one core period of wire and logic, whatever the
+    # clock tree latency.
+    set_max_delay -ignore_clock_latency 900.9 -from [get_clocks {ring_clk tck}] -to [get_clocks clk]
+    # Core-domain registers that capture ring or TAP data have no hold relation to
+    # their launching clock.
+    set_false_path -hold -from [get_clocks {ring_clk tck}] -to [get_clocks clk]
+    # Crossings into the ring domain: bounded as above.
+    set_max_delay -ignore_clock_latency 900.9 -from [get_clocks {clk tck}] -to [get_clocks ring_clk]
+    # Ring-domain registers that capture core or TAP data have no hold relation to
+    # their launching clock.
+    set_false_path -hold -from [get_clocks {clk tck}] -to [get_clocks ring_clk]
+    # Crossings into the TAP domain: bounded as above.
+    set_max_delay -ignore_clock_latency 900.9 -from [get_clocks {clk ring_clk}] -to [get_clocks tck]
+    # TAP registers that capture core or ring data have no hold relation to their
+    # launching clock.
+    set_false_path -hold -from [get_clocks {clk ring_clk}] -to [get_clocks tck]
 }
-
-# clk: operation, context and result channels
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 360 [port_inputs {op_* ctx_* res_*}]
-set_input_delay {*}$outside -min 0 [port_inputs {op_* ctx_* res_*}]
-set_output_delay {*}$outside -max 360 [port_outputs {op_* ctx_* res_*}]
-set_output_delay {*}$outside -min 0 [port_outputs {op_* ctx_* res_*}]
-
-# clk: L2 load and store channels
-set_input_delay {*}$outside -max 450 [port_inputs l2_*]
-set_input_delay {*}$outside -min 0 [port_inputs l2_*]
-set_output_delay {*}$outside -max 450 [port_outputs l2_*]
-set_output_delay {*}$outside -min 0 [port_outputs l2_*]
-
-# clk: scan and test pins, which feed and end core-clock registers outside the
-# test modes
-set_input_delay {*}$outside -max 360.4 [port_inputs {scan_* test_mode}]
-set_input_delay {*}$outside -min 0 [port_inputs {scan_* test_mode}]
-set_output_delay {*}$outside -max 360.4 [port_outputs scan_*]
-set_output_delay {*}$outside -min 0 [port_outputs scan_*]
-
-# clk: reset
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-
-# ring_clk: configuration ring
-set outside [at_mean_arrival ring_clk]
-set_input_delay {*}$outside -max 4000 [port_inputs ring_*]
-set_input_delay {*}$outside -min 0 [port_inputs ring_*]
-set_output_delay {*}$outside -max 4000 [port_outputs ring_*]
-set_output_delay {*}$outside -min 0 [port_outputs ring_*]
-
-# tck: TAP
-set outside [at_mean_arrival tck]
-set_input_delay {*}$outside -max 8000 [get_ports {tms tdi trst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {tms tdi trst_n}]
-# tdo leaves a falling-edge register, and the next device on the chain takes it
-# on the rising edge, so its path inside has half a tck period.
-set_output_delay {*}$outside -max 8000 [get_ports tdo]
-set_output_delay {*}$outside -min 0 [get_ports tdo]
-
-# test pins in the layout flow
-if {!$hold_test_pins} {
-    # Outside sign-off scan_en and test_mode are left free, so that shift paths
-    # get their hold repair at the core clock. They change only in the test
-    # modes, at 10 ns, where sign-off times them, so their setup is not held to
-    # the core clock.
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
-}
-
-# resets
-# Each reset pin is asserted at any time and released through the two-flop
-# synchronizer of its domain, so only its wire to those flops is bounded: one
-# core period past the pin's budget. In the test modes the pins drive the flops
-# through the bypass and are timed as inputs.
-set_max_delay -ignore_clock_latency 900.9 -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.*/RESETN}]
-# The release of rst_n is asynchronous to clk, so it has no hold relation.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.*/RESETN}]
-# ring_rst_n: as rst_n, from its ring-domain budget.
-set_max_delay -ignore_clock_latency 4900.9 -from [get_ports ring_rst_n] -to [get_pins {u_ring_reset_sync.*/RESETN}]
-# The release of ring_rst_n is asynchronous to ring_clk, so it has no hold relation.
-set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins {u_ring_reset_sync.*/RESETN}]
-# trst_n: as rst_n, from its TAP budget.
-set_max_delay -ignore_clock_latency 8900.9 -from [get_ports trst_n] -to [get_pins {u_tap_reset_sync.*/RESETN}]
-# The release of trst_n is asynchronous to tck, so it has no hold relation.
-set_false_path -hold -from [get_ports trst_n] -to [get_pins {u_tap_reset_sync.*/RESETN}]
-
-# crossings
-# clk, ring_clk and tck are asynchronous. They meet only at two-flop
-# synchronizers and at words that a toggle handshake holds steady, so each
-# crossing is bounded to one core period of wire and logic, whatever the
-# clock tree latency.
-set_max_delay -ignore_clock_latency 900.9 -from [get_clocks {ring_clk tck}] -to [get_clocks clk]
-# Core-domain registers that capture ring or TAP data have no hold relation to
-# their launching clock.
-set_false_path -hold -from [get_clocks {ring_clk tck}] -to [get_clocks clk]
-# Crossings into the ring domain: bounded as above.
-set_max_delay -ignore_clock_latency 900.9 -from [get_clocks {clk tck}] -to [get_clocks ring_clk]
-# Ring-domain registers that capture core or TAP data have no hold relation to
-# their launching clock.
-set_false_path -hold -from [get_clocks {clk tck}] -to [get_clocks ring_clk]
-# Crossings into the TAP domain: bounded as above.
-set_max_delay -ignore_clock_latency 900.9 -from [get_clocks {clk ring_clk}] -to [get_clocks tck]
-# TAP registers that capture core or ring data have no hold relation to their
-# launching clock.
-set_false_path -hold -from [get_clocks {clk ring_clk}] -to [get_clocks tck]

@@ -41,11 +41,145 @@ proc set_layers {} {
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
 }
 
+# The level's SRAMs, each with the side of its pin edge (1 for west)
+proc srams {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "vpu_lane"} continue
+        set box [$inst getBBox]
+        set west 0
+        set east 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMin] == [$box xMin]} {
+                incr west
+            } elseif {[$pin xMax] == [$box xMax]} {
+                incr east
+            }
+        }
+        lappend found [list $inst [expr {$west > $east}]]
+    }
+    return $found
+}
+
+# The pin edge of each SRAM: {x bottom top} in database units
+proc sram_pin_edges {} {
+    set edges {}
+    foreach entry [srams] {
+        lassign $entry inst west
+        set box [$inst getBBox]
+        lappend edges [list [expr {$west ? [$box xMin] : [$box xMax]}] [$box yMin] [$box yMax]]
+    }
+    return $edges
+}
+
+# Opens a gap of 1.2 um, centred on the pin edge, in each M6 supply strap
+# that crosses one of the spans {x bottom top}, in its port shape too, and
+# takes out the M5-M6 vias in the gap. The router needs it where pins below
+# a strap can leave only upwards (see flow/global_route.tcl). Returns the
+# number of straps opened.
+proc open_straps {spans} {
+    set gap [expr {round(0.6 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set opened 0
+    foreach name {VDD VSS} {
+        set net [[ord::get_db_block] findNet $name]
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                    if {[[$via getTopLayer] getName] eq "M6" && [in_gap $spans $gap [$sbox xCenter] [$sbox yCenter]]} {
+                        odb::dbSBox_destroy $sbox
+                    }
+                    continue
+                }
+                if {[[$sbox getTechLayer] getName] ne "M6"} continue
+                set pieces [strap_pieces $spans $gap [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+                if {[llength $pieces] < 2} continue
+                set layer [$sbox getTechLayer]
+                set shape [$sbox getWireShapeType]
+                set bottom [$sbox yMin]
+                set top [$sbox yMax]
+                odb::dbSBox_destroy $sbox
+                foreach piece $pieces {
+                    odb::dbSBox_create $swire $layer [lindex $piece 0] $bottom [lindex $piece 1] $top $shape
+                }
+                incr opened
+            }
+        }
+        # The port shapes go onto a new pin, since boxes of a placed pin
+        # cannot be taken away one by one.
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set shapes {}
+                set split 0
+                foreach box [$bpin getBoxes] {
+                    set pieces [list [list [$box xMin] [$box xMax]]]
+                    if {[[$box getTechLayer] getName] eq "M6"} {
+                        set pieces [strap_pieces $spans $gap [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                    }
+                    if {[llength $pieces] > 1} {
+                        set split 1
+                    }
+                    foreach piece $pieces {
+                        lappend shapes [list [$box getTechLayer] [lindex $piece 0] [$box yMin] [lindex $piece 1] [$box yMax]]
+                    }
+                }
+                if {!$split} continue
+                set status [$bpin getPlacementStatus]
+                odb::dbBPin_destroy $bpin
+                set bpin [odb::dbBPin_create $bterm]
+                foreach shape $shapes {
+                    odb::dbBox_create $bpin {*}$shape
+                }
+                $bpin setPlacementStatus $status
+            }
+        }
+    }
+    return $opened
+}
+
+# The pieces of a horizontal box from low to high that stay outside the gaps
+proc strap_pieces {spans gap low high bottom top} {
+    set pieces [list [list $low $high]]
+    foreach span $spans {
+        lassign $span x span_bottom span_top
+        if {$top < $span_bottom || $bottom > $span_top} continue
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece from to
+            if {$from < $x - $gap && $to > $x + $gap} {
+                lappend kept [list $from [expr {$x - $gap}]] [list [expr {$x + $gap}] $to]
+            } else {
+                lappend kept $piece
+            }
+        }
+        set pieces $kept
+    }
+    return $pieces
+}
+
+proc in_gap {spans gap x y} {
+    foreach span $spans {
+        lassign $span span_x bottom top
+        if {abs($x - $span_x) < $gap && $y >= $bottom && $y <= $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Reads a checkpoint with its constraints. Once a stage has set
 # clock_tree_built, the SDC counts port delays from the mean clock arrival of
 # the registers.
 proc read_stage {name} {
     read_db $::build/$name.odb
+    # Outside sign-off the SDC leaves test_mode free. At the top it selects
+    # the clock muxes, so its input delay reaches every register's clock pin
+    # as a late clock arrival, which misplaces the mean clock arrival that
+    # port budgets count from. test_mode only changes between test modes, so
+    # these stages hold it low.
+    set_case_analysis 0 [get_ports test_mode]
     read_sdc $::env(SDC_FILE)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
@@ -108,5 +242,51 @@ proc report_stage {name} {
 proc puts_to {file text} {
     set channel [open $file a]
     puts $channel $text
+    close $channel
+}
+
+# Clock arrival of each group of sinks at both corners, midway between the
+# early and the late arrival: at the top the north port registers (on the
+# port_clock branch), the other registers and the lanes' clock pins; in a
+# lane its registers. SRAM clock pins are listed on their own.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc report_clock_groups {report} {
+    set groups {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set group [expr {[string match *port_clock* [get_full_name [get_nets -of_objects $pin]]] ? "port registers" : "registers"}]
+        dict lappend groups $group $pin
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set group [expr {[[$inst getMaster] getName] eq "vpu_lane" ? "lane clock pins" : "SRAM clock pins"}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isClocked]} {
+                dict lappend groups $group [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    set channel [open $report w]
+    foreach corner {SS FF} {
+        dict for {group pins} $groups {
+            set times {}
+            foreach pin $pins {
+                set time [clock_arrival $pin $corner]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+            if {![llength $times]} continue
+            puts $channel [format "%s %-16s %6d  mean %6.1f  min %6.1f  max %6.1f" $corner $group [llength $times] \
+                [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+    }
     close $channel
 }

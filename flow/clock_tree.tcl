@@ -8,54 +8,207 @@ set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # SRAM pins onto the tracks
-# An SRAM's pins are short M4 stubs on one edge, reached by vias from M5.
-# Where the edge misses the M5 track grid, the via's M4 enclosure lands
-# within end-of-line reach of the SRAM's own supply bars and the router
-# leaves hundreds of spacing faults there. Each SRAM moves outward, by less
-# than a track, until its pin edge lies on an M5 track.
-set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-lassign [$grid getGridPatternX 0] track_origin track_count track_step
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "vpu_lane"} continue
+# An SRAM's pins are short M4 stubs on one edge, entered along an M4 track or
+# by a via from an M5 track. Where they miss those tracks, the router needs
+# off-grid M4 and lands vias within end-of-line reach of the SRAM's own M4
+# supply bars, and it leaves thousands of faults along the pin edge. Each
+# SRAM moves by less than one track: sideways away from its pin edge's
+# partner until that edge lies on an M5 track, and up or down until its pins
+# lie on M4 tracks. SRAMs stacked on one another share the same move.
+
+# The grid's M4-M5 vias on an SRAM's supply bars move up or down with it.
+# They keep their x, so that they stay on their M5 straps, since the bars run
+# the SRAM's whole width.
+proc move_sram_vias {box shift} {
+    foreach name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[[$via getBottomLayer] getName] ne "M4"} continue
+                lassign [$sbox getViaXY] x y
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+                set shape [$sbox getWireShapeType]
+                odb::dbSBox_destroy $sbox
+                odb::dbSBox_create $swire $via $x [expr {$y + $shift}] $shape
+            }
+        }
+    }
+}
+
+set tech [ord::get_db_tech]
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_origin x_count x_step
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y_origin y_count y_step
+foreach entry [srams] {
+    lassign $entry inst west
     set box [$inst getBBox]
-    set west 0
-    set east 0
+    set pin_y ""
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set pin [$iterm getBBox]
-        if {[$pin xMin] == [$box xMin]} { incr west }
-        if {[$pin xMax] == [$box xMax]} { incr east }
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            set pin [$iterm getBBox]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            break
+        }
     }
-    if {$west > $east} {
-        set offset [expr {([$box xMin] - $track_origin) % $track_step}]
-        set shift [expr {-$offset}]
+    if {$west} {
+        set x_shift [expr {-(([$box xMin] - $x_origin) % $x_step)}]
     } else {
-        set offset [expr {([$box xMax] - $track_origin) % $track_step}]
-        set shift [expr {$offset ? $track_step - $offset : 0}]
+        set offset [expr {([$box xMax] - $x_origin) % $x_step}]
+        set x_shift [expr {$offset ? $x_step - $offset : 0}]
     }
-    if {$shift} {
+    set offset [expr {($pin_y - $y_origin) % $y_step}]
+    set y_shift [expr {$offset <= $y_step / 2 ? -$offset : $y_step - $offset}]
+    if {$x_shift || $y_shift} {
+        if {$y_shift} {
+            move_sram_vias $box $y_shift
+        }
         lassign [$inst getLocation] x y
         set status [$inst getPlacementStatus]
         $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x + $shift}] $y
+        $inst setLocation [expr {$x + $x_shift}] [expr {$y + $y_shift}]
         $inst setPlacementStatus $status
-        puts [format "%s moved %+.3f um onto the M5 tracks" [$inst getName] [expr {$shift / double($units)}]]
+        puts [format "%s moved by %+.3f %+.3f um onto the M5 and M4 tracks" [$inst getName] \
+            [expr {$x_shift / double($units)}] [expr {$y_shift / double($units)}]]
     }
 }
+
+# room beside SRAM pins
+# The cells that drive and read an SRAM's pins gather beside its pin edge
+# (64 mask gates along 4.6 um of pins in a bank), and in a full lane their
+# wires leave the router no way into the pins there. Cells within 4 um of a
+# pin edge keep a free site on each side, which spreads them along the rows.
+set pin_reach [expr {round(4.0 * $units)}]
+set crowded {}
+foreach entry [srams] {
+    lassign $entry inst west
+    set box [$inst getBBox]
+    set low [expr {$west ? [$box xMin] - $pin_reach : [$box xMax]}]
+    set high [expr {$west ? [$box xMin] : [$box xMax] + $pin_reach}]
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] ni {PLACED}} continue
+        set cell_box [$cell getBBox]
+        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        if {$x >= $low && $x <= $high && $y >= [$box yMin] && $y <= [$box yMax]} {
+            lappend crowded [$cell getName]
+        }
+    }
+}
+if {[llength $crowded]} {
+    set_placement_padding -instances [get_cells $crowded] -left 1 -right 1
+    detailed_placement
+    puts "cells spread beside SRAM pins: [llength $crowded]"
+}
+
+# port buffers
+# Every port that switches gets a buffer of its own, which later repairs
+# must neither remove nor resize (dont_touch). test_mode leaves its case
+# analysis for this step, since constant inputs get none.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_R
+set_case_analysis 0 [get_ports test_mode]
+
+# buffer_ports passes over inputs that drive a dont_touch cell (a scan mux,
+# for instance); those get their buffer here. Clock inputs are left to the
+# tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer_net
+}
+
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
 
 # SRAM clock pins
 # The tree builder gives SRAMs a tree of their own, which clocked them up to
 # 150 ps away from the registers that they talk to. Their clock pins leave the
 # clock net here and join the register tree once it is built.
 set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "vpu_lane"} continue
+foreach entry [srams] {
+    set inst [lindex $entry 0]
     foreach iterm [$inst getITerms] {
         if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-            lappend macro_clock_pins [list $iterm [$iterm getNet]]
+            set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+            lappend macro_clock_pins [list $iterm [get_full_name [get_property $pin clocks]]]
             $iterm disconnect
         }
     }
+}
+
+# north port registers
+# Every north port meets a register beside its pin, and port budgets count
+# from the mean clock arrival of the registers. Those registers get a branch
+# of their own, so that the tree balances them as one tight group across the
+# whole edge, at the mean arrival of the rest.
+proc port_registers {port_net direction} {
+    set found {}
+    set front [list $port_net]
+    set seen {}
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set io [[$iterm getMTerm] getIoType]
+                if {($direction eq "INPUT") != ($io eq "INPUT")} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                if {[$master isSequential]} {
+                    lappend found $inst
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set other_io [[$other getMTerm] getIoType]
+                    if {$other_io eq $io || [$other getNet] eq "NULL"} continue
+                    if {[[$other getNet] getSigType] in {POWER GROUND}} continue
+                    lappend next [$other getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+set port_clock_pins {}
+if {$level eq "vpu_top"} {
+    set north [[$block getDieArea] yMax]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in {clk rst_n} || [$bterm getNet] eq "NULL"} continue
+        if {[[$bterm getBBox] yMax] != $north} continue
+        foreach inst [port_registers [$bterm getNet] [$bterm getIoType]] {
+            dict set registers [$inst getName] $inst
+        }
+    }
+    dict for {name inst} $registers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isClocked]} {
+                lappend port_clock_pins [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    puts "north port registers: [dict size $registers]"
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $port_clock_pins -buffer_name port_clock -net_name port_clock
 }
 
 # tree
@@ -66,64 +219,47 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}[clock_skew_bound 30]
 
 # Each SRAM gets a leaf buffer of its own beside its clock pins, driven by
-# the net one level above the leaf that stands nearest, so that the SRAM is
-# clocked with the registers around it. Its pins are too heavy (25 fF each)
-# to share a leaf with registers.
-proc leaf_nets {net} {
-    set leaves {}
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-            incr registers
-        } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-            foreach output [$inst getITerms] {
-                if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                    lappend leaves {*}[leaf_nets [$output getNet]]
-                }
+# the net one level above the leaf of its clock that stands nearest, so that
+# the SRAM is clocked with the registers around it. Its pins are too heavy
+# (25 fF each) to share a leaf with registers.
+proc leaf_drivers {clock} {
+    set drivers {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                dict set drivers [$net getName] [$iterm getInst]
             }
         }
     }
-    if {$registers} {
-        lappend leaves $net
-    }
-    return $leaves
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
+    return [dict values $drivers]
 }
 
 set macro_pins {}
 foreach entry $macro_clock_pins {
-    lassign $entry iterm old_net
+    lassign $entry iterm clock
     dict lappend macro_pins [[$iterm getInst] getName] $iterm
-    dict set macro_nets [[$iterm getInst] getName] $old_net
+    dict set macro_clocks [[$iterm getInst] getName] $clock
 }
+set leaves {}
 dict for {name iterms} $macro_pins {
-    set old_net [dict get $macro_nets $name]
+    set clock [dict get $macro_clocks $name]
+    if {![dict exists $leaves $clock]} {
+        dict set leaves $clock [leaf_drivers $clock]
+    }
     set box [[lindex $iterms 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set parent $old_net
-    set best_distance 0
-    foreach leaf [leaf_nets $old_net] {
-        set buffer [driver $leaf]
-        if {$buffer eq ""} continue
+    set nearest ""
+    foreach buffer [dict get $leaves $clock] {
         lassign [$buffer getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$parent eq $old_net || $distance < $best_distance} {
-            set parent [[$buffer findITerm A] getNet]
+        if {$nearest eq "" || $distance < $best_distance} {
+            set nearest $buffer
             set best_distance $distance
         }
     }
+    set parent [[$nearest findITerm A] getNet]
     set loads {}
     foreach iterm $iterms {
         $iterm connect $parent
@@ -153,4 +289,5 @@ estimate_parasitics -placement
 
 check_placement -verbose > $build/reports/7_check_placement.txt
 report_stage 7_clock_tree
+report_clock_groups $build/reports/7_clock_groups.txt
 save_stage 7_clock_tree

@@ -24,6 +24,9 @@ check_placement -verbose > $build/reports/11_check_placement.txt
 check_routed_wiring $build/reports/11_wiring.txt
 drt::check_drc -output_file $build/reports/11_drc.rpt
 check_antennas -report_file $build/reports/11_antennas.txt
+foreach net {VDD VSS} {
+    check_power_grid -net $net > $build/reports/11_grid_$net.txt
+}
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
@@ -34,6 +37,7 @@ write_sdc $final/$level.sdc
 
 extract_timing $final/$level.spef
 report_stage 11_finish
+report_clock_groups $build/reports/11_clock_groups.txt
 
 set channel [open $build/reports/11_drc.rpt]
 set markers [regexp -all {violation type} [read $channel]]

@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
 if {[llength $lanes] != 4} {
     error "expected 4 lanes, found [llength $lanes]"
 }
+# A lane's pins sit on its own M5 tracks, which meet the top's where the lane
+# stands on a multiple of the 48 nm pitch.
 set lane_left {}
 foreach entry [lsort -dictionary -index 0 $lanes] {
-    set x [expr {$lane_edge_gap + [llength $lane_left] * ($lane_width + $lane_channel)}]
+    set x [snap [expr {$lane_edge_gap + [llength $lane_left] * ($lane_width + $lane_channel)}] 0.048]
     lappend lane_left $x
     place_fixed [lindex $entry 1] $x $lane_south_gap R0
 }
@@ -75,16 +77,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set buffer_bottom [snap [expr {$top_height - $macro_halo - $buffer_height}] $row_height]
+# As in the lane, the buffers' pins lie on M5 and M4 tracks: the two of a pair
+# stand 28 nm apart and their bottoms on a multiple of 2.16 um.
+set buffer_bottom [expr {2.16 * floor(($top_height - $macro_halo - $buffer_height) / 2.16)}]
+set buffer_gap 0.028
 foreach {pair ports} {restore {l2_ld_rsp_data} spill {l2_st_data}} {
     set names [lsort -dictionary [dict get $buffers $pair]]
     if {[llength $names] != 2} {
         error "expected 2 $pair buffers, found [llength $names]"
     }
     lassign [north_span $ports] low high
-    set left [snap [expr {($low + $high) / 2 - $buffer_width}] $site_width]
+    set left [on_m5_track [expr {($low + $high) / 2 - $buffer_width}]]
     place_fixed [$block findInst [lindex $names 0]] $left $buffer_bottom R0
-    place_fixed [$block findInst [lindex $names 1]] [expr {$left + $buffer_width}] $buffer_bottom MY
+    place_fixed [$block findInst [lindex $names 1]] [expr {$left + $buffer_width + $buffer_gap}] $buffer_bottom MY
 }
 
 # south pins

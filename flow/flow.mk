@@ -15,11 +15,11 @@ PLATFORM_VIEWS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-FLOW_COMMON = flow/libraries.tcl flow/outline.tcl flow/pins.tcl constraints/common.sdc /opt/signoff/sdc.tcl $(PLATFORM_VIEWS)
+FLOW_COMMON = flow/libraries.tcl tools/placement_reports.tcl flow/outline.tcl flow/pins.tcl constraints/common.sdc /opt/signoff/sdc.tcl $(PLATFORM_VIEWS)
 
 LANE_DIR = $(BUILD)/vpu_lane
 TOP_DIR = $(BUILD)/vpu_top
-LANE_VIEWS = $(LANE_DIR)/views/vpu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/views/vpu_lane_$(corner).lib)
+LANE_VIEWS = $(LANE_DIR)/placed_views/vpu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/placed_views/vpu_lane_$(corner).lib)
 
 .PHONY: synth-lane place-lane views-lane synth-top place-top check-floorplan eqcheck-lane eqcheck-top lint
 .PHONY: $(foreach level,lane top,$(addprefix $(level)-,synth floorplan pdn scan-swap global-place scan-stitch detail-place image eqcheck-synth eqcheck-place modes))
@@ -32,7 +32,7 @@ top_name = vpu_top
 lane_extra =
 top_extra = $(LANE_VIEWS)
 lane_env = LEVEL=vpu_lane BUILD_DIR=$(LANE_DIR) SDC_FILE=constraints/vpu_lane.sdc
-top_env = LEVEL=vpu_top BUILD_DIR=$(TOP_DIR) SDC_FILE=constraints/vpu_top.sdc LANE_VIEWS=$(LANE_DIR)/views LANE_LEF=$(LANE_DIR)/views/vpu_lane.lef
+top_env = LEVEL=vpu_top BUILD_DIR=$(TOP_DIR) SDC_FILE=constraints/vpu_top.sdc LANE_VIEWS=$(LANE_DIR)/placed_views LANE_LEF=$(LANE_DIR)/placed_views/vpu_lane.lef
 
 # synthesis
 $(BUILD)/rtl.f: FORCE
@@ -52,31 +52,32 @@ top_synth_settings = SYNTH_BLACKBOXES=vpu_lane
 $(eval $(call synth_stage,lane))
 $(eval $(call synth_stage,top))
 
-# layout stages: name, script, input checkpoint or netlist, output checkpoint
+# layout stages: level, stage, stage before, input checkpoint or netlist, script, output checkpoint
 define layout_stage
-$(1)-$(2): $(1)-$(5)
-	@$(STAMP) $($(1)_dir)/stamps/$(2) --inputs $(6) $(4) $(FLOW_COMMON) constraints/$($(1)_name).sdc $($(1)_extra) \
-		--outputs $($(1)_dir)/$(7).odb -- \
-		sh -c '$($(1)_env) $(PNR) $(6) > $($(1)_dir)/logs/$(7).log 2>&1 || { tail -30 $($(1)_dir)/logs/$(7).log; exit 1; }'
+$(1)-$(2): $(1)-$(3)
+	@$(STAMP) $($(1)_dir)/stamps/$(2) --inputs $(5) $(4) $(FLOW_COMMON) constraints/$($(1)_name).sdc $($(1)_extra) \
+		--outputs $($(1)_dir)/$(6).odb -- \
+		sh -c '$($(1)_env) $(PNR) $(5) > $($(1)_dir)/logs/$(6).log 2>&1 || { tail -30 $($(1)_dir)/logs/$(6).log; exit 1; }'
 endef
-$(eval $(call layout_stage,lane,floorplan,,$(LANE_DIR)/synth/vpu_lane.v,synth,flow/floorplan_lane.tcl,1_floorplan))
-$(eval $(call layout_stage,lane,pdn,,$(LANE_DIR)/1_floorplan.odb,floorplan,flow/pdn_lane.tcl,2_pdn))
-$(eval $(call layout_stage,lane,scan-swap,,$(LANE_DIR)/2_pdn.odb,pdn,flow/scan_swap.tcl,3_scan_swap))
-$(eval $(call layout_stage,lane,global-place,,$(LANE_DIR)/3_scan_swap.odb,scan-swap,flow/global_place.tcl,4_global_place))
-$(eval $(call layout_stage,lane,scan-stitch,,$(LANE_DIR)/4_global_place.odb,global-place,flow/scan_stitch.tcl,5_scan_stitch))
-$(eval $(call layout_stage,lane,detail-place,,$(LANE_DIR)/5_scan_stitch.odb,scan-stitch,flow/detail_place.tcl,6_detail_place))
-$(eval $(call layout_stage,top,floorplan,,$(TOP_DIR)/synth/vpu_top.v,synth,flow/floorplan_top.tcl,1_floorplan))
-$(eval $(call layout_stage,top,pdn,,$(TOP_DIR)/1_floorplan.odb,floorplan,flow/pdn_top.tcl,2_pdn))
-$(eval $(call layout_stage,top,scan-swap,,$(TOP_DIR)/2_pdn.odb,pdn,flow/scan_swap.tcl,3_scan_swap))
-$(eval $(call layout_stage,top,global-place,,$(TOP_DIR)/3_scan_swap.odb,scan-swap,flow/global_place.tcl,4_global_place))
-$(eval $(call layout_stage,top,scan-stitch,,$(TOP_DIR)/4_global_place.odb,global-place,flow/scan_stitch.tcl,5_scan_stitch))
-$(eval $(call layout_stage,top,detail-place,,$(TOP_DIR)/5_scan_stitch.odb,scan-stitch,flow/detail_place.tcl,6_detail_place))
+$(eval $(call layout_stage,lane,floorplan,synth,$(LANE_DIR)/synth/vpu_lane.v,flow/floorplan_lane.tcl,1_floorplan))
+$(eval $(call layout_stage,lane,pdn,floorplan,$(LANE_DIR)/1_floorplan.odb,flow/pdn_lane.tcl,2_pdn))
+$(eval $(call layout_stage,lane,scan-swap,pdn,$(LANE_DIR)/2_pdn.odb,flow/scan_swap.tcl,3_scan_swap))
+$(eval $(call layout_stage,lane,global-place,scan-swap,$(LANE_DIR)/3_scan_swap.odb,flow/global_place.tcl,4_global_place))
+$(eval $(call layout_stage,lane,scan-stitch,global-place,$(LANE_DIR)/4_global_place.odb,flow/scan_stitch.tcl,5_scan_stitch))
+$(eval $(call layout_stage,lane,detail-place,scan-stitch,$(LANE_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,6_detail_place))
+$(eval $(call layout_stage,top,floorplan,synth,$(TOP_DIR)/synth/vpu_top.v,flow/floorplan_top.tcl,1_floorplan))
+$(eval $(call layout_stage,top,pdn,floorplan,$(TOP_DIR)/1_floorplan.odb,flow/pdn_top.tcl,2_pdn))
+$(eval $(call layout_stage,top,scan-swap,pdn,$(TOP_DIR)/2_pdn.odb,flow/scan_swap.tcl,3_scan_swap))
+$(eval $(call layout_stage,top,global-place,scan-swap,$(TOP_DIR)/3_scan_swap.odb,flow/global_place.tcl,4_global_place))
+$(eval $(call layout_stage,top,scan-stitch,global-place,$(TOP_DIR)/4_global_place.odb,flow/scan_stitch.tcl,5_scan_stitch))
+$(eval $(call layout_stage,top,detail-place,scan-stitch,$(TOP_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,6_detail_place))
 
-# The top's floorplan needs the lane's views, written from its placed database.
+# The top's floorplan needs the lane's views, written from its placed database
+# into placed_views/; the routed lane's views go to views/.
 top-floorplan: views-lane
 
 views-lane: lane-detail-place
-	@mkdir -p $(LANE_DIR)/views
+	@mkdir -p $(LANE_DIR)/placed_views
 	@$(STAMP) $(LANE_DIR)/stamps/views --inputs flow/views.tcl $(LANE_DIR)/6_detail_place.odb $(FLOW_COMMON) constraints/vpu_lane.sdc \
 		--outputs $(LANE_VIEWS) -- \
 		sh -c 'for corner in SS TT FF; do $(lane_env) SDC_FOR_VIEWS=1 LIB_CORNER=$$corner $(PNR) flow/views.tcl > $(LANE_DIR)/logs/views_$$corner.log 2>&1 || { tail -30 $(LANE_DIR)/logs/views_$$corner.log; exit 1; }; done'
@@ -124,6 +125,6 @@ place-top: top-detail-place top-image
 check-floorplan: place-lane place-top
 	python3 scripts/check_floorplan.py --level vpu_lane --def $(LANE_DIR)/6_detail_place.def --chains $(LANE_DIR)/reports/chains.tsv
 	python3 scripts/check_floorplan.py --level vpu_top --def $(TOP_DIR)/6_detail_place.def --chains $(TOP_DIR)/reports/chains.tsv \
-		--lane-lef $(LANE_DIR)/views/vpu_lane.lef --lane-def $(LANE_DIR)/6_detail_place.def --lane-chains $(LANE_DIR)/reports/chains.tsv
+		--lane-lef $(LANE_DIR)/placed_views/vpu_lane.lef --lane-def $(LANE_DIR)/6_detail_place.def --lane-chains $(LANE_DIR)/reports/chains.tsv
 
 FORCE:

@@ -8,30 +8,60 @@ read_stage 7_clock_tree
 # the global router leaves them that much room.
 set_global_routing_layer_adjustment M2-M3 0.25
 
-# Over an SRAM only M5 and M6 are free, and M5 carries the SRAM's supply
-# straps. The wires that cross it, and those that leave its pins, need more
-# tracks there than the global router counts, so it sees a third less.
-set sram_adjustment 0.3
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "vpu_lane"} continue
-    set box [$inst getBBox]
-    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
-    foreach layer {M5 M6} {
-        set_global_routing_region_adjustment $area -layer $layer -adjustment $sram_adjustment
+# supply straps opened over SRAM mask pins
+# One pin in eight on an SRAM's edge lines up with the SRAM's own M4 supply
+# bar, so it is reached only by a via from M5. Among the mask pins, each
+# driven by a gate of its own beside the edge, those below an M6 supply strap
+# cannot go on up to M6, their M5 wires run into each other along the edge,
+# and the router leaves faults there that no later pass clears. The M6
+# straps that cross an SRAM's mask pins get a gap at the pin edge; the SRAM's
+# grid stays joined through the straps that cross its other pins.
+set block [ord::get_db_block]
+set mask_spans {}
+foreach edge [sram_pin_edges] entry [srams] {
+    set bottom ""
+    set top ""
+    foreach iterm [[lindex $entry 0] getITerms] {
+        if {![string match *mask* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        if {$bottom eq "" || [$pin yMin] < $bottom} { set bottom [$pin yMin] }
+        if {$top eq "" || [$pin yMax] > $top} { set top [$pin yMax] }
+    }
+    if {$bottom ne ""} {
+        lappend mask_spans [list [lindex $edge 0] $bottom $top]
     }
 }
+puts "supply straps opened over mask pins: [open_straps $mask_spans]"
+
+# Over an SRAM only M5 and M6 are free, and M5 carries the SRAM's supply
+# straps. The wires that cross it, and those that leave its pins, need more
+# tracks there than the global router counts, so it sees half of them.
+foreach entry [srams] {
+    set box [[lindex $entry 0] getBBox]
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+    foreach layer {M5 M6} {
+        set_global_routing_region_adjustment $area -layer $layer -adjustment 0.5
+    }
+}
+
 global_route -congestion_report_file $build/reports/8_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage 8_global_route_before_repair
 
 # repair on the routes
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repaired.rpt
+# The hold buffers and the nets routed again can cost setup slack, so a
+# second round follows where the first leaves a miss.
+for {set round 0} {$round < 2} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 10
+    repair_timing -hold -hold_margin 10
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
+}
 
 # antennas
 # ASAP7 states no antenna rules, so this finds nothing there; it stays for a

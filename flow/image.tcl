@@ -12,12 +12,6 @@ if {[info exists ::env(LANE_LEF)]} {
     read_lef $::env(LANE_LEF)
 }
 read_def $build/6_detail_place.def
-if {[info exists ::env(LANE_LEF)]} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-} else {
-    set_routing_layers -signal M2-M6 -clock M4-M6
-}
-global_route -allow_congestion
 
 # The pictures need the viewer, which runs without a window here.
 proc save_views {} {
@@ -33,7 +27,7 @@ proc save_views {} {
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -resolution $resolution $build/reports/6_detail_place.png
 
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
     save_image -resolution $resolution $build/reports/6_congestion.png
 }
 gui::show save_views false

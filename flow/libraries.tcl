@@ -1,6 +1,7 @@
 # Libraries and shared steps of every layout stage
 
 set platform $::env(PLATFORM_DIR)
+source tools/placement_reports.tcl
 set build $::env(BUILD_DIR)
 set level $::env(LEVEL)
 file mkdir $build/reports

@@ -3,13 +3,19 @@
 proc snap {value step} {
     expr {round($value / $step) * $step}
 }
+
+# The x of an M5 track nearest to a value: macro pins must lie on M5 and M4
+# tracks, or the router has to reach them off the grid.
+proc on_m5_track {x} {
+    expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}
+}
 set site_width 0.054
 set row_height 0.27
 
-# Content from the full-size synthesis, in um2 of standard cells. The scan swap
-# and the taps add about 8% to the synthesized area, which is counted here.
-set lane_cell_area [expr {1.08 * 10403.0}]
-set top_cell_area [expr {1.08 * 13380.0}]
+# Standard cells of each level, taps included, in um2 as the scan-swapped
+# database has them (the lane's and the top's 3_scan_swap stage).
+set lane_cell_area 9055.0
+set top_cell_area 8281.0
 
 set bank_width 8.36
 set bank_height 33.6
@@ -25,9 +31,12 @@ set top_height [snap [expr {$top_width / 2.5}] $row_height]
 
 # The north band holds the staging buffers upright, with a halo above and below
 # and a strip of logic under them, through which the horizontal buses pass on
-# M2 and M4 where the buffers block those layers.
+# M2 and M4 where the buffers block those layers. Strips of 5.4, 10.8, 16.2 and
+# 21.6 um left 144,000, 61,000, 10,500 and 300 tracks of overflow in the top's
+# first global route, while the lanes routed without overflow in each, up to
+# 84% full.
 set macro_halo 1.35
-set band_strip [expr {60 * $row_height}]
+set band_strip [expr {80 * $row_height}]
 set band_height [snap [expr {$buffer_height + 2 * $macro_halo + $band_strip}] $row_height]
 
 # Lanes stand in a row along the south. A strip of top rows under them takes the

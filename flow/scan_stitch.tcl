@@ -56,6 +56,14 @@ proc clock_root {net} {
     }
 }
 
+# The scan muxes stay untouched through placement; they are wired here and
+# kept so again for the repairs that follow.
+foreach inst [$block getInsts] {
+    if {[string match scan_mux_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # scan elements: name, x, y, input pin, output pin, clock pin
 set elements {}
 foreach inst [$block getInsts] {
@@ -85,6 +93,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [center $inst] x y
+    odb::dbStringProperty_create $inst scan_input "[[$input getInst] getName] [[$input getMTerm] getName]"
     set clock [[$inst findITerm CLK] getNet]
     lappend elements [dict create name [$inst getName] inst $inst x $x y $y edge $edge \
         input $input output [$inst findITerm QN] clock $clock root [clock_root $clock]]
@@ -245,7 +254,13 @@ if {$level eq "vpu_lane"} {
     }
 }
 
-set report [open $build/reports/chains.tsv w]
+foreach inst [$block getInsts] {
+    if {[string match scan_mux_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+set report [open $build/reports/chains_stitched.tsv w]
 puts $report "chain\tindex\tkind\telement\tx\ty\thop"
 foreach row $chain_rows {
     puts $report [join $row \t]

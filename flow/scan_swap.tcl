@@ -71,6 +71,8 @@ foreach inst [$block getInsts] {
         [$inst findITerm D] disconnect
         connect $inst D $selected
         odb::dbStringProperty_create $inst scan_mux [$mux getName]
+        # Repair leaves the mux as it is, so that stitching finds its open input.
+        $mux setDoNotTouch 1
         incr muxed
     } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         lappend kept "$master [$inst getName]"

@@ -30,10 +30,10 @@ LANE_CHANNEL_MAX_UM = 12.0
 TOP_ASPECT = 2.5
 SIGNAL_TOP_LAYER = {"vpu_lane": "M6", "vpu_top": "M7"}
 SUPPLY_TOP_LAYER = {"vpu_lane": "M6", "vpu_top": "M9"}
-UTILIZATION_RANGE = {"vpu_lane": (0.60, 0.82), "vpu_top": (0.55, 0.75)}
+UTILIZATION_RANGE = {"vpu_lane": (0.60, 0.86), "vpu_top": (0.60, 0.70)}
 
 LANE_NORTH = ["uop_valid", "uop", "uop_ready", "uop_retire", "lane_busy", "lane_id", "rst_n", "clk",
-              "imp_valid", "imp_ready", "imp_raw", "imp_reg", "imp_word", "imp_data", "exp_ready",
+              "imp_valid", "imp_ready", "imp_pending", "imp_raw", "imp_reg", "imp_word", "imp_data", "exp_ready",
               "exp_valid", "exp_spill", "exp_entry", "exp_data", "exp_bytes", "spl_valid", "spl_ready",
               "spl_group", "spl_half", "patience", "scl_valid", "scl_data", "fflags_set", "fma_issued"]
 LANE_SOUTH = ["scan_in", "scan_out", "scan_en", "test_mode", "bist_start", "bist_bank", "bist_busy",

@@ -1,12 +1,8 @@
 #!/usr/bin/env python3
-"""Run a flow stage only when the content of its inputs has changed.
+"""Runs a flow stage only when the content of its inputs has changed.
 
-    stamp.py STAMP --inputs FILE... [--settings WORD...] --outputs FILE... -- COMMAND...
-
-The stamp holds a SHA-256 digest of the command, the settings and every input's
-content. The stage is skipped when that digest matches and every output exists,
-so a file that is touched or copied without change triggers nothing, and the
-stamp keeps its time, which leaves later stages alone as well.
+A stage whose digest matches its stamp is skipped, and the stamp keeps its
+time, so a file that is touched or copied without change starts nothing.
 """
 
 import argparse
