@@ -1,7 +1,7 @@
 // Bad lane for the scan checks: chain 1 has a flop with scan enable tied low, chain 4 a
 // flop whose clock is stopped, chain 7 differs from its stitch description, and chain 9
 // is long and has a 40 um hop without a lockup latch.
-module vpu_lane (clk, rst_n, lane_id, uop_valid, uop, imp_valid, imp_raw, imp_reg, imp_word, imp_data, exp_ready, spl_valid, spl_group, spl_half, patience, bist_start, bist_bank, test_mode, scan_en, scan_in, uop_ready, uop_retire, lane_busy, imp_ready, exp_valid, exp_spill, exp_entry, exp_data, exp_bytes, spl_ready, scl_valid, scl_data, fflags_set, fma_issued, bist_busy, bist_done, bist_fail, scan_out);
+module vpu_lane (clk, rst_n, lane_id, uop_valid, uop, imp_valid, imp_raw, imp_reg, imp_word, imp_data, exp_ready, spl_valid, spl_group, spl_half, patience, bist_start, bist_bank, test_mode, scan_en, scan_in, uop_ready, uop_retire, lane_busy, imp_ready, imp_pending, exp_valid, exp_spill, exp_entry, exp_data, exp_bytes, spl_ready, scl_valid, scl_data, fflags_set, fma_issued, bist_busy, bist_done, bist_fail, scan_out);
   input clk;
   input rst_n;
   input [1:0] lane_id;
@@ -26,6 +26,7 @@ module vpu_lane (clk, rst_n, lane_id, uop_valid, uop, imp_valid, imp_raw, imp_re
   output uop_retire;
   output lane_busy;
   output imp_ready;
+  output imp_pending;
   output exp_valid;
   output exp_spill;
   output [5:0] exp_entry;
