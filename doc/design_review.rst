@@ -9,7 +9,8 @@ plan as changed, together with the interface it grew into, gave S1 to S5.
 
 A finding is serious where the unit would give a wrong result, hang, or fail to be
 built or signed off, and lesser where a margin, a budget or a claim was wrong. The last
-column names the testbench run (workload, resets, switches, backpressure, review, bist),
+column names the testbench run (``+test=`` workload, spill_stall, integer, float, memory,
+context, reset_core, reset_ring, bist, backpressure or random),
 the layout run or the protocol model that shows the fix. The protocol models are
 described in Lazy context protocol.
 
@@ -41,7 +42,7 @@ First review
      - serious
      - A destination with surviving elements is reshuffled first. vl = 0 changes no data
        and no tag.
-     - review (tu and mu at mixed EEW, ``vmv.s.x`` into an e8 register, a compare into
+     - integer (tu and mu at mixed EEW, ``vmv.s.x`` into an e8 register, a compare into
        an e32 register, vl = 0)
    * - R3
      - ``vfadd.vv v4, v8, v12`` at vl = 10 followed by ``vfmacc.vv v16, v4, v20`` at
@@ -49,7 +50,7 @@ First review
      - serious
      - The chaining count passes every element position and becomes the whole register
        when the producer retires.
-     - review (short, vl = 0 and masked producers, each before a full-length consumer,
+     - integer (short, vl = 0 and masked producers, each before a full-length consumer,
        under a watchdog)
    * - R4
      - ``ring_rst_n`` during a spill changes the configuration under the running core
@@ -57,7 +58,7 @@ First review
      - serious
      - A core-domain copy reset by ``rst_n``, loaded by a toggle handshake and applied
        between operations with ``op_ready`` low. A ring reset clears the ring side only.
-     - resets (ring reset alone in mid-traffic, ring access in the first cycle after);
+     - reset_ring (ring reset alone in mid-traffic, ring access in the first cycle after);
        sign-off crossing check
    * - R5
      - ``vsetvl`` with rs2 = ``0x8000_0000_0000_0000`` gives e8, m1, vl = 100 in place of
@@ -65,14 +66,14 @@ First review
      - serious
      - A second beat carries rs2[63:32] when rs2 is not the sign extension of its low
        half (see S3).
-     - review (the ``vill`` value, strides 2^32, -4 and 2^31)
+     - memory (the ``vill`` value, strides 2^32, -4 and 2^31)
    * - R6
      - After ``rst_n`` alone in mid-restore, the first load takes a response owed to a
        request from before the reset, and every later one is shifted.
      - serious
      - ``rst_n`` also resets the unit's port in L2, which drops owed responses. Every
        valid and ready output is low during reset.
-     - resets (``rst_n`` alone in mid-restore, a load in the first cycle after release)
+     - reset_core (``rst_n`` alone in mid-restore, a load in the first cycle after release)
    * - R7
      - A staging buffer does not fit a 36 um band, and a 51 um band leaves the lanes
        137 um, less than a column of four banks with halos (138.4 um).
@@ -93,7 +94,7 @@ First review
        about 1,100 cycles and the margin is 16%, not 21%.
      - lesser
      - The plan states that L2 must accept at least about 84% of spill beats.
-     - backpressure (``spill_cycles`` under L2 store back-pressure)
+     - spill_stall (``spill_cycles`` under L2 store back-pressure)
    * - R10
      - The lanes fill the south edge, so south port flops cannot stand at their pins.
      - lesser
@@ -106,7 +107,7 @@ First review
      - lesser
      - The conflict-free claim holds for one group. Operand queues are at least eight
        words deep.
-     - workload, cross-group variant with its issue rate printed
+     - float (cross-group ``vfmacc.vv v0, v11, v18`` with its issue rate printed)
 
 Second review
 -------------
@@ -126,19 +127,21 @@ Second review
        undisturbed, vl = 300. Reshuffling the destination first would destroy the
        source layout.
      - serious
-     - The in-place compare without mask undisturbed runs in order with no reshuffle.
-       It is safe because a lane writes its mask word m only after it has read its
-       source elements up to 64m + 63, so every source word is read before it is
-       overwritten. An overlap where destination elements must keep their values at
-       another EEW is reported illegal. This remains open against RVV 1.0 compliance.
-     - review (the compare checked against the reference model, the widening add
-       returning the illegal status)
+     - Not built. Such an operation is reported illegal: every compare whose
+       destination overlaps a source held at a data width (a mask destination always
+       keeps its tail, which would be left in the old layout under the new tag), and
+       every widening overlap with kept elements. In-order execution alone would be
+       safe for the data (a lane writes its mask word m only after reading its source
+       elements up to 64m + 63), but not for the tail. Open against RVV 1.0, and listed
+       as pending.
+     - integer (both cases and nine more overlaps return the illegal status, checked
+       against the reference model)
    * - S2
      - A reshuffle of a clean group changes the tag and the layout in the registers but
        not the saved image, so the next header disagrees with the saved data.
      - serious
      - A reshuffle marks its group dirty at issue.
-     - switches (reshuffle of a clean group, switch away and back); context message
+     - context (reshuffle of a clean group, switch away and back); context message
        model
    * - S3
      - The operation beat has no bit to announce a second beat and no room for
@@ -146,7 +149,7 @@ Second review
      - serious
      - Instruction bits [1:0] frame the beat. A second beat carries rs2[63:32], ``frm``
        and ``vstart``.
-     - review (the ``vill`` value, a change of ``frm``, a non-zero ``vstart``)
+     - float and memory (the ``vill`` value, a change of ``frm``, a non-zero ``vstart``)
    * - S4
      - A reset of the ring domain or the core domain alone leaves the two toggles of the
        configuration handshake unequal, which creates a request or loses one.
@@ -154,7 +157,7 @@ Second review
      - After a reset of either side the core half stays down and copies the request
        toggle into its acknowledge until it sees the ring half's link drop and rise
        again (the realignment rule in the interface's Resets section).
-     - resets (each reset alone with a ring write in flight); configuration handshake
+     - reset_ring and reset_core (each reset alone with a ring write in flight); configuration handshake
        model
    * - S5
      - The floorplan turned the staging buffers by 90 degrees, which a FinFET process
