@@ -51,7 +51,10 @@ def judge(folder, level, keys):
     summary = f"{level} {stage}: setup {setup:+.1f} ps, hold {hold:+.1f} ps"
     if setup < 0 and f"flow-{level}-setup" not in keys:
         misses.append(f"{level}: setup slack {setup} ps at {stage}, not in signoff/pending (flow-{level}-setup)")
-    if hold < 0 and f"flow-{level}-hold" not in keys:
+    # Before the clock tree the clocks are ideal and hold is not yet repaired, so only
+    # setup is judged at placement.
+    clocked = STAGES.index(stage) <= STAGES.index("7_clock_tree")
+    if clocked and hold < 0 and f"flow-{level}-hold" not in keys:
         misses.append(f"{level}: hold slack {hold} ps at {stage}, not in signoff/pending (flow-{level}-hold)")
 
     routed = STAGES.index(stage) <= STAGES.index("9_detail_route")
