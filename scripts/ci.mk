@@ -4,11 +4,15 @@ SIGNOFF = signoff run
 CI_TOP_STAGE ?= place-top
 CI_LANE_STAGE ?= route-lane
 
-.PHONY: ci ci-parallel ci-function ci-flow ci-early ci-equiv ci-floorplan ci-gate test-ci-gate
+.PHONY: ci ci-parallel ci-function ci-function-lane ci-function-top ci-flow ci-early ci-equiv ci-floorplan ci-gate test-ci-gate
 
 # lock, design, bench and mutants of both levels; the lane is tested through the top bench
-ci-function:
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane:
 	$(SIGNOFF) signoff/vpu_lane.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_lane_function
+
+ci-function-top:
 	$(SIGNOFF) signoff/vpu_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
 
 # the flow at full size, each level as far as it goes
@@ -36,7 +40,7 @@ test-ci-gate:
 
 # The function checks and the flow share no files, so they run side by side.
 ci-parallel:
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 3 ci-function-lane ci-function-top ci-flow
 
 ci: lint test-checks test-ci-gate
 	$(MAKE) ci-parallel
