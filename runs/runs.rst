@@ -1,0 +1,20 @@
+Runs
+====
+
+One row a run that decided something; each has a record beside this file. Figures at
+SS with 5% OCV and 27 ps of uncertainty. Slack before the clock tree is with ideal
+clocks; hold is judged from the clock tree on.
+
+=====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
+Run    What                                    Stage reached   WNS       TNS        Hold      Overflow             DRC    Area
+=====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
+R01    lane synthesis at SLICES 4 and 2        synthesis                                                                  59,700 cells
+R02    lane, first placement (SLICES 4)        placement       +27 ps    0                    12% of die > 100%           69% placed
+R02    top, first placement                    placement       -128 ps   -761 ps              20% of die > 100%           86% band
+R03    outline without SRAMs counted twice     placement                                                                  486.8 x 194.7
+R04    top band, 21.6 um strip                 placement       +61 ps    0                    309 edges                   71 um band
+R05    lane, final outline                     finish          +26.9 ps  0          +9.3 ps   0                    0      11,887 um2
+R06    lane, clean checkout (716c6ad)          finish          +29.5 ps  0          +10.0 ps  0                    0      83.6% placed
+R06    top, clean checkout (716c6ad)           placement       +29.4 ps  0                    1,500 edges at GRT          66.2% placed
+R07    lane, whole sign-off                    sign-off        -51 ps    -52.5 ps   +4.4 ps                        0      14,063 um2 die
+=====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
