@@ -2,6 +2,7 @@
 # cells, and M8 and M9 from the bumps
 
 source flow/libraries.tcl
+source flow/pdn_rails.tcl
 read_stage 1_floorplan
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -18,9 +19,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 
 # The bumps stand on a 50 um checkerboard, VDD and VSS alternating, so every
 # bump row and column gets one strap of each net, 5 um either side of its
-# centre line, and each bump lands on the strap of its own net.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 50 -offset 19.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 50 -offset 19.2
+# centre line, and each bump lands on the strap of its own net. The straps run
+# to the die's edges: trimmed to their last via, the VDD straps on M9 stopped
+# short of the bottom bump row and the VSS straps short of the top one.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 50 -offset 19.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 50 -offset 19.2 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,6 +45,12 @@ add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
+
+# rails under the edge pins
+# The pins along the north and south edges keep half the straps out of the
+# outermost rows, which left up to 16 um of rail between via stacks there.
+puts "rails joined to their straps by M3 risers: [join_outer_rails 1.1]"
+
 check_power_grid -net VDD > $build/reports/2_pdn_vdd.txt
 check_power_grid -net VSS > $build/reports/2_pdn_vss.txt
 
