@@ -37,3 +37,19 @@ sdc = ["constraints/vpu_top.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/vpu_top.sdc"]
+
+# Bumps on a 50 um checkerboard, VDD and VSS alternating, south-west bump VDD; one
+# source point a bump, on its net's M9 strap at the bump's height.
+[power]
+sources.VDD = [
+    ["M9", 29.2, 24.2], ["M9", 129.2, 24.2], ["M9", 229.2, 24.2], ["M9", 329.2, 24.2], ["M9", 429.2, 24.2],
+    ["M9", 79.2, 74.2], ["M9", 179.2, 74.2], ["M9", 279.2, 74.2], ["M9", 379.2, 74.2], ["M9", 479.2, 74.2],
+    ["M9", 29.2, 124.2], ["M9", 129.2, 124.2], ["M9", 229.2, 124.2], ["M9", 329.2, 124.2], ["M9", 429.2, 124.2],
+    ["M9", 79.2, 174.2], ["M9", 179.2, 174.2], ["M9", 279.2, 174.2], ["M9", 379.2, 174.2], ["M9", 479.2, 174.2],
+]
+sources.VSS = [
+    ["M9", 69.2, 24.2], ["M9", 169.2, 24.2], ["M9", 269.2, 24.2], ["M9", 369.2, 24.2], ["M9", 469.2, 24.2],
+    ["M9", 19.2, 74.2], ["M9", 119.2, 74.2], ["M9", 219.2, 74.2], ["M9", 319.2, 74.2], ["M9", 419.2, 74.2],
+    ["M9", 69.2, 124.2], ["M9", 169.2, 124.2], ["M9", 269.2, 124.2], ["M9", 369.2, 124.2], ["M9", 469.2, 124.2],
+    ["M9", 19.2, 174.2], ["M9", 119.2, 174.2], ["M9", 219.2, 174.2], ["M9", 319.2, 174.2], ["M9", 419.2, 174.2],
+]
