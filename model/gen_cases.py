@@ -284,6 +284,9 @@ def int_run():
     chaining_section(p, out)
     overlap_section(p, out)
     illegal_section(p)
+    macc_position_section(p, out)
+    count_length_section(p)
+    mask_chain_section(p, out)
     p.vset(32, 1, 256, timed=True)
     return p
 
@@ -389,6 +392,85 @@ def chaining_section(p, out):
     p.vset(32, 2, 512)
     p.op(asm.opv(INT["vand"], OPIVV, 16, 24, 8))
     store_group(p, out, 32, 16, 512)
+
+
+def macc_position_section(p, out):
+    """Multiply-add forms over whole registers at e8 and e16, so that the narrow addend is
+    placed in every lane and slice position."""
+    rng = random.Random(23)
+    int_sources(p)
+    for sew in (8, 16):
+        vlmax = 8192 // sew
+        for name in ("vmacc", "vnmsac", "vmadd", "vnmsub"):
+            for funct3 in (OPMVV, OPMVX):
+                p.vset(sew, 1, vlmax)
+                p.op(asm.opv(INT["vxor"], OPIVV, 20, 16, 17))
+                p.op(asm.opv(MUL[name], funct3, 20, 8, 9), rs1=rng.getrandbits(64))
+                store_group(p, out, sew, 20, vlmax)
+        for name, funct3 in (("vwmaccu", OPMVV), ("vwmacc", OPMVV), ("vwmaccsu", OPMVV),
+                             ("vwmacc", OPMVX), ("vwmaccus", OPMVX)):
+            p.vset(2 * sew, 2, vlmax)
+            p.op(asm.opv(INT["vxor"], OPIVV, 20, 16, 18))
+            p.vset(sew, 1, vlmax)
+            p.op(asm.opv(MUL[name], funct3, 20, 8, 9), rs1=rng.getrandbits(64))
+            p.vset(2 * sew, 2, vlmax)
+            store_group(p, out, 2 * sew, 20, vlmax)
+        p.drain()
+
+
+def count_length_section(p):
+    """vcpop.m and vfirst.m at vl = 0, at short lengths that leave lanes without a mask bit,
+    and at the largest vl of each grouping with only late bits set."""
+    rng = random.Random(24)
+    base = DATA + 0x60000
+    late = bytearray(1024)
+    for i in (8191, 8190, 7000, 4097, 2049):
+        late[i // 8] |= 1 << (i % 8)
+    p.preload(base, bytes(late))
+    p.preload(base + 0x400, bytes(rng.getrandbits(8) for _ in range(1024)))
+    p.vset(8, 8, 8192)
+    p.op(asm.vlm(3), rs1=base)
+    p.op(asm.vlm(4), rs1=base + 0x400)
+    p.op(asm.vlm(0), rs1=base + 0x400)
+    for sew, lmul in ((8, 8), (16, 8), (32, 8), (8, 4), (32, 2), (8, 1), (32, 1)):
+        vlmax = 8192 * lmul // 8 // sew
+        for vl in (0, 1, 3, 5, vlmax - 1, vlmax):
+            p.vset(sew, lmul, vl)
+            for vs2 in (3, 4):
+                for masked in (False, True):
+                    p.op(asm.opv(MUL["unary"], OPMVV, 0, vs2, 0b10000, masked=masked))
+                    p.op(asm.opv(MUL["unary"], OPMVV, 0, vs2, 0b10001, masked=masked))
+        p.drain()
+
+
+def mask_chain_section(p, out):
+    """Masked operations issued right after the operation that writes v0, so that their
+    mask reads wait for the producer."""
+    rng = random.Random(25)
+    for sew in (8, 16, 32):
+        for lmul in (1, 8):
+            int_sources(p)
+            vl = 8192 * lmul // sew
+            p.vset(sew, lmul, vl)
+            p.op(asm.opv(INT["vmsltu"], OPIVX, 0, 8, 0), rs1=rng.getrandbits(sew) | 1)
+            p.op(asm.vle(sew, 16, masked=True), rs1=DATA + 0x30000, cycles=300)
+            store_group(p, out, sew, 16, vl)
+            p.op(asm.opv(INT["vmsleu"], OPIVX, 0, 24, 0), rs1=rng.getrandbits(sew))
+            p.op(asm.opv(INT["vadd"], OPIVV, 16, 8, 24, masked=True), cycles=140)
+            store_group(p, out, sew, 16, vl)
+            p.op(asm.opv(MUL["vmxor"], OPMVV, 0, 1, 2))
+            p.op(asm.opv(INT["vmerge"], OPIVV, 16, 8, 24, masked=True), cycles=140)
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, 0, 0b10000))
+            store_group(p, out, sew, 16, vl)
+            p.op(asm.opv(INT["vmseq"], OPIVX, 0, 8, 0), rs1=0)
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, 2, 0b10000, masked=True))
+            p.op(asm.opv(MUL["unary"], OPMVV, 0, 2, 0b10001, masked=True))
+            p.op(asm.opv(INT["vmsne"], OPIVI, 0, 24, 0x3))
+            p.op(asm.vse(sew, 8, masked=True), rs1=out.take(vl * sew // 8), cycles=300)
+            p.op(asm.opv(INT["vmsgtu"], OPIVX, 0, 16, 0), rs1=rng.getrandbits(sew))
+            p.op(asm.opv(MUL["vmacc"], OPMVV, 24, 8, 16, masked=True), cycles=140)
+            store_group(p, out, sew, 24, vl)
+            p.drain()
 
 
 def overlap_section(p, out):
@@ -1065,8 +1147,38 @@ def reset_core_run():
     p.vset(32, 1, 256)
     load_group(p, 32, 7, DATA + 0xC000, 256)
     p.op(asm.opv(MUL["unary"], OPMVV, 0, 7, 0))
+    p.drain()
+    reset_mid_operation(p, out)
     p.vset(32, 1, 256, timed=True)
     return p
+
+
+def reset_mid_operation(p, out):
+    """rst_n alone while an m8 operation is reading its operands, then new operations at once,
+    so that no operand queue may keep a word from before the reset."""
+    forms = ((MUL["vmul"], OPMVV, 4), (INT["vadd"], OPIVV, 9), (MUL["vmacc"], OPMVV, 17),
+             (FLOAT["vfmacc"], OPFVV, 30), (INT["vsll"], OPIVV, 55), (FLOAT["vfadd"], OPFVV, 2),
+             (MUL["vwmul"], OPMVV, 12), (INT["vmseq"], OPIVV, 6))
+    for funct6, funct3, delay in forms:
+        p.vset(32, 8, 2048)
+        load_group(p, 32, 8, DATA + 0x10000, 2048)
+        load_group(p, 32, 16, DATA + 0x20000, 2048)
+        p.drain()
+        if funct6 == MUL["vwmul"]:
+            p.vset(16, 4, 2048)
+        p.op(asm.opv(funct6, funct3, 24, 8, 16), cycles=300)
+        p.wait_cycles(delay)
+        p.reset(RESET_CORE)
+        p.vset(32, 1, 256)
+        load_group(p, 32, 8, DATA + 0x30000, 256)
+        load_group(p, 32, 9, DATA + 0x30400, 256)
+        p.op(asm.opv(INT["vadd"], OPIVX, 10, 8, 0), rs1=0x1234567 + delay)
+        p.op(asm.opv(MUL["vmul"], OPMVX, 11, 9, 0), rs1=0x89ABCDE - delay)
+        p.op(asm.opv(INT["vxor"], OPIVV, 12, 10, 11))
+        store_group(p, out, 32, 10, 256)
+        store_group(p, out, 32, 11, 256)
+        store_group(p, out, 32, 12, 256)
+        p.drain()
 
 
 def model_core_reset(p):

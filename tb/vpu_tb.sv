@@ -24,6 +24,7 @@ module vpu_tb;
   localparam int AREA_BYTES = 32 + 8 * 4096;
   localparam longint SPILL_DONE_LIMIT = 3;
   localparam longint BIST_LIMIT = 2600;
+  localparam real FMA_ISSUE_MIN_PCT = 75.0;
 
   // element slices per lane, as the specification sets them; the FMA peak is 4 x SLICES a cycle
   localparam int SLICES = 2;
@@ -1181,6 +1182,10 @@ module vpu_tb;
                longint'(100.0 * during / (rate * real'(window_spill_end - window_start))));
       $display("FIGURE fma_issue_pct %0d",
                longint'(100.0 * during / (real'(4 * SLICES) * real'(window_spill_end - window_start))));
+      // the specification's throughput target, for the workload run that it names
+      if (test == "workload" && 100.0 * during < FMA_ISSUE_MIN_PCT * real'(4 * SLICES) * real'(window_spill_end - window_start)) begin
+        report($sformatf("fma_issue_pct below the target of %0.0f%%", FMA_ISSUE_MIN_PCT));
+      end
       $display("FIGURE fma_per_cycle_x100 %0d", longint'(100.0 * during / real'(window_spill_end - window_start)));
     end else if (stream_done) begin
       report("the FMA chain ended before the spill, or a measurement edge was missed");
