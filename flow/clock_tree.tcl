@@ -102,18 +102,19 @@ if {[llength $crowded]} {
 
 # port buffers
 # Every port that switches gets a buffer of its own, which later repairs
-# must neither remove nor resize (dont_touch). The SDC holds test_mode low
-# at the top, and buffer_ports passes over constant inputs, so test_mode gets
-# its buffer below.
+# must neither remove nor resize (dont_touch). test_mode leaves its case
+# analysis for this step, since constant inputs get none.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_R
+set_case_analysis 0 [get_ports test_mode]
 
-# Inputs that buffer_ports passed over, held constant or driving a
-# dont_touch cell (a scan mux, for instance), get their buffer here. Clock
-# inputs are left to the tree.
+# buffer_ports passes over inputs that drive a dont_touch cell (a scan mux,
+# for instance); those get their buffer here. Clock inputs are left to the
+# tree.
 set clock_ports {}
 foreach clock [all_clocks] {
     lappend clock_ports {*}[get_full_name [get_property $clock sources]]
@@ -153,15 +154,15 @@ foreach entry [srams] {
 }
 
 # north port registers
-# Every north port meets a register beside its pin, through buffers alone,
-# and port budgets count from the mean clock arrival of the registers. Those
-# registers get a branch of their own, so that the tree balances them as one
-# tight group across the whole edge, at the mean arrival of the rest.
+# Every north port meets a register beside its pin, and port budgets count
+# from the mean clock arrival of the registers. Those registers get a branch
+# of their own, so that the tree balances them as one tight group across the
+# whole edge, at the mean arrival of the rest.
 proc port_registers {port_net direction} {
     set found {}
     set front [list $port_net]
     set seen {}
-    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
@@ -175,7 +176,6 @@ proc port_registers {port_net direction} {
                     lappend found $inst
                     continue
                 }
-                if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
                 foreach other [$inst getITerms] {
                     set other_io [[$other getMTerm] getIoType]
                     if {$other_io eq $io || [$other getNet] eq "NULL"} continue
@@ -189,35 +189,25 @@ proc port_registers {port_net direction} {
     return $found
 }
 
+set port_clock_pins {}
 if {$level eq "vpu_top"} {
     set north [[$block getDieArea] yMax]
     set registers {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getName] in {clk rst_n} || [$bterm getNet] eq "NULL"} continue
-        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
         if {[[$bterm getBBox] yMax] != $north} continue
         foreach inst [port_registers [$bterm getNet] [$bterm getIoType]] {
             dict set registers [$inst getName] $inst
         }
     }
-    # The branch starts on the net that clocks most of them, the core clock;
-    # port registers behind a clock gate or on another clock stay where they
-    # are.
-    set by_net {}
     dict for {name inst} $registers {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-                dict lappend by_net [[$iterm getNet] getName] [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
+            if {[$iterm isClocked]} {
+                lappend port_clock_pins [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
             }
         }
     }
-    set port_clock_pins {}
-    dict for {net pins} $by_net {
-        if {[llength $pins] > [llength $port_clock_pins]} {
-            set port_clock_pins $pins
-        }
-    }
-    puts "north port registers: [dict size $registers], [llength $port_clock_pins] of them on the port clock branch"
+    puts "north port registers: [dict size $registers]"
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $port_clock_pins -buffer_name port_clock -net_name port_clock
 }
 

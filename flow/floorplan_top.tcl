@@ -87,16 +87,7 @@ foreach {pair ports} {restore {l2_ld_rsp_data} spill {l2_st_data}} {
         error "expected 2 $pair buffers, found [llength $names]"
     }
     lassign [north_span $ports] low high
-    # The restore pair stands at the west end of the load-data pins, out of the
-    # middle of the band, where most buses cross between the west and east
-    # lanes: centred under the pins it left 149 gcell edges short of tracks in
-    # the placed top's global route, at the west end none. The spill pair is
-    # centred under the store-data pins, at the east end of the band.
-    if {$pair eq "restore"} {
-        set left [on_m5_track $low]
-    } else {
-        set left [on_m5_track [expr {($low + $high) / 2 - $buffer_width}]]
-    }
+    set left [on_m5_track [expr {($low + $high) / 2 - $buffer_width}]]
     place_fixed [$block findInst [lindex $names 0]] $left $buffer_bottom R0
     place_fixed [$block findInst [lindex $names 1]] [expr {$left + $buffer_width + $buffer_gap}] $buffer_bottom MY
 }

@@ -19,10 +19,10 @@ FLOW_COMMON = flow/libraries.tcl tools/placement_reports.tcl flow/outline.tcl fl
 
 LANE_DIR = $(BUILD)/vpu_lane
 TOP_DIR = $(BUILD)/vpu_top
-LANE_VIEWS = $(LANE_DIR)/views/vpu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/views/vpu_lane_$(corner).lib)
+LANE_VIEWS = $(LANE_DIR)/placed_views/vpu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/placed_views/vpu_lane_$(corner).lib)
 
-.PHONY: synth-lane place-lane views-lane synth-top place-top check-floorplan equiv-lane equiv-top lint
-.PHONY: $(foreach level,lane top,$(addprefix $(level)-,synth floorplan pdn scan-swap global-place scan-stitch detail-place image equiv-synth equiv-place modes))
+.PHONY: synth-lane place-lane views-lane synth-top place-top check-floorplan eqcheck-lane eqcheck-top lint
+.PHONY: $(foreach level,lane top,$(addprefix $(level)-,synth floorplan pdn scan-swap global-place scan-stitch detail-place image eqcheck-synth eqcheck-place modes))
 
 # per level: directory, SDC, extra inputs of the layout, extra environment
 lane_dir = $(LANE_DIR)
@@ -32,7 +32,7 @@ top_name = vpu_top
 lane_extra =
 top_extra = $(LANE_VIEWS)
 lane_env = LEVEL=vpu_lane BUILD_DIR=$(LANE_DIR) SDC_FILE=constraints/vpu_lane.sdc
-top_env = LEVEL=vpu_top BUILD_DIR=$(TOP_DIR) SDC_FILE=constraints/vpu_top.sdc LANE_VIEWS=$(LANE_DIR)/views LANE_LEF=$(LANE_DIR)/views/vpu_lane.lef
+top_env = LEVEL=vpu_top BUILD_DIR=$(TOP_DIR) SDC_FILE=constraints/vpu_top.sdc LANE_VIEWS=$(LANE_DIR)/placed_views LANE_LEF=$(LANE_DIR)/placed_views/vpu_lane.lef
 
 # synthesis
 $(BUILD)/rtl.f: FORCE
@@ -72,12 +72,12 @@ $(eval $(call layout_stage,top,global-place,scan-swap,$(TOP_DIR)/3_scan_swap.odb
 $(eval $(call layout_stage,top,scan-stitch,global-place,$(TOP_DIR)/4_global_place.odb,flow/scan_stitch.tcl,5_scan_stitch))
 $(eval $(call layout_stage,top,detail-place,scan-stitch,$(TOP_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,6_detail_place))
 
-# The top's floorplan needs the lane's views, written here from its placed
-# database.
+# The top's floorplan needs the lane's views, written from its placed database
+# into placed_views/; the routed lane's views go to views/.
 top-floorplan: views-lane
 
 views-lane: lane-detail-place
-	@mkdir -p $(LANE_DIR)/views
+	@mkdir -p $(LANE_DIR)/placed_views
 	@$(STAMP) $(LANE_DIR)/stamps/views --inputs flow/views.tcl $(LANE_DIR)/6_detail_place.odb $(FLOW_COMMON) constraints/vpu_lane.sdc \
 		--outputs $(LANE_VIEWS) -- \
 		sh -c 'for corner in SS TT FF; do $(lane_env) SDC_FOR_VIEWS=1 LIB_CORNER=$$corner $(PNR) flow/views.tcl > $(LANE_DIR)/logs/views_$$corner.log 2>&1 || { tail -30 $(LANE_DIR)/logs/views_$$corner.log; exit 1; }; done'
@@ -94,18 +94,18 @@ $(eval $(call image_stage,top))
 
 # equivalence: the synthesized netlist with the RTL, the placed one with the
 # synthesized one
-define equiv_stage
-$(1)-equiv-$(2): $(1)-$(3)
-	@$(STAMP) $($(1)_dir)/stamps/equiv-$(2) --inputs $(4) $(BUILD)/rtl.f $(RTL_SOURCES) $(EQUIV_SCRIPTS) \
-		--outputs $($(1)_dir)/equiv/$(2)/run/job.yaml -- \
-		sh -c '$(EQUIV) $($(1)_name) $($(1)_dir)/equiv/$(2) $(4) || { tail -5 $($(1)_dir)/equiv/$(2)/run/run.log; exit 1; }'
+define eqcheck_stage
+$(1)-eqcheck-$(2): $(1)-$(3)
+	@$(STAMP) $($(1)_dir)/stamps/eqcheck-$(2) --inputs $(4) $(BUILD)/rtl.f $(RTL_SOURCES) tools/eqcheck.sh tools/eqcheck_job.py \
+		--outputs $($(1)_dir)/eqcheck/$(2)/run/job.yaml -- \
+		sh -c '$(EQCHECK) $($(1)_name) $($(1)_dir)/eqcheck/$(2) $(4) || { tail -5 $($(1)_dir)/eqcheck/$(2)/run/run.log; exit 1; }'
 endef
-$(eval $(call equiv_stage,lane,synth,synth,$(LANE_DIR)/synth/vpu_lane.v))
-$(eval $(call equiv_stage,lane,place,detail-place,$(LANE_DIR)/6_detail_place.v $(LANE_DIR)/synth/vpu_lane.v))
-$(eval $(call equiv_stage,top,synth,synth,$(TOP_DIR)/synth/vpu_top.v))
-$(eval $(call equiv_stage,top,place,detail-place,$(TOP_DIR)/6_detail_place.v $(TOP_DIR)/synth/vpu_top.v))
-equiv-lane: lane-equiv-synth lane-equiv-place
-equiv-top: top-equiv-synth top-equiv-place
+$(eval $(call eqcheck_stage,lane,synth,synth,$(LANE_DIR)/synth/vpu_lane.v))
+$(eval $(call eqcheck_stage,lane,place,detail-place,$(LANE_DIR)/6_detail_place.v $(LANE_DIR)/synth/vpu_lane.v))
+$(eval $(call eqcheck_stage,top,synth,synth,$(TOP_DIR)/synth/vpu_top.v))
+$(eval $(call eqcheck_stage,top,place,detail-place,$(TOP_DIR)/6_detail_place.v $(TOP_DIR)/synth/vpu_top.v))
+eqcheck-lane: lane-eqcheck-synth lane-eqcheck-place
+eqcheck-top: top-eqcheck-synth top-eqcheck-place
 
 # every sign-off mode's constraints on the placed design
 define modes_stage
@@ -125,6 +125,6 @@ place-top: top-detail-place top-image
 check-floorplan: place-lane place-top
 	python3 scripts/check_floorplan.py --level vpu_lane --def $(LANE_DIR)/6_detail_place.def --chains $(LANE_DIR)/reports/chains.tsv
 	python3 scripts/check_floorplan.py --level vpu_top --def $(TOP_DIR)/6_detail_place.def --chains $(TOP_DIR)/reports/chains.tsv \
-		--lane-lef $(LANE_DIR)/views/vpu_lane.lef --lane-def $(LANE_DIR)/6_detail_place.def --lane-chains $(LANE_DIR)/reports/chains.tsv
+		--lane-lef $(LANE_DIR)/placed_views/vpu_lane.lef --lane-def $(LANE_DIR)/6_detail_place.def --lane-chains $(LANE_DIR)/reports/chains.tsv
 
 FORCE:

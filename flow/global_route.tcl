@@ -6,7 +6,7 @@ read_stage 7_clock_tree
 
 # M2 and M3 lose a quarter of their tracks to pin access under the cells, so
 # the global router leaves them that much room.
-if {$::env(M23_ADJ)} { set_global_routing_layer_adjustment M2-M3 0.25 }
+set_global_routing_layer_adjustment M2-M3 0.25
 
 # supply straps opened over SRAM mask pins
 # One pin in eight on an SRAM's edge lines up with the SRAM's own M4 supply
@@ -36,7 +36,7 @@ puts "supply straps opened over mask pins: [open_straps $mask_spans]"
 # Over an SRAM only M5 and M6 are free, and M5 carries the SRAM's supply
 # straps. The wires that cross it, and those that leave its pins, need more
 # tracks there than the global router counts, so it sees half of them.
-foreach entry [expr {$::env(SRAM_ADJ) ? [srams] : {}}] {
+foreach entry [srams] {
     set box [[lindex $entry 0] getBBox]
     set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
     foreach layer {M5 M6} {
