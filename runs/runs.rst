@@ -18,4 +18,6 @@ R06    lane, clean checkout (716c6ad)          finish          +29.5 ps  0      
 R06    top, clean checkout (716c6ad)           placement       +29.4 ps  0                    1,500 edges at GRT          66.2% placed
 R07    lane, whole sign-off                    sign-off        -51 ps    -52.5 ps   +4.4 ps                        0      14,063 um2 die
 R08    lane, new power grid                    finish          +32.9 ps  0          +9.7 ps   0                    0      IR 0.22%
+R09    lane, CI from a clean checkout          finish          +32.9 ps  0          +9.7 ps   0                    0      83.6% placed
+R09    top, CI from a clean checkout           placement       +25.7 ps  0                                               66.4% placed
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
