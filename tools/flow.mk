@@ -5,4 +5,5 @@ SYNTH = gatesyn tools/synth.tcl
 SYNTH_REFERENCE = gatesyn ref
 SYNTH_LINT = gatesyn lint --rules chip
 PNR = laypnr -threads 8 -no_splash -exit
-EQCHECK = tools/eqcheck.sh
+EQUIV = tools/eqcheck.sh
+EQUIV_SCRIPTS = tools/eqcheck.sh tools/eqcheck_job.py
