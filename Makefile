@@ -22,7 +22,7 @@ endif
 .PHONY: help lint lint-rtl lint-python test-scripts ci
 
 help:
-	@echo "targets: synth-lane place-lane views-lane synth-top place-top check-floorplan eqcheck-lane eqcheck-top lane-modes top-modes lint model"
+	@echo "targets: synth-lane place-lane views-lane synth-top place-top check-floorplan equiv-lane equiv-top lane-modes top-modes lint model"
 
 lint: lint-rtl lint-python test-scripts
 

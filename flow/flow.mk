@@ -21,8 +21,8 @@ LANE_DIR = $(BUILD)/vpu_lane
 TOP_DIR = $(BUILD)/vpu_top
 LANE_VIEWS = $(LANE_DIR)/placed_views/vpu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/placed_views/vpu_lane_$(corner).lib)
 
-.PHONY: synth-lane place-lane views-lane synth-top place-top check-floorplan eqcheck-lane eqcheck-top lint
-.PHONY: $(foreach level,lane top,$(addprefix $(level)-,synth floorplan pdn scan-swap global-place scan-stitch detail-place image eqcheck-synth eqcheck-place modes))
+.PHONY: synth-lane place-lane views-lane synth-top place-top check-floorplan equiv-lane equiv-top lint
+.PHONY: $(foreach level,lane top,$(addprefix $(level)-,synth floorplan pdn scan-swap global-place scan-stitch detail-place image equiv-synth equiv-place modes))
 
 # per level: directory, SDC, extra inputs of the layout, extra environment
 lane_dir = $(LANE_DIR)
@@ -94,18 +94,18 @@ $(eval $(call image_stage,top))
 
 # equivalence: the synthesized netlist with the RTL, the placed one with the
 # synthesized one
-define eqcheck_stage
-$(1)-eqcheck-$(2): $(1)-$(3)
-	@$(STAMP) $($(1)_dir)/stamps/eqcheck-$(2) --inputs $(4) $(BUILD)/rtl.f $(RTL_SOURCES) tools/eqcheck.sh tools/eqcheck_job.py \
-		--outputs $($(1)_dir)/eqcheck/$(2)/run/job.yaml -- \
-		sh -c '$(EQCHECK) $($(1)_name) $($(1)_dir)/eqcheck/$(2) $(4) || { tail -5 $($(1)_dir)/eqcheck/$(2)/run/run.log; exit 1; }'
+define equiv_stage
+$(1)-equiv-$(2): $(1)-$(3)
+	@$(STAMP) $($(1)_dir)/stamps/equiv-$(2) --inputs $(4) $(BUILD)/rtl.f $(RTL_SOURCES) $(EQUIV_SCRIPTS) \
+		--outputs $($(1)_dir)/equiv/$(2)/run/job.yaml -- \
+		sh -c '$(EQUIV) $($(1)_name) $($(1)_dir)/equiv/$(2) $(4) || { tail -5 $($(1)_dir)/equiv/$(2)/run/run.log; exit 1; }'
 endef
-$(eval $(call eqcheck_stage,lane,synth,synth,$(LANE_DIR)/synth/vpu_lane.v))
-$(eval $(call eqcheck_stage,lane,place,detail-place,$(LANE_DIR)/6_detail_place.v $(LANE_DIR)/synth/vpu_lane.v))
-$(eval $(call eqcheck_stage,top,synth,synth,$(TOP_DIR)/synth/vpu_top.v))
-$(eval $(call eqcheck_stage,top,place,detail-place,$(TOP_DIR)/6_detail_place.v $(TOP_DIR)/synth/vpu_top.v))
-eqcheck-lane: lane-eqcheck-synth lane-eqcheck-place
-eqcheck-top: top-eqcheck-synth top-eqcheck-place
+$(eval $(call equiv_stage,lane,synth,synth,$(LANE_DIR)/synth/vpu_lane.v))
+$(eval $(call equiv_stage,lane,place,detail-place,$(LANE_DIR)/6_detail_place.v $(LANE_DIR)/synth/vpu_lane.v))
+$(eval $(call equiv_stage,top,synth,synth,$(TOP_DIR)/synth/vpu_top.v))
+$(eval $(call equiv_stage,top,place,detail-place,$(TOP_DIR)/6_detail_place.v $(TOP_DIR)/synth/vpu_top.v))
+equiv-lane: lane-equiv-synth lane-equiv-place
+equiv-top: top-equiv-synth top-equiv-place
 
 # every sign-off mode's constraints on the placed design
 define modes_stage

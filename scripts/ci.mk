@@ -25,7 +25,7 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/vpu_top.toml --early $(TOP_DIR)/6_detail_place.def --out $(BUILD)/signoff/ci_top_early
 
 ci-equiv: ci-flow
-	$(MAKE) eqcheck-lane eqcheck-top
+	$(MAKE) equiv-lane equiv-top
 
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan
