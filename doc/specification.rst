@@ -185,7 +185,9 @@ restore data through the staging buffers. ``vpu_lsu`` owns the L2 channels and t
 lanes' import and export ports, permutes between byte order and lane order, and
 arbitrates L2 between vector accesses and the context engine. ``vpu_result`` orders
 result beats. ``vpu_ring_node``, ``vpu_tap`` and ``vpu_bist_ctrl`` are the ring node,
-the TAP and the BIST control.
+the TAP and the BIST control. The rules that keep the dirty and restored bits, the
+sequencer's issue and the L2 traffic in order, and the Murphi models that check them,
+are in Lazy context protocol.
 
 Clocks, modes and resets
 ------------------------
