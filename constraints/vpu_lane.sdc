@@ -92,10 +92,8 @@ if {!$hold_test_pins} {
     # repair at the core clock. It changes only in the test modes, at 10 ns,
     # where sign-off times it, so its setup is not held to the core clock.
     set_false_path -setup -from [get_ports scan_en]
-    # Shift paths end at the scan inputs, which only shift mode reads, at 10 ns
-    # and half a cycle later behind a lockup latch; the flow keeps their hold.
-    set_false_path -setup -to [get_pins -quiet */SI]
     # The asynchronous-reset flops take their scan input through a mux in front
-    # of D, whose A1 input the chain drives.
+    # of D, whose A1 input the chain drives. In the functional modes scan_en
+    # holds that input off, so only shift mode times it, at 10 ns.
     set_false_path -setup -through [get_pins -quiet scan_mux_*/A1]
 }

@@ -1,6 +1,7 @@
 # Repair, detailed placement and the placed design's reports
 
 source flow/libraries.tcl
+source flow/scan_hops.tcl
 read_stage 5_scan_stitch
 
 if {$level eq "vpu_lane"} {
@@ -24,74 +25,11 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 
 # scan hops after the moves of repair
-# Repair moves cells after the chains were stitched, so a hop can grow past
-# 30 um. Such a hop gets a lockup latch in front of the flop that it reaches,
-# clocked like the flop that launches it.
-set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set latches 0
-foreach inst [$block getInsts] {
-    if {[regexp {^scan_lockup_(\d+)$} [$inst getName] -> number]} {
-        set latches [expr {max($latches, $number + 1)}]
-    }
-}
-proc center_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
-}
-set stitched [open $build/reports/chains_stitched.tsv]
-gets $stitched header
-set rows {}
-set previous ""
-set added 0
-while {[gets $stitched line] >= 0} {
-    lassign [split $line \t] chain index kind name
-    set inst [$block findInst $name]
-    if {$kind eq "partition" || $inst eq "NULL"} {
-        lappend rows $line
-        set previous ""
-        continue
-    }
-    lassign [center_of $inst] x y
-    set hop 0
-    if {$previous ne "" && [lindex $previous 0] == $chain} {
-        lassign [center_of [lindex $previous 1]] x_before y_before
-        set hop [expr {abs($x - $x_before) + abs($y - $y_before)}]
-        set property [odb::dbStringProperty_find $inst scan_input]
-        if {$kind eq "flop" && $hop > 30.0 && $property ne "NULL"} {
-            lassign [$property getValue] owner pin
-            set owner [$block findInst $owner]
-            set kept [$owner isDoNotTouch]
-            $owner setDoNotTouch 0
-            set input [$owner findITerm $pin]
-            set net [$input getNet]
-            $input disconnect
-            set output [odb::dbNet_create $block "scan_lockup_${latches}_q"]
-            set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
-            [$latch findITerm CLK] connect [[[lindex $previous 1] findITerm CLK] getNet]
-            [$latch findITerm D] connect $net
-            [$latch findITerm Q] connect $output
-            $input connect $output
-            $owner setDoNotTouch $kept
-            $latch setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-            $latch setPlacementStatus PLACED
-            incr latches
-            incr added
-            set kind lockup
-        }
-    }
-    lappend rows [join [list $chain $index $kind $name [format %.3f $x] [format %.3f $y] [format %.3f $hop]] \t]
-    set previous [list $chain $inst]
-}
-close $stitched
-puts "lockup latches added for hops grown by repair: $added"
+# Repair moves cells after the chains were stitched. Hops longer than 25 um get
+# a lockup latch here, which leaves 5 um for the moves of the steps to come.
+puts "lockup latches added for long hops: [lock_long_scan_hops 25.0 $build/reports/chains_stitched.tsv $build/reports/chains.tsv]"
 detailed_placement
-
-set report [open $build/reports/chains.tsv w]
-puts $report $header
-puts $report [join $rows \n]
-close $report
+lock_long_scan_hops 1e9 $build/reports/chains.tsv $build/reports/chains.tsv
 
 estimate_parasitics -placement
 

@@ -15,7 +15,7 @@ PLATFORM_VIEWS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-FLOW_COMMON = flow/libraries.tcl tools/placement_reports.tcl flow/outline.tcl flow/pins.tcl constraints/common.sdc /opt/signoff/sdc.tcl $(PLATFORM_VIEWS)
+FLOW_COMMON = flow/libraries.tcl flow/scan_hops.tcl flow/pdn_rails.tcl tools/placement_reports.tcl flow/outline.tcl flow/pins.tcl constraints/common.sdc /opt/signoff/sdc.tcl $(PLATFORM_VIEWS)
 
 LANE_DIR = $(BUILD)/vpu_lane
 TOP_DIR = $(BUILD)/vpu_top

@@ -198,21 +198,42 @@ proc stitch {chain piece first_net} {
     return $previous
 }
 
-# Connects an output port to a net, dropping its constant driver.
+# Removes the cells that drove a net nothing reads any more, back through
+# buffers and inverters to the tie cell of the RTL's constant.
+proc drop_dead_driver {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+            return
+        }
+        set before "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set before [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $before
+    }
+}
+
+# Connects an output port to a net; the RTL tied the scan outputs low, and
+# that constant's driver goes.
 proc drive_port {name net} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL" && $old ne $net} {
         $bterm disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-            odb::dbNet_destroy $old
-        }
+        drop_dead_driver $old
     }
     $bterm connect $net
 }

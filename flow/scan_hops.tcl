@@ -1,0 +1,74 @@
+# Lockup latches on scan hops that placement has stretched
+
+# Walks the chains in the order of chains_in and puts a lockup latch in front of
+# each flop whose hop from the flop before it is longer than limit (um). The
+# latch is clocked like the flop that launches the hop and stands at the flop
+# that it feeds. Writes the chains with their placed positions to chains_out
+# and returns the number of latches added.
+proc lock_long_scan_hops {limit chains_in chains_out} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+    set latches 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^scan_lockup_(\d+)$} [$inst getName] -> number]} {
+            set latches [expr {max($latches, $number + 1)}]
+        }
+    }
+    set center {{inst units} {
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    }}
+
+    set stitched [open $chains_in]
+    gets $stitched header
+    set rows {}
+    set previous ""
+    set added 0
+    while {[gets $stitched line] >= 0} {
+        lassign [split $line \t] chain index kind name
+        set inst [$block findInst $name]
+        if {$kind eq "partition" || $inst eq "NULL"} {
+            lappend rows $line
+            set previous ""
+            continue
+        }
+        lassign [apply $center $inst $units] x y
+        set hop 0
+        if {$previous ne "" && [lindex $previous 0] == $chain} {
+            lassign [apply $center [lindex $previous 1] $units] x_before y_before
+            set hop [expr {abs($x - $x_before) + abs($y - $y_before)}]
+            set property [odb::dbStringProperty_find $inst scan_input]
+            if {$kind ne "port" && $kind ne "lockup" && $hop > $limit && $property ne "NULL"} {
+                lassign [$property getValue] owner pin
+                set owner [$block findInst $owner]
+                set kept [$owner isDoNotTouch]
+                $owner setDoNotTouch 0
+                set input [$owner findITerm $pin]
+                set net [$input getNet]
+                $input disconnect
+                set output [odb::dbNet_create $block "scan_lockup_${latches}_q"]
+                set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
+                [$latch findITerm CLK] connect [[[lindex $previous 1] findITerm CLK] getNet]
+                [$latch findITerm D] connect $net
+                [$latch findITerm Q] connect $output
+                $input connect $output
+                $owner setDoNotTouch $kept
+                $latch setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+                $latch setPlacementStatus PLACED
+                incr latches
+                incr added
+                set kind lockup
+            }
+        }
+        lappend rows [join [list $chain $index $kind $name [format %.3f $x] [format %.3f $y] [format %.3f $hop]] \t]
+        set previous [list $chain $inst]
+    }
+    close $stitched
+
+    set report [open $chains_out w]
+    puts $report $header
+    puts $report [join $rows \n]
+    close $report
+    return $added
+}
