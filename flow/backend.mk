@@ -9,9 +9,15 @@ BACKEND_COMMON = flow/backend.tcl tools/layout_hooks.tcl constraints/common.sdc 
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LANE_FINAL = $(LANE_DIR)/final
-TOP_FINAL = $(TOP_DIR)/final
+ROUTED_VIEWS = $(LANE_DIR)/views/vpu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/views/vpu_lane_$(corner).lib)
 
-# per level: LEF and GDS of the macros, and what the top takes from the lane
+# per level: environment and inputs of the stages, LEF and GDS of the macros.
+# The top's back end times the lanes by the routed lane's views, where its
+# placement took those of the placed lane.
+lane_backend_env = $(lane_env)
+top_backend_env = $(top_env) LANE_VIEWS=$(LANE_DIR)/views LANE_LEF=$(LANE_DIR)/views/vpu_lane.lef
+lane_backend_extra =
+top_backend_extra = $(ROUTED_VIEWS)
 lane_macro_lefs = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 top_macro_lefs = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(LANE_DIR)/views/vpu_lane.lef
 lane_macro_gds =
@@ -24,9 +30,9 @@ top_macro_gds = $(LANE_FINAL)/vpu_lane.gds
 define backend_stage
 $(1)-$(2): $(1)-$(3)
 	@mkdir -p $($(1)_dir)/logs
-	@$(STAMP) $($(1)_dir)/stamps/$(2) --inputs $(4) $($(1)_dir)/$(5).odb $(BACKEND_COMMON) constraints/$($(1)_name).sdc $($(1)_extra) \
+	@$(STAMP) $($(1)_dir)/stamps/$(2) --inputs $(4) $($(1)_dir)/$(5).odb $(BACKEND_COMMON) constraints/$($(1)_name).sdc $($(1)_backend_extra) \
 		--outputs $($(1)_dir)/$(6).odb -- \
-		sh -c '$($(1)_env) $(PNR) $(4) > $($(1)_dir)/logs/$(6).log 2>&1 || { tail -30 $($(1)_dir)/logs/$(6).log; exit 1; }'
+		sh -c '$($(1)_backend_env) $(PNR) $(4) > $($(1)_dir)/logs/$(6).log 2>&1 || { tail -30 $($(1)_dir)/logs/$(6).log; exit 1; }'
 endef
 $(foreach level,lane top,$(eval $(call backend_stage,$(level),clock-tree,detail-place,flow/clock_tree.tcl,6_detail_place,7_clock_tree)))
 $(foreach level,lane top,$(eval $(call backend_stage,$(level),global-route,clock-tree,flow/global_route.tcl,7_clock_tree,8_global_route)))
@@ -37,9 +43,9 @@ $(foreach level,lane top,$(eval $(call backend_stage,$(level),eco,detail-route,f
 define finish_stage
 $(1)-finish: $(1)-eco
 	@mkdir -p $($(1)_dir)/final
-	@$(STAMP) $($(1)_dir)/stamps/finish --inputs flow/finish.tcl $($(1)_dir)/10_eco.odb $(BACKEND_COMMON) constraints/$($(1)_name).sdc $($(1)_extra) \
+	@$(STAMP) $($(1)_dir)/stamps/finish --inputs flow/finish.tcl $($(1)_dir)/10_eco.odb $(BACKEND_COMMON) constraints/$($(1)_name).sdc $($(1)_backend_extra) \
 		--outputs $(foreach kind,odb def v sdc spef,$($(1)_dir)/final/$($(1)_name).$(kind)) -- \
-		sh -c '$($(1)_env) $(PNR) flow/finish.tcl > $($(1)_dir)/logs/11_finish.log 2>&1 || { tail -30 $($(1)_dir)/logs/11_finish.log; exit 1; }'
+		sh -c '$($(1)_backend_env) $(PNR) flow/finish.tcl > $($(1)_dir)/logs/11_finish.log 2>&1 || { tail -30 $($(1)_dir)/logs/11_finish.log; exit 1; }'
 
 # The SRAMs ship no layout, so they stay empty cells in the GDS.
 $(1)-gds: $(1)-finish
@@ -50,9 +56,9 @@ $(1)-gds: $(1)-finish
 			--out $($(1)_dir)/final/$($(1)_name).gds > $($(1)_dir)/logs/gds.log 2>&1 || { tail -20 $($(1)_dir)/logs/gds.log; exit 1; }'
 
 $(1)-final-image: $(1)-finish
-	@$(STAMP) $($(1)_dir)/stamps/final-image --inputs flow/final_image.tcl $($(1)_dir)/final/$($(1)_name).def $($(1)_extra) \
+	@$(STAMP) $($(1)_dir)/stamps/final-image --inputs flow/final_image.tcl $($(1)_dir)/final/$($(1)_name).def $($(1)_backend_extra) \
 		--outputs $($(1)_dir)/final/$($(1)_name).png -- \
-		sh -c '$($(1)_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_image.tcl > $($(1)_dir)/logs/final_image.log 2>&1 || { tail -20 $($(1)_dir)/logs/final_image.log; exit 1; }'
+		sh -c '$($(1)_backend_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_image.tcl > $($(1)_dir)/logs/final_image.log 2>&1 || { tail -20 $($(1)_dir)/logs/final_image.log; exit 1; }'
 endef
 $(eval $(call finish_stage,lane))
 $(eval $(call finish_stage,top))
@@ -63,14 +69,11 @@ lane-views: lane-finish
 	@mkdir -p $(LANE_DIR)/views
 	@$(STAMP) $(LANE_DIR)/stamps/final-views --inputs flow/lane_views.tcl flow/libraries.tcl $(LANE_FINAL)/vpu_lane.odb $(LANE_FINAL)/vpu_lane.spef \
 		$(FLOW_COMMON) $(TYPICAL_VIEWS) $(FAST_VIEWS) constraints/vpu_lane.sdc \
-		--outputs $(LANE_VIEWS) -- \
+		--outputs $(ROUTED_VIEWS) -- \
 		sh -c 'for corner in SS TT FF; do $(lane_env) SDC_FOR_VIEWS=1 LIB_CORNER=$$corner $(PNR) flow/lane_views.tcl > $(LANE_DIR)/logs/12_views_$$corner.log 2>&1 || { tail -30 $(LANE_DIR)/logs/12_views_$$corner.log; exit 1; }; done'
 
-# The top is built on the routed lane's views. They replace those of the
-# placed lane, which are written first when both are due, since both go to
-# the same files.
-top-floorplan: lane-views
-lane-views: views-lane
+# The top's back end takes the routed lane's views and layout.
+top-clock-tree: lane-views
 top-gds: lane-gds
 
 route-lane: lane-gds lane-final-image lane-views

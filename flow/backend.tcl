@@ -174,12 +174,6 @@ proc in_gap {spans gap x y} {
 # the registers.
 proc read_stage {name} {
     read_db $::build/$name.odb
-    # Outside sign-off the SDC leaves test_mode free. At the top it selects
-    # the clock muxes, so its input delay reaches every register's clock pin
-    # as a late clock arrival, which misplaces the mean clock arrival that
-    # port budgets count from. test_mode only changes between test modes, so
-    # these stages hold it low.
-    set_case_analysis 0 [get_ports test_mode]
     read_sdc $::env(SDC_FILE)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
@@ -247,14 +241,34 @@ proc puts_to {file text} {
 
 # Clock arrival of each group of sinks at both corners, midway between the
 # early and the late arrival: at the top the north port registers (on the
-# port_clock branch), the other registers and the lanes' clock pins; in a
-# lane its registers. SRAM clock pins are listed on their own.
+# port_clock branch), the other registers, the lanes' clock pins and the
+# lanes' registers behind them; in a lane its registers. SRAM clock pins are
+# listed on their own.
 proc clock_arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         return [expr {($early + $late) / 2}]
     }
     return ""
+}
+
+# The routed lane's mean clock arrival at its registers, by corner, from its
+# final report
+proc lane_insertion {} {
+    set insertion {}
+    if {[info exists ::env(LANE_VIEWS)]} {
+        set lane_report [file join [file dirname $::env(LANE_VIEWS)] reports 11_clock_groups.txt]
+        if {[file exists $lane_report]} {
+            set channel [open $lane_report]
+            foreach line [split [read $channel] \n] {
+                if {[regexp {^(\S+) registers\s+\d+\s+mean\s+([-\d.]+)} $line -> corner mean]} {
+                    dict set insertion $corner $mean
+                }
+            }
+            close $channel
+        }
+    }
+    return $insertion
 }
 
 proc report_clock_groups {report} {
@@ -273,6 +287,9 @@ proc report_clock_groups {report} {
             }
         }
     }
+    # At the top, the lanes' registers are clocked at the lane pin plus the
+    # lane's own mean arrival.
+    set insertion [lane_insertion]
     set channel [open $report w]
     foreach corner {SS FF} {
         dict for {group pins} $groups {
@@ -286,6 +303,12 @@ proc report_clock_groups {report} {
             if {![llength $times]} continue
             puts $channel [format "%s %-16s %6d  mean %6.1f  min %6.1f  max %6.1f" $corner $group [llength $times] \
                 [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+            if {$group eq "lane clock pins" && [dict exists $insertion $corner]} {
+                set lane [dict get $insertion $corner]
+                puts $channel [format "%s %-16s %6d  mean %6.1f  min %6.1f  max %6.1f" $corner "lane registers" [llength $times] \
+                    [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $lane}] [expr {[tcl::mathfunc::min {*}$times] + $lane}] \
+                    [expr {[tcl::mathfunc::max {*}$times] + $lane}]]
+            }
         }
     }
     close $channel

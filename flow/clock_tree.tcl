@@ -102,19 +102,18 @@ if {[llength $crowded]} {
 
 # port buffers
 # Every port that switches gets a buffer of its own, which later repairs
-# must neither remove nor resize (dont_touch). test_mode leaves its case
-# analysis for this step, since constant inputs get none.
+# must neither remove nor resize (dont_touch). The SDC holds test_mode low
+# at the top, and buffer_ports passes over constant inputs, so test_mode gets
+# its buffer below.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_R
-set_case_analysis 0 [get_ports test_mode]
 
-# buffer_ports passes over inputs that drive a dont_touch cell (a scan mux,
-# for instance); those get their buffer here. Clock inputs are left to the
-# tree.
+# Inputs that buffer_ports passed over, held constant or driving a
+# dont_touch cell (a scan mux, for instance), get their buffer here. Clock
+# inputs are left to the tree.
 set clock_ports {}
 foreach clock [all_clocks] {
     lappend clock_ports {*}[get_full_name [get_property $clock sources]]
@@ -154,15 +153,15 @@ foreach entry [srams] {
 }
 
 # north port registers
-# Every north port meets a register beside its pin, and port budgets count
-# from the mean clock arrival of the registers. Those registers get a branch
-# of their own, so that the tree balances them as one tight group across the
-# whole edge, at the mean arrival of the rest.
+# Every north port meets a register beside its pin, through buffers alone,
+# and port budgets count from the mean clock arrival of the registers. Those
+# registers get a branch of their own, so that the tree balances them as one
+# tight group across the whole edge, at the mean arrival of the rest.
 proc port_registers {port_net direction} {
     set found {}
     set front [list $port_net]
     set seen {}
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
@@ -176,6 +175,7 @@ proc port_registers {port_net direction} {
                     lappend found $inst
                     continue
                 }
+                if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
                 foreach other [$inst getITerms] {
                     set other_io [[$other getMTerm] getIoType]
                     if {$other_io eq $io || [$other getNet] eq "NULL"} continue
@@ -189,25 +189,35 @@ proc port_registers {port_net direction} {
     return $found
 }
 
-set port_clock_pins {}
 if {$level eq "vpu_top"} {
     set north [[$block getDieArea] yMax]
     set registers {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getName] in {clk rst_n} || [$bterm getNet] eq "NULL"} continue
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
         if {[[$bterm getBBox] yMax] != $north} continue
         foreach inst [port_registers [$bterm getNet] [$bterm getIoType]] {
             dict set registers [$inst getName] $inst
         }
     }
+    # The branch starts on the net that clocks most of them, the core clock;
+    # port registers behind a clock gate or on another clock stay where they
+    # are.
+    set by_net {}
     dict for {name inst} $registers {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isClocked]} {
-                lappend port_clock_pins [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
+            if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+                dict lappend by_net [[$iterm getNet] getName] [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
             }
         }
     }
-    puts "north port registers: [dict size $registers]"
+    set port_clock_pins {}
+    dict for {net pins} $by_net {
+        if {[llength $pins] > [llength $port_clock_pins]} {
+            set port_clock_pins $pins
+        }
+    }
+    puts "north port registers: [dict size $registers], [llength $port_clock_pins] of them on the port clock branch"
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $port_clock_pins -buffer_name port_clock -net_name port_clock
 }
 
@@ -275,6 +285,103 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# lanes' clock pins
+# A lane's registers must be clocked with the top's, so its clk pin must see
+# the top registers' mean arrival less the lane's own insertion delay. The
+# tree builder gives the pin a leaf buffer of its own, as for a register,
+# which clocks the lane late by about its insertion. The leaf stays beside
+# the pin, at the strongest size, and its input moves up the tree to the
+# ancestor net that brings the pin nearest that target at the slow corner.
+if {$level eq "vpu_top"} {
+    set insertion [lane_insertion]
+    if {![dict exists $insertion SS]} {
+        error "no clock insertion delay of the routed lane (its 11_clock_groups.txt)"
+    }
+    set times {}
+    set sample 0
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        if {[incr sample] % 16} continue
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set time [clock_arrival $pin SS]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $insertion SS]}]
+    puts [format "lane clock pins: registers' mean %.1f ps, lane insertion %.1f ps, target %.1f ps" \
+        [expr {$target + [dict get $insertion SS]}] [dict get $insertion SS] $target]
+    # The lanes share the upper nets, so a second pass weighs each pin again
+    # with the others in their places.
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "vpu_lane"} continue
+        set clock_net [[$inst findITerm clk] getNet]
+        set leaf ""
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+            }
+        }
+        if {$leaf eq "" || [llength [$clock_net getITerms]] != 2 || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
+            error "[$inst getName] has no clock leaf of its own"
+        }
+        replace_cell [get_cells [$leaf getName]] BUFx24_ASAP7_75t_L
+        set candidates {}
+        set net [[$leaf findITerm A] getNet]
+        for {set depth 0} {$depth < 4} {incr depth} {
+            lappend candidates $net
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        lappend chains [list $inst $leaf $candidates]
+    }
+    foreach pass {1 2} {
+        foreach chain $chains {
+            lassign $chain inst leaf candidates
+            set leaf_input [$leaf findITerm A]
+            set best ""
+            foreach net $candidates {
+                $leaf_input disconnect
+                $leaf_input connect $net
+                estimate_parasitics -placement
+                set time [clock_arrival [$inst getName]/clk SS]
+                if {$best eq "" || abs($time - $target) < $best_error} {
+                    set best $net
+                    set best_error [expr {abs($time - $target)}]
+                }
+            }
+            $leaf_input disconnect
+            $leaf_input connect $best
+            puts [format "pass %d: %s clock leaf on %s, %.1f ps from the target" $pass [$inst getName] [$best getName] $best_error]
+        }
+    }
+
+    # buffers left without loads
+    set removed 0
+    set pass 1
+    while {$pass} {
+        set pass 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr pass
+            }
+        }
+        incr removed $pass
+    }
+    puts "clock buffers left without loads and removed: $removed"
+    estimate_parasitics -placement
+}
 report_stage 7_clock_tree_before_repair
 
 # repair

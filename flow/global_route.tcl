@@ -4,10 +4,6 @@ source flow/backend.tcl
 set clock_tree_built 1
 read_stage 7_clock_tree
 
-# M2 and M3 lose a quarter of their tracks to pin access under the cells, so
-# the global router leaves them that much room.
-set_global_routing_layer_adjustment M2-M3 0.25
-
 # supply straps opened over SRAM mask pins
 # One pin in eight on an SRAM's edge lines up with the SRAM's own M4 supply
 # bar, so it is reached only by a via from M5. Among the mask pins, each
@@ -33,14 +29,23 @@ foreach edge [sram_pin_edges] entry [srams] {
 }
 puts "supply straps opened over mask pins: [open_straps $mask_spans]"
 
-# Over an SRAM only M5 and M6 are free, and M5 carries the SRAM's supply
-# straps. The wires that cross it, and those that leave its pins, need more
-# tracks there than the global router counts, so it sees half of them.
-foreach entry [srams] {
-    set box [[lindex $entry 0] getBBox]
-    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
-    foreach layer {M5 M6} {
-        set_global_routing_region_adjustment $area -layer $layer -adjustment 0.5
+# capacity
+# In a lane, M2 and M3 lose a quarter of their tracks to pin access under the
+# cells, and over a bank only M5 and M6 are free, with the bank's supply
+# straps on M5; the wires that cross it and those that leave its pins need
+# more tracks there than the global router counts. So the global router sees
+# a quarter less on M2 and M3 and half of M5 and M6 over the banks. The top
+# keeps its full capacity: its wires must pass through the band and over the
+# staging buffers, where these cuts made the route fail (55,000 gcell edges
+# of overflow against 233 without them).
+if {$level eq "vpu_lane"} {
+    set_global_routing_layer_adjustment M2-M3 0.25
+    foreach entry [srams] {
+        set box [[lindex $entry 0] getBBox]
+        set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+        foreach layer {M5 M6} {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment 0.5
+        }
     }
 }
 
