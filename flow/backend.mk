@@ -68,9 +68,9 @@ $(eval $(call finish_stage,top))
 lane-views: lane-finish
 	@mkdir -p $(LANE_DIR)/views
 	@$(STAMP) $(LANE_DIR)/stamps/final-views --inputs flow/lane_views.tcl flow/libraries.tcl $(LANE_FINAL)/vpu_lane.odb $(LANE_FINAL)/vpu_lane.spef \
-		$(FLOW_COMMON) $(TYPICAL_VIEWS) $(FAST_VIEWS) constraints/vpu_lane.sdc \
+		$(FLOW_COMMON) $(TYPICAL_VIEWS) $(FAST_VIEWS) constraints/vpu_lane.sdc scripts/lef_pin_access.py \
 		--outputs $(ROUTED_VIEWS) -- \
-		sh -c 'for corner in SS TT FF; do $(lane_env) SDC_FOR_VIEWS=1 LIB_CORNER=$$corner $(PNR) flow/lane_views.tcl > $(LANE_DIR)/logs/12_views_$$corner.log 2>&1 || { tail -30 $(LANE_DIR)/logs/12_views_$$corner.log; exit 1; }; done'
+		sh -c 'for corner in SS TT FF; do $(lane_env) SDC_FOR_VIEWS=1 LIB_CORNER=$$corner $(PNR) flow/lane_views.tcl > $(LANE_DIR)/logs/12_views_$$corner.log 2>&1 || { tail -30 $(LANE_DIR)/logs/12_views_$$corner.log; exit 1; }; done && python3 scripts/lef_pin_access.py --lef $(LANE_DIR)/views/vpu_lane.lef --out $(LANE_DIR)/views/vpu_lane.lef'
 
 # The top's back end takes the routed lane's views and layout.
 top-clock-tree: lane-views

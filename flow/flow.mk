@@ -78,9 +78,9 @@ top-floorplan: views-lane
 
 views-lane: lane-detail-place
 	@mkdir -p $(LANE_DIR)/placed_views
-	@$(STAMP) $(LANE_DIR)/stamps/views --inputs flow/views.tcl $(LANE_DIR)/6_detail_place.odb $(FLOW_COMMON) constraints/vpu_lane.sdc \
+	@$(STAMP) $(LANE_DIR)/stamps/views --inputs flow/views.tcl $(LANE_DIR)/6_detail_place.odb $(FLOW_COMMON) constraints/vpu_lane.sdc scripts/lef_pin_access.py \
 		--outputs $(LANE_VIEWS) -- \
-		sh -c 'for corner in SS TT FF; do $(lane_env) SDC_FOR_VIEWS=1 LIB_CORNER=$$corner $(PNR) flow/views.tcl > $(LANE_DIR)/logs/views_$$corner.log 2>&1 || { tail -30 $(LANE_DIR)/logs/views_$$corner.log; exit 1; }; done'
+		sh -c 'for corner in SS TT FF; do $(lane_env) SDC_FOR_VIEWS=1 LIB_CORNER=$$corner $(PNR) flow/views.tcl > $(LANE_DIR)/logs/views_$$corner.log 2>&1 || { tail -30 $(LANE_DIR)/logs/views_$$corner.log; exit 1; }; done && python3 scripts/lef_pin_access.py --lef $(LANE_DIR)/placed_views/vpu_lane.lef --out $(LANE_DIR)/placed_views/vpu_lane.lef'
 
 # picture and checks of the placed layout
 define image_stage
