@@ -61,10 +61,14 @@ proc north_span {names} {
 
 # staging buffers
 # The restore pair takes its words from l2_ld_rsp_data and stands under the load
-# pins; the spill pair feeds l2_st_data and stands under the store pins. Each
-# buffer stands upright with its pins on a long edge, and the two of a pair
-# stand back to back, so that their pins face the channels east and west of the
-# pair.
+# pins; the spill pair feeds l2_st_data and stands under the store pins. The two
+# buffers of a pair take the same write data, and their read data meet in one
+# 256-bit mux, so they face each other across a channel that holds that logic:
+# the west buffer mirrored (pins east), the east one upright (pins west). Facing
+# outward, every one of those bits crossed the pair on M6, the one free
+# horizontal layer over a buffer, and the top's first routes left thousands of
+# faults over the restore pair. Across the channel the bits run north and south
+# on M5 and M7, which are nearly free.
 set buffers {spill {} restore {}}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -77,19 +81,28 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# As in the lane, the buffers' pins lie on M5 and M4 tracks: the two of a pair
-# stand 28 nm apart and their bottoms on a multiple of 2.16 um.
+# As in the lane, the buffers' pins lie on M5 and M4 tracks: the pin edges on
+# M5 tracks and the bottoms on a multiple of 2.16 um.
 set buffer_bottom [expr {2.16 * floor(($top_height - $macro_halo - $buffer_height) / 2.16)}]
-set buffer_gap 0.028
+set buffer_channel [expr {420 * 0.048}]
+set pair_width [expr {2 * $buffer_width + $buffer_channel}]
 foreach {pair ports} {restore {l2_ld_rsp_data} spill {l2_st_data}} {
     set names [lsort -dictionary [dict get $buffers $pair]]
     if {[llength $names] != 2} {
         error "expected 2 $pair buffers, found [llength $names]"
     }
     lassign [north_span $ports] low high
-    set left [on_m5_track [expr {($low + $high) / 2 - $buffer_width}]]
-    place_fixed [$block findInst [lindex $names 0]] $left $buffer_bottom R0
-    place_fixed [$block findInst [lindex $names 1]] [expr {$left + $buffer_width + $buffer_gap}] $buffer_bottom MY
+    # The restore pair stands at the west end of the load-data pins, out of the
+    # middle of the band, where most buses cross between the west and east
+    # lanes. The spill pair is centred under the store-data pins, at the east
+    # end of the band.
+    if {$pair eq "restore"} {
+        set west_edge [on_m5_track [expr {$low + $buffer_width}]]
+    } else {
+        set west_edge [on_m5_track [expr {($low + $high - $pair_width) / 2 + $buffer_width}]]
+    }
+    place_fixed [$block findInst [lindex $names 0]] [expr {$west_edge - $buffer_width}] $buffer_bottom MY
+    place_fixed [$block findInst [lindex $names 1]] [expr {$west_edge + $buffer_channel}] $buffer_bottom R0
 }
 
 # south pins

@@ -10,7 +10,7 @@ if {$level eq "vpu_lane"} {
     set density 0.70
 } else {
     set_routing_layers -signal M2-M7 -clock M4-M7
-    set density 0.55
+    set density 0.45
 }
 
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1

@@ -209,6 +209,23 @@ def check_macros_upright(checker, design, macros):
             checker.expect(x is not None, f"macro {name} is not placed")
 
 
+def on_grid(value, offset, pitch):
+    steps = (value - offset) / pitch
+    return abs(steps - round(steps)) < 1e-3
+
+
+def check_macro_tracks(checker, design, macros, master):
+    """An SRAM's pins lie on its west edge (east when mirrored in x) and must meet M5 and M4 tracks."""
+    off_track = []
+    for name, (kind, x, y, orientation) in design.components.items():
+        if kind != master or x is None:
+            continue
+        edge = x + macros[master].width if orientation in PINS_EAST else x
+        if not (on_grid(edge, 0.012, 0.048) and on_grid(y, 0.0, 0.048)):
+            off_track.append(name)
+    checker.expect(not off_track, f"{len(off_track)} {master} with pins off the M5 and M4 tracks, such as {off_track[:2]}")
+
+
 def check_keep_outs(checker, design, macros, allowed_in_channels=None):
     blocks = [box_of(component, macros) for component in design.components.values()
               if component[0] in macros and macros[component[0]].kind.startswith("BLOCK") and component[1] is not None]
@@ -331,6 +348,7 @@ def check_lane(checker, design, macros, chains, flow_dir):
             checker.expect((component[3] in PINS_EAST) == facing_east,
                            f"bank {name} in column {position} has its pins facing {'west' if facing_east else 'east'}, not outward from its pair")
     check_macros_upright(checker, design, macros)
+    check_macro_tracks(checker, design, macros, "fakeregfile_128x64")
     check_keep_outs(checker, design, macros)
     check_pin_sides(checker, design, set(LANE_NORTH), set(LANE_SOUTH))
     check_layers(checker, design, "vpu_lane", flow_dir)
@@ -375,6 +393,8 @@ def check_top(checker, design, macros, chains, lane_chains, lane_design, flow_di
         low, high = spans[port]
         checker.expect(box[0] < high and low < box[2], f"staging buffer {name} is not under the {port} pins")
     check_macros_upright(checker, design, macros)
+    check_macro_tracks(checker, design, macros, "fakeram7_64x256")
+    checker.expect(all(on_grid(box[0], 0.0, 0.048) for box in boxes), "a lane stands off the 48 nm grid of the M5 tracks")
     check_keep_outs(checker, design, macros)
 
     check_pin_sides(checker, design, set(TOP_NORTH), set(TOP_SOUTH))

@@ -22,6 +22,7 @@ EXPECTED = [
     "lane chains, not 10",
     "scan hops over 30.0 um without a lockup latch",
     "ends on a synchronizer's first stage",
+    "with pins off the M5 and M4 tracks",
 ]
 
 
