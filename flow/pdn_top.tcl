@@ -14,16 +14,24 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 carries most of the band's east-west buses, so its straps come every
+# 10.8 um, where at 5.4 um they took 15% of its tracks.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# The bumps stand on a 50 um checkerboard, VDD and VSS alternating, so every
-# bump row and column gets one strap of each net, 5 um either side of its
-# centre line, and each bump lands on the strap of its own net. The straps run
-# to the die's edges: trimmed to their last via, the VDD straps on M9 stopped
-# short of the bottom bump row and the VSS straps short of the top one.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 50 -offset 19.2 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 50 -offset 19.2 -extend_to_boundary
+# The bumps stand on a 50 um checkerboard, VDD and VSS alternating, with VSS
+# columns at x = 19.2 and VDD columns at x = 29.2 (mod 50). M9 repeats that
+# pair every 25 um, as a bundle of three straps for each net, so that every
+# bump lands on its own net, and M8 alternates every 5 um. Straps are at most
+# 2 um wide on both layers, and M9 is thin: single 1.6 um straps at the bump
+# pitch dropped about 13% in a first estimate. The straps run to the die's
+# edges: trimmed to their last via, some stopped short of the outer bump rows.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10 -offset 2.5 -extend_to_boundary
+foreach {net centre} {VSS 19.2 VDD 29.2} {
+    foreach shift {-2.5 0.0 2.5} {
+        add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 25 -offset [expr {$centre + $shift}] -extend_to_boundary
+    }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
