@@ -223,46 +223,54 @@ Floorplan
 ---------
 
 The die is a 2.5:1 rectangle, wide side north, sized so that the standard cells (taps
-included, at placement after scan insertion) and the 36 SRAMs fill 63% of the core. The
-outline is derived once, at RTL freeze, from the placed cell areas. Until then we use
-the estimate below.
+included, at placement after scan insertion) and the 36 SRAMs fill 63% of it. The
+outline was derived at RTL freeze from the scan-inserted databases of both levels (run
+R10 in ``runs/``):
 
-==================================  ============  ===========
-Content                             Lane          Top
-==================================  ============  ===========
-standard cells (estimate)           9,100 um2     3,900 um2
-SRAMs                               8 x 281 um2   4 x 1,556 um2
-total                               11,350 um2    10,120 um2
-==================================  ============  ===========
+==================================  ====================  ======================
+Content                             Lane                  Top
+==================================  ====================  ======================
+standard cells after scan insertion 9,161.8 um2           8,425.5 um2
+SRAMs                               8 x 280.9 um2         4 x 1,556.1 um2
+total                               11,409.0 um2          14,649.9 um2
+==================================  ====================  ======================
 
-Four lanes and the top give about 55,500 um2. At 63% the core is 88,100 um2, which as a
-2.5:1 rectangle is about 470 x 188 um.
+Four lanes and the top hold 60,286 um2. At 63% the die is 95,692 um2, which as a 2.5:1
+rectangle on the placement grid is 489.132 x 195.75 um, or 95,748 um2.
 
 The staging buffers (``fakeram7_64x256``, 33.25 x 46.8 um, every pin on one 46.8 um edge)
 are placed only in the orientations R0, R180, MX and MY. ASAP7 fixes the direction of
 fins and gates, so a real memory could not be turned by 90 degrees. A buffer therefore
-stands 46.8 um tall with its pins facing east or west, and the pin channel lies beside
-it. The north band is sized from that height: 46.8 um of buffer, 1 um of halo below and a
-4 um strip of port registers above, 52 um in all. The spill pair stands under the store
-pins and the restore pair under the load pins, each pair back to back with its pins facing
-outward into a channel of logic.
+stands 46.8 um tall with its pins facing east or west. The north band is 71.0 um tall:
+the buffers stand at its top with a 1.35 um halo above and below, and a strip of 21.6 um
+of logic under them carries the buses between the west and the east of the band.
 
-The four lanes stand in a row along the south, lane 0 west, in the remaining 136 um. With
-three channels of 4 um (12 um at most) each lane is 114 um wide, so a lane is about
-114 x 136 um = 15,500 um2 and starts at about 73% utilization with the estimate above.
-The lane floorplan must route at that density at its first placement; if it cannot, the
-band and lane shapes are redesigned, not the outline.
+The two buffers of a pair take the same write data, and their read data meet in one
+256-bit mux, so they face each other across a channel of 20.16 um that holds that logic
+(the west buffer in MY, the east one in R0). The bits then run north and south across the
+buffers on M5 and M7, which are nearly free there. Back to back, with the pins facing
+outward, every one of those bits crossed the pair on M6, the only free horizontal layer
+over a buffer, and the top's first routes left thousands of faults there (run R10). The
+restore pair stands at the west end of the load-data pins and the spill pair is centred
+under the store-data pins.
+
+The four lanes stand in a row along the south, lane 0 west, each 116.856 x 122.04 um,
+2.7 um from the die's west and east edges and 5.4 um apart. The channels between them
+hold no rows, so only the top's M7 crosses them. A strip of 2.7 um of top rows under the
+lanes takes the buffers of the south pins and the lockup latches ahead of the lanes' scan
+inputs. With its banks and its cells at scan insertion a lane is 80% full, and about 84%
+after the clock tree and repair; it routes at that density.
 
 Inside a lane the eight banks stand as four columns of two (67.2 um tall), in two
 back-to-back pairs with pins facing outward (R0 and MY), with the arbiter and crossbar
 between the pairs and the slices around them. The lane's micro-operation, import and
-export ports are on its north edge; scan and BIST ports on its south edge. Channels between
-lanes hold only repeaters and lockup latches.
+export ports are on its north edge; scan and BIST ports on its south edge.
 
 Lanes route on M1 to M6 and bring their supply out as M6 straps. The top routes signals up
-to M7, over the lanes included. M8 and M9 carry power from bumps on a 50 um
+to M7, over the lanes included. M8 and M9 carry power only, from bumps on a 50 um
 checkerboard, VDD and VSS alternating, and each bump is a source point for the drop
-analysis.
+analysis. M9 runs north to south in bundles of three 2 um straps, one bundle of each net
+every 25 um and on every bump column, and M8 alternates its 2 um straps every 5 um.
 
 Power and drop budget
 ---------------------

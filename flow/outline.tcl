@@ -14,8 +14,8 @@ set row_height 0.27
 
 # Standard cells of each level, taps included, in um2 as the scan-swapped
 # database has them (the lane's and the top's 3_scan_swap stage).
-set lane_cell_area 9055.0
-set top_cell_area 8281.0
+set lane_cell_area 9161.8
+set top_cell_area 8425.5
 
 set bank_width 8.36
 set bank_height 33.6
