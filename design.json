@@ -120,7 +120,8 @@
       "+test=reset_ring",
       "+test=bist",
       "+test=backpressure",
-      "+test=random"
+      "+test=random",
+      "+test=lane_export"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,7 +94,8 @@
       "+test=reset_ring",
       "+test=bist",
       "+test=backpressure",
-      "+test=random"
+      "+test=random",
+      "+test=lane_export"
     ]
   },
   "spec": "doc/specification.rst",

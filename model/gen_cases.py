@@ -30,6 +30,8 @@ SCRIPT_RING_DURING_CORE_RESET = 14
 SCRIPT_RING_TRAFFIC = 15
 SCRIPT_COUNTERS_AFTER_CORE_RESET = 16
 SCRIPT_CONFIG_DURING_CORE_RESET = 17
+SCRIPT_RING_RESET_SWEEP = 18
+SCRIPT_COUNTER_READS = 19
 SCRIPT_TAP_BIST = 20
 SCRIPT_TAP_RESET = 21
 
@@ -130,6 +132,7 @@ def workload(name, stall):
     b_image(p, AREA_B, [accumulator, multiplier, multiplicand, fp_register(rng, -2, 2)])
 
     p.switch(AREA_A, AREA_B, fresh=False, measure=True)
+    p.command(CMD_SCRIPT, SCRIPT_COUNTER_READS | 0x100, 60)
     p.mark(MARK_WINDOW_START)
     p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
     count = 96
@@ -156,6 +159,7 @@ def workload(name, stall):
     out = Output(OUT)
     store_group(p, out, 32, 0, 256)
     p.drain()
+    p.join()
     p.command(CMD_SCRIPT, SCRIPT_COUNTERS, counter_argument(p, (count + reference) * 256))
     p.vset(32, 1, 256, timed=True)
     return p
@@ -287,8 +291,40 @@ def int_run():
     macc_position_section(p, out)
     count_length_section(p)
     mask_chain_section(p, out)
+    decode_edges_section(p, out)
     p.vset(32, 1, 256, timed=True)
     return p
+
+
+def decode_edges_section(p, out):
+    """Encodings that the decoder refuses at its edges, and a widening whose narrow vs1 lies in
+    the upper register of the destination, which RVV 1.0 allows when no element is kept."""
+    p.vset(32, 1, 256)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 8, 0b00001))
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 24, 8, 0b01011))
+    p.op(asm.memory(False, 4, 10, 32, umop=0b10000), rs1=DATA)
+    p.vset(8, 8, None)
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 16, 8, 24))
+    p.vset(16, 1, None)
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 4, 8, 5))
+    p.op(asm.opv(MUL["vwadd.w"], OPMVV, 6, 10, 7))
+    p.vset(32, 2, None)
+    store_group(p, out, 32, 4, 512)
+    store_group(p, out, 32, 6, 512)
+    p.vset(16, 1, 100)
+    p.op(asm.opv(MUL["vwaddu"], OPMVV, 12, 8, 13))
+    p.vset(32, 1, 256)
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 12, 0))
+
+    # the same with vs2 in the upper part of the destination, at m1 and m2
+    p.vset(16, 1, None)
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 20, 21, 9))
+    p.vset(16, 2, None)
+    p.op(asm.opv(MUL["vwmulu"], OPMVV, 24, 26, 8))
+    p.vset(32, 2, None)
+    store_group(p, out, 32, 20, 512)
+    p.vset(32, 4, None)
+    store_group(p, out, 32, 24, 1024)
 
 
 def mask_section(p, out):
@@ -644,6 +680,7 @@ def fp_run():
     frm_section(p, out, loaded)
     cross_group_section(p, out)
     every_position_section(p, out)
+    fp_scalar_write_section(p, out)
     p.set_frm(0)
     p.vset(32, 1, 256, timed=True)
     return p
@@ -810,6 +847,32 @@ def every_position_section(p, out):
                 store_group(p, out, 32, vd, 256)
 
 
+def fp_scalar_write_section(p, out):
+    """vfmv.s.f into a register held at e32 and into one held at e8, at a short vl, with vl = 0,
+    with vstart past element 0, and in its illegal forms."""
+    p.set_frm(0)
+    p.vset(32, 1, 256)
+    p.op(asm.opv(FLOAT["unary"], OPFVF, 24, 0, 0), rs1=f32(3.140625))
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 24, 0))
+    store_group(p, out, 32, 24, 256)
+    p.vset(8, 1, None)
+    p.op(asm.vle(8, 29), rs1=DATA + 0xB000, cycles=40)
+    p.vset(32, 1, 5)
+    p.op(asm.opv(FLOAT["unary"], OPFVF, 29, 0, 0), rs1=0xFF800000)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 29, 0))
+    p.vset(32, 1, 256)
+    store_group(p, out, 32, 29, 256)
+    p.op(asm.opv(FLOAT["unary"], OPFVF, 24, 0, 0), rs1=f32(-2.5), vstart=1)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 24, 0), force_second=True)
+    p.op(asm.opv(FLOAT["unary"], OPFVF, 25, 0, 0, masked=True), rs1=f32(1.0))
+    p.op(asm.opv(FLOAT["unary"], OPFVF, 25, 3, 0), rs1=f32(1.0))
+    p.vset(32, 1, 0)
+    p.op(asm.opv(FLOAT["unary"], OPFVF, 24, 0, 0), rs1=f32(7.0))
+    p.vset(32, 1, 256)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 24, 0))
+    store_group(p, out, 32, 24, 256)
+
+
 # loads and stores
 
 def memory_run():
@@ -905,6 +968,7 @@ def memory_run():
 
     late_start_stores(p, out)
     masked_group_accesses(p, out)
+    misaligned_elements(p, out)
     p.vset(32, 1, 256, timed=True)
     return p
 
@@ -936,6 +1000,33 @@ def masked_group_accesses(p, out):
         p.op(asm.vle(eew, 16, masked=True), rs1=DATA + 0x68000 + 0x2000 * k, cycles=300)
         p.op(asm.vse(eew, 16), rs1=out.take(8192), cycles=300)
         p.op(asm.vse(eew, 24, masked=True), rs1=out.take(8192), cycles=300)
+
+
+def misaligned_elements(p, out):
+    """Elements not aligned to their size: a strided element that straddles a line takes two
+    requests, and a unit-stride access may start inside an element."""
+    rng = random.Random(44)
+    p.vset(8, 1, None)
+    p.op(asm.vlm(0), rs1=DATA + 0x4800)
+    whole = (1 << 64) - 1
+    for eew in (16, 32):
+        size = eew // 8
+        for k, (stride, vl, offset) in enumerate(((4 * size + 1, 48, 1), (33, 40, 31), (-(size + 1), 36, 30),
+                                                  (31, 64, size - 1), (size, 70, 29))):
+            p.vset(eew, 1, vl)
+            base = DATA + 0x110000 + 64 * rng.randrange(0x400) + offset
+            p.op(asm.vlse(eew, 8, masked=k % 2 == 1), rs1=base, rs2=stride & whole, cycles=150)
+            store_group(p, out, eew, 8, vl)
+            destination = out.take(abs(stride) * vl + 64)
+            if stride < 0:
+                destination += abs(stride) * vl
+            p.op(asm.vsse(eew, 8, masked=k % 2 == 0), rs1=destination + offset, rs2=stride & whole, cycles=150)
+    for eew, offset in ((16, 1), (16, 31), (32, 1), (32, 2), (32, 3), (32, 30)):
+        p.vset(eew, 1, 8192 // eew - 3)
+        p.op(asm.vle(eew, 9), rs1=DATA + 0x120000 + 64 * rng.randrange(0x400) + offset, cycles=80)
+        store_group(p, out, eew, 9, 8192 // eew - 3)
+        p.op(asm.vse(eew, 9, masked=offset == 3), rs1=out.take(8192 // 8 + 64) + offset, cycles=80)
+    p.drain()
 
 
 # context switches
@@ -1201,6 +1292,7 @@ def ring_run():
     p.knob(KNOB_RING_OUT_READY, 50)
     p.script(SCRIPT_RING_BASIC)
     p.script(SCRIPT_RING_PARITY)
+    p.script(SCRIPT_RING_RESET_SWEEP)
     p.vset(32, 1, 256)
     load_group(p, 32, 8, DATA, 256)
     p.script(SCRIPT_RING_RESET_TRAFFIC, fork=True)
@@ -1383,6 +1475,102 @@ def random_run():
     return p
 
 
+# export reader priority
+
+SCRIPT_CONFIG_WRITE = 40
+CONFIG_COUNTERS_ON = 0x100
+
+
+def config_patience(p, patience):
+    """CONFIG through the ring, applied between operations; patience 0 means 1."""
+    p.drain()
+    p.command(CMD_SCRIPT, SCRIPT_CONFIG_WRITE, CONFIG_COUNTERS_ON | patience)
+
+
+def spill_beside_fmas(p, out, save, restore, count):
+    """A switch to a saved context whose group 0 runs a chained vfmacc, plain and masked, while
+    the outgoing context's groups spill."""
+    rng = p.rng
+    b_image(p, restore, [fp_register(rng, -1.0, 1.0), fp_register(rng, 0.25, 0.5),
+                         fp_register(rng, 0.125, 0.25), fp_register(rng, -2.0, 2.0)])
+    p.switch(save, restore, fresh=False)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 0, 0))
+    for k in range(count):
+        if k % 4 == 3:
+            p.op(asm.opv(FLOAT["vfmacc"], OPFVV, 3, 2, 1, masked=True), cycles=40)
+        else:
+            p.op(asm.opv(FLOAT["vfmacc"], OPFVV, 0, 2, 1), cycles=40)
+    p.op(asm.opv(FLOAT["unary"], OPFVV, 0, 3, 0))
+    for vd in (0, 3):
+        store_group(p, out, 32, vd, 256)
+    p.drain()
+
+
+def stores_beside_arithmetic(p, out, rounds):
+    """Stores of one source of a long multiply-add, so that the in-order reader asks for the same
+    bank as an operand queue in step with it."""
+    p.vset(32, 8, None)
+    p.op(asm.vle(32, 8), rs1=DATA + 0x10000, cycles=300)
+    p.op(asm.vle(32, 16), rs1=DATA + 0x20000, cycles=300)
+    for k in range(rounds):
+        sew = (32, 16, 8)[k % 3]
+        p.vset(sew, 8, None)
+        p.op(asm.opv(MUL["vmacc"], OPMVV, 24, 16, 8), cycles=300)
+        p.op(asm.vse(sew, 16 if k % 2 == 0 else 8), rs1=out.take(8192), cycles=300)
+        p.op(asm.opv(INT["vadd"], OPIVV, 0, 8 + 8 * (k % 2), 16 - 8 * (k % 2)), cycles=300)
+        p.op(asm.vse(sew, 24), rs1=out.take(8192), cycles=300)
+    p.vset(32, 8, None)
+    store_group(p, out, 32, 0, 2048)
+    p.drain()
+
+
+def stores_in_step(p, out, rounds):
+    """Stores beside a multiply-add whose three operand queues read consecutive banks (v12, v8
+    and v4 at m4), so that a store word that waited is still asked for by the next queue in its
+    priority cycle, and the export reader takes the bank from it."""
+    p.vset(32, 4, None)
+    for vd in range(0, 32, 4):
+        p.op(asm.vle(32, vd), rs1=DATA + 0x40000 + 0x1000 * vd, cycles=150)
+    for k in range(rounds):
+        target = (0, 16, 24, 20, 28)[k % 5]
+        p.op(asm.opv(MUL["vmacc"], OPMVV, 12, 8, 4), cycles=150)
+        p.op(asm.vse(32, target), rs1=out.take(4096), cycles=150)
+        p.op(asm.opv(INT["vxor"], OPIVX, target, target, 0), rs1=p.rng.getrandbits(32), cycles=150)
+    store_group(p, out, 32, 12, 1024)
+    p.drain()
+
+
+def spill_beside_steps(p, out, save, restore, count):
+    """A switch to a fresh context whose m4 vmacc v12, v8, v4 reads consecutive banks while the
+    outgoing context's groups spill, so that the last words of a spill half wait and then take
+    their bank from an operand queue."""
+    p.switch(save, restore, fresh=True)
+    p.vset(32, 4, None)
+    for _ in range(count):
+        p.op(asm.opv(MUL["vmacc"], OPMVV, 12, 8, 4), cycles=150)
+    store_group(p, out, 32, 12, 1024)
+    p.drain()
+
+
+def lane_export_run():
+    """The export reader taking its bank ahead of the operand queues, at each patience."""
+    p = Program("lane_export", seed=131)
+    out = Output(OUT)
+    config_patience(p, 0)
+    fill_a(p)
+    spill_beside_fmas(p, out, AREA_A, AREA_B, 36)
+    p.switch(AREA_B, AREA_C, fresh=True)
+    stores_in_step(p, out, 10)
+    spill_beside_steps(p, out, AREA_C, AREA_D, 12)
+    stores_beside_arithmetic(p, out, 3)
+    for patience in (2, 3):
+        config_patience(p, patience)
+        stores_beside_arithmetic(p, out, 2)
+    config_patience(p, 4)
+    p.vset(32, 1, 256, timed=True)
+    return p
+
+
 RUNS = {
     "workload": lambda: workload("workload", stall=False),
     "spill_stall": lambda: workload("spill_stall", stall=True),
@@ -1395,6 +1583,7 @@ RUNS = {
     "bist": bist_run,
     "backpressure": backpressure_run,
     "random": random_run,
+    "lane_export": lane_export_run,
 }
 
 

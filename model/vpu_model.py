@@ -592,8 +592,6 @@ class Vpu:
             for i in range(vlmax):
                 on, on_known = active[i]
                 address = (base + i * stride) & ADDRESS_MASK
-                if address % size:
-                    raise Reserved("misaligned element")
                 if not on_known:
                     self.memory.write(address, size, 0, False)
                 elif on:
@@ -607,8 +605,6 @@ class Vpu:
             if not on and on_known:
                 continue
             address = (base + i * stride) & ADDRESS_MASK
-            if address % size:
-                raise Reserved("misaligned element")
             value, known = self.memory.read(address, size)
             self.write_element(vd, eew_bits, i, value, known and on_known)
         return None

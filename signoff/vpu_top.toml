@@ -53,3 +53,19 @@ sources.VSS = [
     ["M9", 69.2, 124.2], ["M9", 169.2, 124.2], ["M9", 269.2, 124.2], ["M9", 369.2, 124.2], ["M9", 469.2, 124.2],
     ["M9", 19.2, 174.2], ["M9", 119.2, 174.2], ["M9", 219.2, 174.2], ["M9", 319.2, 174.2], ["M9", 419.2, 174.2],
 ]
+
+# Coverage items that no input reaches from the top's ports
+[[coverage.exclude]]
+module = "vpu_lsu"
+text = ["desc_bytes = (desc_bytes_full > (VL_BITS+3)'(1024))"]
+reason = "the sequencer gives a descriptor at most one register of elements (VLEN/EEW at e8, e16 and e32, VLEN bits for a mask access or a mask-tagged register), so the active bytes are at most 1024 and the clamp never acts"
+
+[[coverage.exclude]]
+module = "vpu_lsu"
+text = ["default: begin"]
+reason = "mem_kind comes from the sequencer with the values 0 to 3 (decode: {0, strided, store}) or 4 (reshuffle), so the codes 5 to 7 of this case never arrive"
+
+[[coverage.exclude]]
+module = "vpu_lsu_store"
+text = ["default: begin"]
+reason = "vpu_lsu drives start_kind with 0, 1 or 2 only (unit, strided, reshuffle), so kind never holds 3"

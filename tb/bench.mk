@@ -1,7 +1,7 @@
 # Top testbench: its generated cases and its runs in the simulator
 
 BENCH_DIR = $(BUILD)/bench/top
-BENCH_RUNS = workload spill_stall integer float memory context reset_core reset_ring bist backpressure random
+BENCH_RUNS = workload spill_stall integer float memory context reset_core reset_ring bist backpressure random lane_export
 BENCH_SOURCES = tb/vpu_tb_l2.sv tb/vpu_tb_ring.sv tb/vpu_tb_jtag.sv tb/vpu_tb_op.sv tb/vpu_tb_scoreboard.sv tb/vpu_tb.sv
 
 .PHONY: cases bench

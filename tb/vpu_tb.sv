@@ -596,6 +596,22 @@ module vpu_tb;
     u_ring.read_expect(REG_RESTORES, counts[111:80], 32'hFFFF_FFFF);
   endtask
 
+  // FMAS read back to back while an FMA chain runs: a read taken while a carry is between its
+  // bytes must still see a count that never goes back
+  task automatic script_counter_reads(input int reads);
+    logic [31:0] value;
+    logic [31:0] previous;
+    previous = '0;
+    for (int k = 0; k < reads; k++) begin
+      u_ring.read_value(REG_FMAS, value);
+      if (value < previous) begin
+        report($sformatf("FMAS read %0d after %0d", value, previous));
+      end
+      previous = value;
+      repeat (k % 7) @(posedge ring_clk);
+    end
+  endtask
+
   task automatic script_counters(input logic [127:0] counts);
     logic [31:0] value;
     u_ring.read_expect(REG_FMAS, counts[31:0], 32'hFFFF_FFFF);
@@ -634,6 +650,8 @@ module vpu_tb;
     u_ring.read_expect(REG_CONFIG, CONFIG_RESET, CONFIG_BITS);
     u_ring.write_expect(REG_CONFIG, 32'h0000_0102);
     u_ring.read_expect(REG_CONFIG, 32'h0000_0102, CONFIG_BITS);
+    u_ring.write_expect(REG_CONFIG, 32'h0000_0100);
+    u_ring.read_expect(REG_CONFIG, 32'h0000_0100, CONFIG_BITS);
     u_ring.read_expect(REG_STATUS, 32'd0, 32'd3);
     expect_error(1'b0, 5'd5);
     expect_error(1'b0, 5'd31);
@@ -661,6 +679,30 @@ module vpu_tb;
       u_ring.read_expect(REG_ID, 32'h4B56_0001, 32'hFFFF_FFFF);
     end
     u_ring.write_expect(REG_CONFIG, CONFIG_RESET);
+  endtask
+
+  // Ring resets swept in 0.2 ns steps across the core cycles in which the core half takes a
+  // request (the toggle turns one ring cycle after the bench sees the message taken), so that the link drops while it reads STATUS or waits to apply CONFIG. The write
+  // carries CONFIG's reset value, since the core half may still apply a request cut off there.
+  task automatic script_ring_reset_sweep();
+    bit taken;
+    for (int k = 0; k < 32; k++) begin
+      if (k[0]) begin
+        u_ring.send({8'd0, 1'b1, 1'b0, 1'b0, REG_CONFIG, CONFIG_RESET}, 200, taken);
+      end else begin
+        u_ring.send({8'd0, 1'b0, 1'b0, 1'b0, REG_STATUS, 32'd0}, 200, taken);
+      end
+      #(10.0 + 0.2 * real'(k / 2));
+      ring_rst_n = 1'b0;
+      u_ring.flush();
+      repeat (3) @(posedge ring_clk);
+      @(negedge ring_clk);
+      u_ring.flush();
+      ring_rst_n = 1'b1;
+      u_ring.read_expect(REG_ID, 32'h4B56_0001, 32'hFFFF_FFFF);
+      u_ring.read_expect(REG_STATUS, 32'd0, 32'd0);
+      u_ring.read_expect(REG_CONFIG, CONFIG_RESET, CONFIG_BITS);
+    end
   endtask
 
   // a ring reset while a message is inside the node and the core is busy
@@ -849,6 +891,51 @@ module vpu_tb;
     end
   endtask
 
+  // scans that rest in Pause-IR and Pause-DR keep their bits; an empty IR scan updates the
+  // register with its captured 0001, which selects IDCODE
+  task automatic tap_pause_scans();
+    logic [63:0] captured;
+    u_jtag.shift_paused(1'b1, 4, 2, {60'd0, IR_BYPASS}, captured);
+    if (captured[3:0] != 4'b0001) begin
+      report($sformatf("instruction register captured %b through Pause-IR, expected 0001", captured[3:0]));
+    end
+    u_jtag.shift_paused(1'b0, 8, 3, 64'h96, captured);
+    if (captured[7:0] != 8'h2C) begin
+      report($sformatf("BYPASS returned %h for 96 through Pause-DR, expected 2c", captured[7:0]));
+    end
+    u_jtag.shift_paused(1'b1, 4, 4, {60'd0, IR_IDCODE}, captured);
+    u_jtag.shift_paused(1'b0, 32, 13, 64'd0, captured);
+    if (captured[31:0] != 32'h1000_0001) begin
+      report($sformatf("IDCODE reads %h through Pause-DR", captured[31:0]));
+    end
+    u_jtag.shift_paused(1'b0, 32, 32, 64'd0, captured);
+    if (captured[31:0] != 32'h1000_0001) begin
+      report($sformatf("IDCODE reads %h with Pause-DR after the last bit", captured[31:0]));
+    end
+    ir(IR_BYPASS);
+    u_jtag.shift_paused(1'b1, 0, 0, 64'd0, captured);
+    u_jtag.shift_paused(1'b0, 0, 0, 64'd0, captured);
+    dr(32, 64'd0, captured);
+    if (captured[31:0] != 32'h1000_0001) begin
+      report($sformatf("an empty IR scan left %h in the data register, expected IDCODE", captured[31:0]));
+    end
+  endtask
+
+  // an index past the last staging buffer names no macro, so its run must not stay busy
+  task automatic bist_unknown_macro();
+    logic [63:0] captured;
+    ir(IR_BIST_SELECT);
+    dr(6, 64'd45, captured);
+    ir(IR_BIST_RUN);
+    dr(1, 64'd1, captured);
+    ir(IR_BIST_STATUS);
+    u_jtag.idle(12);
+    dr(3, 64'd0, captured);
+    if (captured[0] || !captured[1]) begin
+      report($sformatf("BIST of macro index 45 shows %b, expected done and not busy", captured[2:0]));
+    end
+  endtask
+
   task automatic script_tap_bist();
     logic [63:0] captured;
     logic [31:0] idcode;
@@ -872,6 +959,8 @@ module vpu_tb;
     if (captured[31:0] != 32'h1000_0001) begin
       report($sformatf("IDCODE reads %h", captured[31:0]));
     end
+    tap_pause_scans();
+    bist_unknown_macro();
     for (int macro = 0; macro < 36; macro++) begin
       bist_macro(macro);
     end
@@ -925,6 +1014,12 @@ module vpu_tb;
     end
   endtask
 
+  // CONFIG from a program, for the runs that change the export patience
+  task automatic script_config_write(input logic [31:0] value);
+    u_ring.write_expect(REG_CONFIG, value);
+    u_ring.read_expect(REG_CONFIG, value, CONFIG_BITS);
+  endtask
+
   task automatic run_script(input int number, input logic [127:0] script_argument);
     scripts_running++;
     case (number)
@@ -937,6 +1032,9 @@ module vpu_tb;
       15: script_ring_traffic();
       16: script_counters_after_core_reset(script_argument);
       17: script_config_during_core_reset(int'(script_argument[31:0]));
+      18: script_ring_reset_sweep();
+      19: script_counter_reads(int'(script_argument[31:0]));
+      40: script_config_write(script_argument[31:0]);
       20: script_tap_bist();
       21: begin
         script_tap_reset(7);

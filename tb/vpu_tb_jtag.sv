@@ -66,6 +66,39 @@ module vpu_tb_jtag (
     step(1'b0, 1'b0, unused);
   endtask
 
+  // the same scan with a rest in Pause after bit pause_after (1 to length); a length of 0 goes
+  // from Capture straight to Exit1, so the register is updated with what it captured
+  task automatic shift_paused(input bit instruction, input int length, input int pause_after,
+                              input logic [63:0] data_in, output logic [63:0] data_out);
+    logic unused;
+    logic bit_out;
+    data_out = '0;
+    step(1'b1, 1'b0, unused);
+    if (instruction) begin
+      step(1'b1, 1'b0, unused);
+    end
+    step(1'b0, 1'b0, unused);
+    if (length == 0) begin
+      step(1'b1, 1'b0, unused);
+    end else begin
+      step(1'b0, 1'b0, unused);
+      for (int k = 0; k < length; k++) begin
+        step(k == length - 1 || k == pause_after - 1, data_in[k], bit_out);
+        data_out[k] = bit_out;
+        if (k == pause_after - 1) begin
+          step(1'b0, 1'b0, unused);
+          step(1'b0, 1'b0, unused);
+          step(1'b1, 1'b0, unused);
+          if (k != length - 1) begin
+            step(1'b0, 1'b0, unused);
+          end
+        end
+      end
+    end
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   // Shift-DR entered straight from Test-Logic-Reset, where IDCODE is selected
   task automatic read_idcode_from_reset(output logic [31:0] value);
     logic [63:0] captured;
