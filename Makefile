@@ -6,6 +6,7 @@ include tools/flow.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/signoff.mk
 include scripts/ci.mk
 -include tb/*.mk
 

@@ -22,8 +22,14 @@ LANE_CLOCK_DATABASE ?= $(firstword $(wildcard $(LANE_DIR)/final/vpu_lane.def) $(
 TOP_CLOCK_DATABASE ?= $(firstword $(wildcard $(TOP_DIR)/final/vpu_top.def) $(TOP_DIR)/6_detail_place.odb)
 CLOCK_CORNER ?= SS
 
-CHECKS = checks-scan-chains checks-scan-shift checks-xcheck checks-vt checks-clock checks-bist
-.PHONY: checks test-checks checks-bist-synth $(CHECKS)
+# final netlists and parasitics of both levels, for flat timing
+TOP_TIMING_NETLIST ?= $(TOP_DIR)/final/vpu_top.v
+TOP_TIMING_SPEF ?= $(TOP_DIR)/final/vpu_top.spef
+LANE_TIMING_NETLIST ?= $(LANE_DIR)/final/vpu_lane.v
+LANE_TIMING_SPEF ?= $(LANE_DIR)/final/vpu_lane.spef
+
+CHECKS = checks-scan-chains checks-scan-shift checks-xcheck checks-vt checks-clock checks-bist checks-flat-timing
+.PHONY: checks test-checks checks-bist-synth checks-vt-final checks-flat-timing-early $(CHECKS)
 
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -68,6 +74,24 @@ checks-bist:
 checks-bist-synth:
 	python3 scripts/bist_tap.py --sources $(CHECK_MACROS) --netlists $(TOP_DIR)/synth/vpu_top.v $(LANE_DIR)/synth/vpu_lane.v \
 		--label "synthesized netlists" --work $(CHECK_DIR)/bist/synth --simulator $(CHECK_FOURSTATE_SIM)
+
+# the lanes flat in the top, by their own netlist and parasitics, every mode at SS and FF
+checks-flat-timing:
+	python3 scripts/flat_timing.py --top-netlist $(TOP_TIMING_NETLIST) --top-spef $(TOP_TIMING_SPEF) \
+		--lane-netlist $(LANE_TIMING_NETLIST) --lane-spef $(LANE_TIMING_SPEF) --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/flat_timing
+
+# SLVT share of the final netlists, all levels counted
+checks-vt-final:
+	python3 scripts/flat_timing.py --census --top-netlist $(TOP_TIMING_NETLIST) --lane-netlist $(LANE_TIMING_NETLIST) \
+		--timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/vt_final
+
+# The same before the top is routed, never a sign-off result: the top's newest
+# database with parasitics estimated from its placement.
+TOP_STAGE_DATABASES = $(wildcard $(foreach stage,10_eco 9_detail_route 8_global_route 7_clock_tree 6_detail_place,$(TOP_DIR)/$(stage).odb))
+TOP_ESTIMATE_DATABASE ?= $(firstword $(if $(TOP_STAGE_DATABASES),$(shell ls -t $(TOP_STAGE_DATABASES))) $(TOP_DIR)/6_detail_place.odb)
+checks-flat-timing-early:
+	python3 scripts/flat_timing.py --development --estimate-from $(TOP_ESTIMATE_DATABASE) \
+		--lane-netlist $(LANE_TIMING_NETLIST) --lane-spef $(LANE_TIMING_SPEF) --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/flat_timing_early
 
 # every check above, seen to fail on its bad input
 test-checks: $(BUILD)/rtl.f

@@ -10,6 +10,17 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 CASES = os.path.join("tests", "cases", "checks")
 
 
+def flat_timing(options, name, top_spef=None, lane_netlist="flat_slack_lane.v", lane_spef="flat_slack_lane.spef",
+                sdc=os.path.join(CASES, "flat_slack_tight.sdc"), corners=("SS",)):
+    command = ["scripts/flat_timing.py", "--top-netlist", os.path.join(CASES, "flat_slack_top.v"),
+               "--lane-netlist", os.path.join(CASES, lane_netlist), "--lane-spef", os.path.join(CASES, lane_spef),
+               "--lanes", "u_lane0", "u_lane1", "--sdc", sdc, "--modes", "func", "--corners", *corners,
+               "--timer", options.timer, "--work", os.path.join(options.work, name)]
+    if top_spef:
+        command += ["--top-spef", os.path.join(CASES, top_spef)]
+    return command
+
+
 def cases(options):
     work = options.work
     bad_lane = [os.path.join(CASES, "scan_bad_lane.def")]
@@ -52,6 +63,37 @@ def cases(options):
          + [os.path.join("rtl", "macros", "fakeram7_64x256.sv"), os.path.join(CASES, "bist_bad_fakeregfile_128x64.sv")]
          + options.bench_cells + ["--work", os.path.join(work, "bist"), "--simulator", options.fourstate],
          ["BIST macro 21 FAIL", "BIST summary: 35 passed, 1 failed", "FAIL BIST through the TAP"]),
+        ("flat timing, a path across two lanes", 1,
+         flat_timing(options, "flat_slack", top_spef="flat_slack_top.spef"),
+         ["setup slack -", "worst u_lane0/r_state -> u_lane1/r_state", "FAIL flat timing: 1 of 1 sessions failed"]),
+        ("flat timing without the top's parasitics", 1,
+         flat_timing(options, "flat_no_top_spef", sdc=os.path.join(CASES, "flat_slack_relaxed.sdc")),
+         ["missing: the top's SPEF", "FAIL flat timing: inputs missing"]),
+        ("flat timing with parasitics of another level", 1,
+         flat_timing(options, "flat_wrong_spef", top_spef="flat_slack_top.spef", lane_spef="flat_slack_top.spef",
+                     sdc=os.path.join(CASES, "flat_slack_relaxed.sdc")),
+         ["stopped at parasitics", "FAIL flat timing"]),
+        ("flat timing without the lane's netlist", 1,
+         flat_timing(options, "flat_no_lane", top_spef="flat_slack_top.spef", lane_netlist="flat_slack_top.v",
+                     sdc=os.path.join(CASES, "flat_slack_relaxed.sdc")),
+         ["stopped at lanes: u_lane0 is no hierarchical instance of vpu_lane", "FAIL flat timing"]),
+        ("flat timing with a cell that no library holds", 1,
+         flat_timing(options, "flat_unlinked", top_spef="flat_slack_top.spef", lane_netlist="flat_unlinked_lane.v",
+                     sdc=os.path.join(CASES, "flat_slack_relaxed.sdc")),
+         ["stopped at lanes: 2 instances without a Liberty cell, such as u_lane0/u_out u_lane1/u_out", "FAIL flat timing"]),
+        ("flat timing, constraints that name missing ports", 1,
+         flat_timing(options, "flat_other_sdc", top_spef="flat_slack_top.spef",
+                     sdc=os.path.join("constraints", "vpu_top.sdc")),
+         ["messages while reading the constraints, such as [WARNING STA-0366] port", "FAIL flat timing"]),
+        ("SLVT share of the final netlists", 1,
+         ["scripts/flat_timing.py", "--census", "--top-netlist", os.path.join(CASES, "flat_slack_top.v"),
+          "--lane-netlist", os.path.join(CASES, "flat_slvt_lane.v"), "--lanes", "u_lane0", "u_lane1",
+          "--timer", options.timer, "--work", os.path.join(work, "flat_census")],
+         ["SLVT share 60.0%, over 32%", "FAIL SLVT share of the final netlists"]),
+        ("flat timing, relaxed control", 0,
+         flat_timing(options, "flat_relaxed", top_spef="flat_slack_top.spef",
+                     sdc=os.path.join(CASES, "flat_slack_relaxed.sdc"), corners=("SS", "FF")),
+         ["pass func_SS", "pass func_FF", "PASS flat timing: 2 sessions"]),
     ]
 
 
