@@ -10,10 +10,10 @@ CI_LANE_STAGE ?= route-lane
 ci-function: ci-function-lane ci-function-top
 
 ci-function-lane:
-	$(SIGNOFF) signoff/vpu_lane.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_lane_function
+	$(SIGNOFF) signoff/vpu_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_lane_function
 
 ci-function-top:
-	$(SIGNOFF) signoff/vpu_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
+	$(SIGNOFF) signoff/vpu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top_function
 
 # the flow at full size, each level as far as it goes
 ci-flow:

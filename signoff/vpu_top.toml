@@ -69,3 +69,44 @@ reason = "mem_kind comes from the sequencer with the values 0 to 3 (decode: {0, 
 module = "vpu_lsu_store"
 text = ["default: begin"]
 reason = "vpu_lsu drives start_kind with 0, 1 or 2 only (unit, strided, reshuffle), so kind never holds 3"
+
+# Lane coverage items that the top's sequencer never drives, with the reasons of the lane's own configuration
+[[coverage.exclude]]
+module = "vpu_lane_control"
+text = ["(step_count == '0) ? LOCAL_EMPTY"]
+reason = "step_count is zero only for a vector micro-operation whose register holds no element below vl. The sequencer sends a register only when it holds an element below vl, drops operations with vl = 0 or vstart >= vl, gives whole-register accesses and reshuffles vl = VLEN, and gives every scalar micro-operation one step, so no such micro-operation reaches the lane"
+
+[[coverage.exclude]]
+module = "vpu_lane_decode"
+text = ["default: begin"]
+reason = "uop.kind has eight codes but names six micro-operation kinds (vpu_pkg::uop_kind_e, codes 0 to 5); the sequencer sends only those six, so codes 6 and 7 never enter the micro-operation queue"
+
+[[coverage.exclude]]
+module = "vpu_lane_decode"
+text = ["low = (uop.vstart != '0)"]
+reason = "only a move into element 0 (vmv.s.x, vfmv.s.f) takes this path, and the sequencer drops such a move when vstart is above zero, because element 0 then lies before vstart and RVV 1.0 writes nothing; the lane never sees one with vstart above zero"
+
+[[coverage.exclude]]
+module = "vpu_mbist"
+text = ["if (compare_valid && (|compare_error))"]
+reason = "fail is set only when a bank reads back something other than the March C- pattern. The bank model has no fault and the interface allows a run only while the unit is idle, so no legal input makes a read differ. The failing case is run by the project's BIST check through the TAP on a bank model with a stuck bit"
+
+[[coverage.exclude]]
+module = "vpu_slice"
+text = ["default: alu_op = 1'b0;"]
+reason = "an integer form (OPIVV, OPIVX, OPIVI) reaches the slices only with a funct6 that the sequencer accepts, and every one of those is listed in this case; the sequencer reports any other as illegal"
+
+[[coverage.exclude]]
+module = "vpu_slice"
+text = ["default: cvt_op = 1'b0;"]
+reason = "every VFUNARY0 field that the sequencer accepts (rs1 00000 to 00011, 00110, 00111, 01101 and 11101) is listed in this case; the sequencer reports any other as illegal"
+
+[[coverage.exclude]]
+module = "vpu_slice"
+text = ["default: fma_op = 1'b0;"]
+reason = "every FP funct6 that the sequencer accepts is listed in this case except 010000 (vfmv.f.s, vfmv.s.f), which the lane runs as a scalar micro-operation beside the slices; the sequencer reports any other as illegal"
+
+[[coverage.exclude]]
+module = "vpu_slice_cvt"
+text = ["narrow_to_inf ? {sign, 15'h7f80} : {sign, 15'h7f7f}"]
+reason = "an overflow of the BF16 narrowing needs a rounding increment out of exponent 254. The modes that clear narrow_to_inf (RTZ, RDN on a positive value, RUP on a negative one) never round up, so an overflow always goes to infinity and the largest finite value is never chosen"
