@@ -298,21 +298,30 @@ if {$level eq "vpu_top"} {
     if {![dict exists $insertion SS]} {
         error "no clock insertion delay of the routed lane (its 11_clock_groups.txt)"
     }
-    set times {}
-    set sample 0
+    set sampled {}
+    set count 0
     foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-        if {[incr sample] % 16} continue
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        set time [clock_arrival $pin SS]
-        if {$time ne ""} {
-            lappend times $time
+        if {[incr count] % 32 == 0 && ![get_property [get_cells -of_objects $pin] is_macro]} {
+            lappend sampled $pin
         }
     }
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $insertion SS]}]
-    puts [format "lane clock pins: registers' mean %.1f ps, lane insertion %.1f ps, target %.1f ps" \
-        [expr {$target + [dict get $insertion SS]}] [dict get $insertion SS] $target]
-    # The lanes share the upper nets, so a second pass weighs each pin again
-    # with the others in their places.
+    proc registers_mean {pins} {
+        set times {}
+        foreach pin $pins {
+            set time [clock_arrival $pin SS]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+    }
+    set baseline [registers_mean $sampled]
+    puts [format "lane clock pins: registers' mean %.1f ps, lane insertion %.1f ps" $baseline [dict get $insertion SS]]
+
+    # A leaf on a net high in the tree loads it with its pin and its wire, and
+    # that delays every register below. Such a net is taken only where the
+    # registers' mean moves by 3 ps at most, and never the root, which the
+    # clock mux drives.
     set chains {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "vpu_lane"} continue
@@ -326,11 +335,10 @@ if {$level eq "vpu_top"} {
         if {$leaf eq "" || [llength [$clock_net getITerms]] != 2 || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
             error "[$inst getName] has no clock leaf of its own"
         }
-        replace_cell [get_cells [$leaf getName]] BUFx24_ASAP7_75t_L
+        replace_cell [get_cells [$leaf getName]] BUFx16f_ASAP7_75t_L
         set candidates {}
         set net [[$leaf findITerm A] getNet]
         for {set depth 0} {$depth < 4} {incr depth} {
-            lappend candidates $net
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -338,10 +346,13 @@ if {$level eq "vpu_top"} {
                 }
             }
             if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+            lappend candidates $net
             set net [[$driver findITerm A] getNet]
         }
         lappend chains [list $inst $leaf $candidates]
     }
+    # The lanes share the upper nets, so a second pass weighs each pin again
+    # with the others in their places.
     foreach pass {1 2} {
         foreach chain $chains {
             lassign $chain inst leaf candidates
@@ -351,15 +362,20 @@ if {$level eq "vpu_top"} {
                 $leaf_input disconnect
                 $leaf_input connect $net
                 estimate_parasitics -placement
+                set mean [registers_mean $sampled]
                 set time [clock_arrival [$inst getName]/clk SS]
-                if {$best eq "" || abs($time - $target) < $best_error} {
+                set error [expr {abs($time + [dict get $insertion SS] - $mean)}]
+                if {$net ne [lindex $candidates 0] && abs($mean - $baseline) > 3.0} continue
+                if {$best eq "" || $error < $best_error} {
                     set best $net
-                    set best_error [expr {abs($time - $target)}]
+                    set best_error $error
+                    set best_mean $mean
                 }
             }
             $leaf_input disconnect
             $leaf_input connect $best
-            puts [format "pass %d: %s clock leaf on %s, %.1f ps from the target" $pass [$inst getName] [$best getName] $best_error]
+            puts [format "pass %d: %s clock leaf on %s, lane registers %.1f ps from the registers' mean %.1f ps" \
+                $pass [$inst getName] [$best getName] $best_error $best_mean]
         }
     }
 
@@ -387,7 +403,18 @@ report_stage 7_clock_tree_before_repair
 # repair
 # Setup keeps a margin for the routes to come. Hold gets 10 ps beyond the SDC,
 # since hold inside a block reads some ps worse when it is timed flat at the
-# top.
+# top. The top's tree is held as built: repair had moved its registers' mean
+# arrival 35 ps away from the lanes', after their pins were set.
+if {$level eq "vpu_top"} {
+    set tree_cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(clkbuf_|clock_macro|port_clock)} [$inst getName]]} {
+            lappend tree_cells [$inst getName]
+        }
+    }
+    set_dont_touch [get_cells $tree_cells]
+    report_clock_groups $build/reports/7_clock_groups_before_repair.txt
+}
 repair_design
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 10

@@ -166,5 +166,13 @@ foreach row [$block getRows] {
 }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The strip under the lanes is for the south pins' buffers and the lockup
+# latches at the lanes' scan inputs. Without a blockage the placer pulled the
+# ring node, the TAP and the BIST control into it (2,900 cells), and their
+# core-clock paths to the band crossed the lanes on M7 with no room for a
+# repeater (-213 ps). A soft blockage keeps global placement out and leaves
+# the rows to buffers and legalization.
+create_blockage -region [list 0 0 $top_width $lane_south_gap] -soft
+
 report_stage 1_floorplan
 save_stage 1_floorplan
