@@ -51,6 +51,9 @@ foreach clock [all_clocks] {
     set name [get_full_name $clock]
     set period [get_property $clock period]
     foreach pin [all_registers -clock $clock -clock_pins] {
+        # SRAMs and the lanes have timing checks on their clock pins, so the
+        # timer counts them among the registers; they are listed below.
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
         set cell [get_full_name [get_cells -of_objects $pin]]
         set kind [expr {[dict exists $north_registers $cell] ? "port" : "register"}]
         set net [get_full_name [get_nets -of_objects $pin]]
