@@ -1,7 +1,7 @@
 # Continuous integration: what a landing must pass. The README's test command is `make ci`.
 
 SIGNOFF = signoff run
-CI_TOP_STAGE ?= place-top
+CI_TOP_STAGE ?= route-top
 CI_LANE_STAGE ?= route-lane
 
 .PHONY: ci ci-parallel ci-function ci-function-lane ci-function-top ci-flow ci-early ci-equiv ci-floorplan ci-gate test-ci-gate
