@@ -153,6 +153,99 @@ proc end_off_synchronizer {piece} {
     return $piece
 }
 
+# A synchronizer's first stage must feed its second stage and nothing else,
+# so the chain runs from each first stage (meta) straight into its second
+# (q, or released in a reset synchronizer), which also takes it as data.
+proc synchronizer_partner {name} {
+    if {[regexp {^(.*)\.meta(\\?\[\d+\\?\])?$} $name -> prefix index]} {
+        return [list "$prefix.q$index" "$prefix.released"]
+    }
+    return {}
+}
+proc register_name {name} {
+    lindex [split $name \$] 0
+}
+proc keep_synchronizers_together {elements} {
+    set by_name {}
+    foreach element $elements {
+        dict set by_name [register_name [dict get $element name]] $element
+    }
+    set second {}
+    dict for {name element} $by_name {
+        foreach partner [synchronizer_partner $name] {
+            if {[dict exists $by_name $partner]} {
+                dict set second $partner $name
+                break
+            }
+        }
+    }
+    set order {}
+    foreach element $elements {
+        set name [register_name [dict get $element name]]
+        if {[dict exists $second $name]} continue
+        lappend order $element
+        foreach partner [synchronizer_partner $name] {
+            if {[dict exists $second $partner]} {
+                lappend order [dict get $by_name $partner]
+                break
+            }
+        }
+    }
+    if {[llength $order] != [llength $elements]} {
+        error "synchronizer ordering lost scan elements: [llength $order] of [llength $elements]"
+    }
+    return $order
+}
+# Global placement left some first stages over 100 um from their second stage,
+# which a chain could cross only through a lockup latch. Each first stage moves
+# beside its second: its input is the crossing, which has a whole core period,
+# and the short wire between the stages gives the metastable value the most
+# time to settle.
+proc place_synchronizers_together {elements} {
+    set by_name {}
+    foreach element $elements {
+        dict set by_name [register_name [dict get $element name]] $element
+    }
+    set moved 0
+    set result {}
+    foreach element $elements {
+        foreach partner [synchronizer_partner [register_name [dict get $element name]]] {
+            if {![dict exists $by_name $partner]} continue
+            set second [dict get $by_name $partner]
+            set x [expr {[dict get $second x] + 1.5}]
+            set y [dict get $second y]
+            set inst [dict get $element inst]
+            set box [$inst getBBox]
+            $inst setLocation [expr {round(($x - [$box getDX] / 2.0 / $::units) * $::units)}] \
+                [expr {round(($y - [$box getDY] / 2.0 / $::units) * $::units)}]
+            dict set element x $x
+            dict set element y $y
+            incr moved
+            break
+        }
+        lappend result $element
+    }
+    puts "synchronizer first stages moved beside their second: $moved"
+    return $result
+}
+
+# A cut between the stages of a synchronizer moves the second stage back into
+# the piece of the first.
+proc join_cut_synchronizers {pieces} {
+    for {set piece 0} {$piece < [llength $pieces] - 1} {incr piece} {
+        set this [lindex $pieces $piece]
+        set next [lindex $pieces $piece+1]
+        if {![llength $this] || ![llength $next]} continue
+        set partners [synchronizer_partner [register_name [dict get [lindex $this end] name]]]
+        if {[register_name [dict get [lindex $next 0] name]] in $partners} {
+            lappend this [lindex $next 0]
+            lset pieces $piece $this
+            lset pieces $piece+1 [lrange $next 1 end]
+        }
+    }
+    return $pieces
+}
+
 set latches 0
 proc lockup_latch {from_element to_net x y} {
     global latches latch_master block units
@@ -258,11 +351,12 @@ if {$level eq "vpu_lane"} {
         }
     }
     set lanes [lsort -dictionary $lanes]
-    set pieces [cut [serpentine $elements x 2.16] 40]
+    set elements [place_synchronizers_together $elements]
+    set pieces [join_cut_synchronizers [cut [keep_synchronizers_together [serpentine $elements x 2.16]] 40]]
     for {set chain 0} {$chain < 40} {incr chain} {
         set lane [$block findInst [lindex $lanes [expr {$chain / 10}]]]
         set lane_chain [expr {$chain % 10}]
-        set piece [falling_first [lindex $pieces $chain]]
+        set piece [keep_synchronizers_together [falling_first [lindex $pieces $chain]]]
         set last [stitch $chain $piece [port_net "scan_in\[$chain\]"]]
         set lane_input [$lane findITerm "scan_in\[$lane_chain\]"]
         $lane_input disconnect
