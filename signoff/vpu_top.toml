@@ -38,6 +38,79 @@ sdc = ["constraints/vpu_top.sdc"]
 name = "bist"
 sdc = ["constraints/vpu_top.sdc"]
 
+# Scan is inserted by the layout flow; the RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
+
+# Crossings between clk, ring_clk and tck, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.run_toggle", "u_ring_node.u_port.link_up", "u_ring_node.u_port.req_toggle"]
+modes = ["func", "bist"]
+reason = "toggles of the BIST request (tck to clk) and of the ring node's request and link (ring_clk to clk), each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_core.ack_toggle", "u_ring_node.u_core.core_alive", "u_ring_node.u_core.core_up"]
+to = ["u_ring_node.u_port.u_sync.meta"]
+modes = ["func", "bist"]
+reason = "the ring node's acknowledge toggle and the core side's liveness bits, each one bit into its own two-flop synchronizer into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.status"]
+to = ["u_bist_ctrl.u_status_sync.meta"]
+modes = ["func", "bist"]
+reason = "the BIST status {fail, done, busy} into tck; each bit changes at most once per run and the TAP side takes a value only when two samples agree"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bist_ctrl.tap_alive"]
+modes = ["func", "bist"]
+reason = "the TAP side's reset state, which clears the clk side's run bookkeeping through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core.ack_data"]
+to = ["u_ring_node.u_port.response"]
+modes = ["func", "bist"]
+reason = "the read data of a ring request, held by the core side from before its acknowledge toggle until the next request; the port side loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_port.req_index", "u_ring_node.u_port.req_config", "u_ring_node.u_port.req_write"]
+to = ["u_ring_node.u_core.read_index", "u_ring_node.u_core.cfg_patience", "u_ring_node.u_core.counters_enable", "u_ring_node.u_core.cfg_hold", "u_ring_node.u_core.state"]
+modes = ["func", "bist"]
+reason = "the fields of a ring request, held by the port side from before its request toggle until the acknowledge; the core side loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.run_macro"]
+to = ["u_bist_ctrl.bist_en", "u_bist_ctrl.bist_sel", "u_bist_ctrl.lane_bist_bank", "u_bist_ctrl.lane_bist_start", "u_bist_ctrl.macro", "u_bist_ctrl.top_start"]
+modes = ["func", "bist"]
+reason = "the macro index of a BIST request, written by the TAP before it flips run_toggle and held until the next request; the clk side loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+to = ["u_core_reset_sync.*", "u_ring_reset_sync.*", "u_tap_reset_sync.*"]
+modes = ["func", "bist"]
+reason = "each reset pin is asserted at any time and released through the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, synchronous release: every other register (and each lane's rst_n pin) is reset by its domain's synchronizer output, never by the pin, which reaches it only through the synchronizer flops' clear; the release comes two clock edges after the pin rises. The timer follows the clear-to-output arc, so the crossing check sees the pin at every register; the structure is checked by the crossing entry above"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan segments of different clock trees or far-apart flops, and ahead of each lane's scan inputs"
+
 # Bumps on a 50 um checkerboard, VDD and VSS alternating, south-west bump VDD; one
 # source point a bump, on its net's M9 strap at the bump's height.
 [power]
