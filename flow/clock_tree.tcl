@@ -136,6 +136,77 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $port_buffers]
 
+# vias onto the lanes' straps
+# The grid was built on the placed lane's abstract, whose M6 straps run
+# whole. The routed lane breaks some of them beside its banks' pin edges, and
+# an M7 via in such a break lands on the lane's own M6 of the other supply or
+# a signal: a short in the merged layout. Every via that lands on a lane is
+# kept only where its M6 pad lies within a supply pin of its own net in the
+# routed lane's abstract.
+proc lef_supply_pins {path layer} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach net {VDD VSS} {
+        if {![regexp "PIN $net\n(.*?)END $net\n" $text -> body]} {
+            error "no pin $net in $path"
+        }
+        set current ""
+        foreach line [split $body \n] {
+            if {[regexp {^\s*LAYER\s+(\S+)} $line -> current]} continue
+            if {$current eq $layer && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+                dict lappend pins $net [list $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    return $pins
+}
+if {$level eq "vpu_top"} {
+    set pins [lef_supply_pins $::env(LANE_LEF) M6]
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "vpu_lane"} continue
+        if {[$inst getOrient] ne "R0"} {
+            error "lane [$inst getName] stands in [$inst getOrient]; the via check takes R0 only"
+        }
+        lappend lanes [list [$inst getBBox] [$inst getOrigin]]
+    }
+    set removed 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[[$via getBottomLayer] getName] ne "M6"} continue
+                foreach lane $lanes {
+                    lassign $lane box origin
+                    if {[$sbox xMax] <= [$box xMin] || [$sbox xMin] >= [$box xMax] || [$sbox yMax] <= [$box yMin] || [$sbox yMin] >= [$box yMax]} continue
+                    lassign $origin x0 y0
+                    set x1 [expr {([$sbox xMin] - $x0) / double($units)}]
+                    set y1 [expr {([$sbox yMin] - $y0) / double($units)}]
+                    set x2 [expr {([$sbox xMax] - $x0) / double($units)}]
+                    set y2 [expr {([$sbox yMax] - $y0) / double($units)}]
+                    set inside 0
+                    foreach pin [dict get $pins $net_name] {
+                        lassign $pin px1 py1 px2 py2
+                        if {$x1 >= $px1 - 0.0005 && $x2 <= $px2 + 0.0005 && $y1 >= $py1 - 0.0005 && $y2 <= $py2 + 0.0005} {
+                            set inside 1
+                            break
+                        }
+                    }
+                    if {!$inside} {
+                        odb::dbSBox_destroy $sbox
+                        incr removed
+                    }
+                    break
+                }
+            }
+        }
+    }
+    puts "vias onto the lanes removed over breaks in their straps: $removed"
+}
+
 # SRAM clock pins
 # The tree builder gives SRAMs a tree of their own, which clocked them up to
 # 150 ps away from the registers that they talk to. Their clock pins leave the
