@@ -21,14 +21,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 
 # The bumps stand on a 50 um checkerboard, VDD and VSS alternating, with VSS
 # columns at x = 19.2 and VDD columns at x = 29.2 (mod 50). M9 repeats that
-# pair every 25 um, as a bundle of three straps for each net, so that every
-# bump lands on its own net, and M8 alternates every 5 um. Straps are at most
-# 2 um wide on both layers, and M9 is thin: single 1.6 um straps at the bump
-# pitch dropped about 13% in a first estimate. The straps run to the die's
-# edges: trimmed to their last via, some stopped short of the outer bump rows.
+# pair every 25 um: each net has a strap on its bump column, where its bumps
+# land, and a second one 5 um further from the other net's column. M8
+# alternates every 5 um. Straps are at most 2 um wide on both layers, and the
+# grid generator drops a strap within 2 um of the next; M9 is thin:
+# single 1.6 um straps at the bump pitch dropped about 13% in a first
+# estimate. The straps run to the die's edges: trimmed to their last via,
+# some stopped short of the outer bump rows.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10 -offset 2.5 -extend_to_boundary
-foreach {net centre} {VSS 19.2 VDD 29.2} {
-    foreach shift {-2.5 0.0 2.5} {
+foreach {net centre shifts} {VSS 19.2 {0.0 -5.0} VDD 29.2 {0.0 5.0}} {
+    foreach shift $shifts {
         add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 25 -offset [expr {$centre + $shift}] -extend_to_boundary
     }
 }
