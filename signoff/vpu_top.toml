@@ -41,7 +41,7 @@ sdc = ["constraints/vpu_top.sdc"]
 # Scan is inserted by the layout flow; the RTL ties scan_out low.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
 
@@ -105,6 +105,11 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n", "trst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous assertion, synchronous release: every other register (and each lane's rst_n pin) is reset by its domain's synchronizer output, never by the pin, which reaches it only through the synchronizer flops' clear; the release comes two clock edges after the pin rises. The timer follows the clear-to-output arc, so the crossing check sees the pin at every register; the structure is checked by the crossing entry above"
+
+# Registers that synthesis joins, which the RTL check cannot follow
+[[retimed]]
+registers = ["u_lsu.u_arbiter.*"]
+reason = "synthesis joins registers of the load/store arbiter that hold equal values from reset on (its ownership bits, head_cx and the ready register that follows them), so 34 of its registers have no twin of their RTL name; the project's equivalence proof of the top netlist against the RTL covers them"
 
 [[allow]]
 what = "latch"
