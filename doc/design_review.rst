@@ -80,15 +80,18 @@ First review
      - serious
      - The band is sized from the staging buffers (orientation as in S5). Banks stand as
        four columns of two, and the lanes start near 70%.
-     - first floorplan and placement runs of both levels, the floorplan check, and the
-       congestion map in the placement record
+     - runs R10 (the top routed on the 71 um band with no router violation) and R11 (the
+       lane signed off at 84% of its area), and the floorplan check in CI
    * - R8
      - With the north port registers balanced to the lane flops, the 450 ps L2 outputs
        have no room left.
      - lesser
      - The north port registers form a clock group of their own, placed early. Paths to
        the lane-balanced logic close with the offset.
-     - sign-off run of the top (port budgets and clocks), flat timing
+     - run R12: the top's sign-off clocks and sdc checks (port registers within the port
+       window in func and bist; the test modes are open, see ``signoff/pending``), the
+       own clock check (port registers 1.9 ps from the other registers' mean) and flat
+       timing in func and bist at SS and FF
    * - R9
      - A single-port staging half cannot drain while it fills, so a full spill takes
        about 1,100 cycles and the margin is 16%, not 21%.
@@ -100,7 +103,8 @@ First review
      - lesser
      - The pin rule holds for the north edge. South port flops sit in the north band and
        their wires cross the lanes on M7.
-     - sign-off run of the top (port budgets in every mode)
+     - run R12: the top's sign-off sdc check (41 of 41, the south ports' budgets in
+       every mode) and slack in func and bist; shift and capture slack is open
    * - R11
      - ``vfmacc.vv v0, v11, v18`` puts all three operands in bank 0. Only about a fifth
        of register triples are conflict-free across groups.

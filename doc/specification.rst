@@ -269,8 +269,8 @@ export ports are on its north edge; scan and BIST ports on its south edge.
 Lanes route on M1 to M6 and bring their supply out as M6 straps. The top routes signals up
 to M7, over the lanes included. M8 and M9 carry power only, from bumps on a 50 um
 checkerboard, VDD and VSS alternating, and each bump is a source point for the drop
-analysis. M9 runs north to south in bundles of three 2 um straps, one bundle of each net
-every 25 um and on every bump column, and M8 alternates its 2 um straps every 5 um.
+analysis. M9 runs north to south in 2 um straps, two of each net every 25 um, one of
+them on the net's bump column, and M8 alternates its 2 um straps every 5 um.
 
 Power and drop budget
 ---------------------

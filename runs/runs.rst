@@ -20,4 +20,11 @@ R07    lane, whole sign-off                    sign-off        -51 ps    -52.5 p
 R08    lane, new power grid                    finish          +32.9 ps  0          +9.7 ps   0                    0      IR 0.22%
 R09    lane, CI from a clean checkout          finish          +32.9 ps  0          +9.7 ps   0                    0      83.6% placed
 R09    top, CI from a clean checkout           placement       +25.7 ps  0                                               66.4% placed
+R10    top, lane pin slots, pairs on channels  detailed route  +13.8 ps  0          +10.0 ps  8.3% of die > 100%   0      489.1 x 195.8
+R11    lane, whole sign-off (frozen RTL)       sign-off        +26.9 ps  0          +9.0 ps   0                    0      14,261 um2 die
+R12    top, routed, whole sign-off             sign-off        +26.7 ps  0          +7.2 ps   0                    0      78,802 cells
+R13    top, synchronizers chained, vias off    finish, checks  +26.3 ps  0          +9.7 ps   0                    0      80,345 cells
+       the lanes' strap breaks (CI 95f0ae1)
+R14    top, an M9 strap on each bump column    finish, checks  +26.3 ps  0          +9.7 ps   0                    0      80,345 cells
+       (CI a7d9b3e)
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============

@@ -1,0 +1,36 @@
+name,figure,value
+vpu_lane,bench_cross_group_issue_pct,99
+vpu_lane,bench_fma_issue_pct,98
+vpu_lane,bench_fma_per_cycle_x100,784
+vpu_lane,bench_spill_cycles,1271
+vpu_lane,bench_vsetvl_cycles,2
+vpu_lane,cell_area_um2,9617.41
+vpu_lane,core_area_um2,14261.1
+vpu_lane,die_area_um2,14261.1
+vpu_lane,excepted_endpoints,0
+vpu_lane,exceptions,2
+vpu_lane,hold_slack_ns,0.008997
+vpu_lane,period_ns,0.9009
+vpu_lane,power_mw,95.5992
+vpu_lane,setup_slack_ns,0.026944
+vpu_lane,synth_cells,59656
+vpu_lane,timed_endpoints,89493
+vpu_lane,wire_length_um,416590
+vpu_top,bench_cross_group_issue_pct,99
+vpu_top,bench_fma_issue_pct,98
+vpu_top,bench_fma_per_cycle_x100,784
+vpu_top,bench_spill_cycles,1271
+vpu_top,bench_vsetvl_cycles,2
+vpu_top,cell_area_um2,10900.4
+vpu_top,core_area_um2,95747.6
+vpu_top,die_area_um2,95747.6
+vpu_top,excepted_endpoints,760
+vpu_top,exceptions,14
+vpu_top,hold_slack_ns,-0.28637
+vpu_top,max_delays_ns,14.7027
+vpu_top,period_ns,0.9009
+vpu_top,power_mw,431.956
+vpu_top,setup_slack_ns,-0.090362
+vpu_top,synth_cells,51681
+vpu_top,timed_endpoints,103914
+vpu_top,wire_length_um,1.01698e+06
