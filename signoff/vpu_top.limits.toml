@@ -88,3 +88,14 @@ min = 75
 [[goal]]
 figure = "bench_vsetvl_cycles"
 max = 4
+
+# Outline, fixed at RTL freeze: 63% starting utilization as a 2.5:1 rectangle
+# (specification, Floorplan: 489.132 x 195.75 um)
+[[goal]]
+figure = "die_area_um2"
+max = 95748
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.49
+max = 2.51
