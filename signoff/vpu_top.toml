@@ -40,10 +40,10 @@ sdc = ["constraints/vpu_top.sdc"]
 
 # Scan is inserted by the layout flow; the RTL ties scan_out low.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane0/scan_in" = 0, "u_lane1/scan_in" = 0, "u_lane2/scan_in" = 0, "u_lane3/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement. In the RTL each lane's scan_in comes straight from the scan_in ports, and in the layout from the end of the top's segment of its chain. The lane reads those 40 pins only through its scan flops' test inputs, so they are held at 0 in the functional comparison"
 
 # Crossings between clk, ring_clk and tck, and the asynchronous resets
 [[crossing]]
@@ -100,11 +100,42 @@ to = ["u_core_reset_sync.*", "u_ring_reset_sync.*", "u_tap_reset_sync.*"]
 modes = ["func", "bist"]
 reason = "each reset pin is asserted at any time and released through the two-flop synchronizer of its domain"
 
+# Synthesis maps each synchronizer's test bypass (test_mode ? pin : released) to an
+# OA222 with the consensus term (pin | released). With test_mode at 0 the result is
+# released alone, but the crossing search reduces one cell at a time and cannot see
+# that two of its pins share a net, so the raw pin reaches every register that the
+# synchronizer resets. Each pin is held to the registers of its own domain.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_top_reset_pipe.*", "u_lane*_reset_pipe.*", "u_lane*.rst_n", "u_sequencer.*", "u_context.*", "u_lsu.*", "u_result.*",
+      "u_ring_node.u_core.*", "u_bist_ctrl.u_mbist.*", "u_bist_ctrl.u_run_sync.*", "u_bist_ctrl.bist_en", "u_bist_ctrl.bist_sel",
+      "u_bist_ctrl.lane_*", "u_bist_ctrl.macro", "u_bist_ctrl.pending", "u_bist_ctrl.stage_*", "u_bist_ctrl.status",
+      "u_bist_ctrl.toggle_*", "u_bist_ctrl.top_start"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, synchronous release in the core domain: the reset pipes, each lane's rst_n pin and every clk register with an asynchronous reset are cleared by u_top_reset_pipe or a lane's pipe, which u_core_reset_sync clears. The pin reaches them only through the bypass mux's redundant consensus term"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_port.*"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, synchronous release in the ring domain: the ring port's registers are cleared by u_ring_reset_sync, and the pin reaches them only through the bypass mux's redundant consensus term"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*", "u_bist_ctrl.bist_status", "u_bist_ctrl.run_macro", "u_bist_ctrl.run_toggle", "u_bist_ctrl.status_previous",
+      "u_bist_ctrl.tap_alive", "u_bist_ctrl.u_status_sync.*"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, synchronous release in the TAP domain: the TAP and the BIST control's tck registers are cleared by u_tap_reset_sync, and the pin reaches them only through the bypass mux's redundant consensus term"
+
+# In shift and capture the bypass takes the reset pins straight to every flop's clear.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n", "trst_n"]
-modes = ["func", "bist"]
-reason = "asynchronous assertion, synchronous release: every other register (and each lane's rst_n pin) is reset by its domain's synchronizer output, never by the pin, which reaches it only through the synchronizer flops' clear; the release comes two clock edges after the pin rises. The timer follows the clear-to-output arc, so the crossing check sees the pin at every register; the structure is checked by the crossing entry above"
+modes = ["shift", "capture"]
+reason = "test_mode selects each synchronizer's bypass, so the reset pins clear the flops directly. The tester holds them inactive through shift and capture"
 
 # Registers that synthesis joins, which the RTL check cannot follow
 [[retimed]]
