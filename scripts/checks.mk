@@ -17,9 +17,11 @@ TOP_CHECK_DEF ?= $(call latest,$(TOP_DIR),vpu_top,def,6_detail_place)
 TOP_CHECK_NETLIST ?= $(call latest,$(TOP_DIR),vpu_top,v,6_detail_place)
 TOP_CHECK_CHAINS ?= $(TOP_DIR)/reports/chains.tsv
 
-# databases after clock tree synthesis; until then the placed ones, which fail
-LANE_CLOCK_DATABASE ?= $(firstword $(wildcard $(LANE_DIR)/final/vpu_lane.def) $(LANE_DIR)/6_detail_place.odb)
-TOP_CLOCK_DATABASE ?= $(firstword $(wildcard $(TOP_DIR)/final/vpu_top.def) $(TOP_DIR)/6_detail_place.odb)
+# final layouts and their extracted parasitics
+LANE_CLOCK_DATABASE ?= $(LANE_DIR)/final/vpu_lane.def
+LANE_CLOCK_SPEF ?= $(LANE_DIR)/final/vpu_lane.spef
+TOP_CLOCK_DATABASE ?= $(TOP_DIR)/final/vpu_top.def
+TOP_CLOCK_SPEF ?= $(TOP_DIR)/final/vpu_top.spef
 CLOCK_CORNER ?= SS
 
 # final netlists and parasitics of both levels, for flat timing
@@ -27,6 +29,32 @@ TOP_TIMING_NETLIST ?= $(TOP_DIR)/final/vpu_top.v
 TOP_TIMING_SPEF ?= $(TOP_DIR)/final/vpu_top.spef
 LANE_TIMING_NETLIST ?= $(LANE_DIR)/final/vpu_lane.v
 LANE_TIMING_SPEF ?= $(LANE_DIR)/final/vpu_lane.spef
+
+# Test description: chain order from the latest layouts, TAP and BIST tables from the
+# RTL. The chain order files stay in the build; the small tables are copied into
+# doc/test only from the final layouts.
+TEST_DESCRIPTION_DIR = $(BUILD)/testdesc
+TEST_DESCRIPTION_STAMP = $(TEST_DESCRIPTION_DIR)/generated
+LANE_CHAIN_ORDER = $(TEST_DESCRIPTION_DIR)/vpu_lane_chains.tsv
+TOP_CHAIN_ORDER = $(TEST_DESCRIPTION_DIR)/vpu_top_chains.tsv
+TEST_DESCRIPTION_TABLES = chains.rst scan_chains.tsv tap.rst tap_registers.tsv bist.rst bist_macros.tsv
+TEST_DESCRIPTION_RTL = $(addprefix rtl/,vpu_pkg.sv vpu_tap.sv vpu_bist_ctrl.sv vpu_mbist.sv vpu_lane.sv vpu_context.sv)
+
+$(TEST_DESCRIPTION_STAMP): scripts/test_description.py scripts/scan_chains.py $(TEST_DESCRIPTION_RTL) doc/interface.rst \
+		$(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST) $(TOP_CHECK_DEF) $(TOP_CHECK_NETLIST) $(LANE_LEF_VIEW)
+	@mkdir -p $(TEST_DESCRIPTION_DIR)
+	python3 scripts/test_description.py --lane-def $(LANE_CHECK_DEF) --lane-netlist $(LANE_CHECK_NETLIST) \
+		--lane-lef $(LANE_LEF_VIEW) --lane-chains $(LANE_CHECK_CHAINS) --top-def $(TOP_CHECK_DEF) \
+		--top-netlist $(TOP_CHECK_NETLIST) --top-chains $(TOP_CHECK_CHAINS) --out $(TEST_DESCRIPTION_DIR)
+	@touch $@
+
+$(LANE_CHAIN_ORDER) $(TOP_CHAIN_ORDER): $(TEST_DESCRIPTION_STAMP)
+
+.PHONY: test-description
+test-description: $(TEST_DESCRIPTION_STAMP)
+	@test -f $(LANE_DIR)/final/vpu_lane.def && test -f $(TOP_DIR)/final/vpu_top.def \
+		|| { echo "FAIL test description: the final layouts are missing"; exit 1; }
+	cp $(addprefix $(TEST_DESCRIPTION_DIR)/,$(TEST_DESCRIPTION_TABLES)) doc/test/
 
 CHECKS = checks-scan-chains checks-scan-shift checks-xcheck checks-vt checks-clock checks-bist checks-flat-timing
 .PHONY: checks test-checks checks-bist-synth checks-vt-final checks-flat-timing-early $(CHECKS)
@@ -42,14 +70,15 @@ checks-scan-chains:
 	python3 scripts/scan_chains.py --level vpu_top --def $(TOP_CHECK_DEF) --lane-def $(LANE_CHECK_DEF) \
 		--lane-lef $(LANE_LEF_VIEW) --report $(CHECK_DIR)/scan_chains/vpu_top.tsv
 
-# shift through every chain of the netlists
-checks-scan-shift:
+# shift through every chain of the netlists, each flop checked against the test description's order
+checks-scan-shift: $(LANE_CHAIN_ORDER) $(TOP_CHAIN_ORDER)
 	python3 scripts/scan_shift.py --level vpu_lane --netlist $(LANE_CHECK_NETLIST) --def $(LANE_CHECK_DEF) \
-		--chains $(LANE_CHECK_CHAINS) --work $(CHECK_DIR)/scan_shift/vpu_lane --simulator $(CHECK_NETLIST_SIM)
-	python3 scripts/scan_shift.py --level vpu_top --netlist $(TOP_CHECK_NETLIST) --def $(TOP_CHECK_DEF) \
-		--chains $(TOP_CHECK_CHAINS) --lane-netlist $(LANE_CHECK_NETLIST) --lane-def $(LANE_CHECK_DEF) \
-		--lane-lef $(LANE_LEF_VIEW) --lane-chains $(LANE_CHECK_CHAINS) --work $(CHECK_DIR)/scan_shift/vpu_top \
+		--chains $(LANE_CHECK_CHAINS) --order $(LANE_CHAIN_ORDER) --work $(CHECK_DIR)/scan_shift/vpu_lane \
 		--simulator $(CHECK_NETLIST_SIM)
+	python3 scripts/scan_shift.py --level vpu_top --netlist $(TOP_CHECK_NETLIST) --def $(TOP_CHECK_DEF) \
+		--chains $(TOP_CHECK_CHAINS) --order $(TOP_CHAIN_ORDER) --lane-netlist $(LANE_CHECK_NETLIST) \
+		--lane-def $(LANE_CHECK_DEF) --lane-lef $(LANE_LEF_VIEW) --lane-chains $(LANE_CHECK_CHAINS) \
+		--work $(CHECK_DIR)/scan_shift/vpu_top --simulator $(CHECK_NETLIST_SIM)
 
 # control outputs known after reset, on the RTL and on the netlists
 checks-xcheck: $(BUILD)/rtl.f
@@ -57,14 +86,18 @@ checks-xcheck: $(BUILD)/rtl.f
 	python3 scripts/xcheck.py --sources $(CHECK_MACROS) --netlists $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST) \
 		--label "$(notdir $(TOP_CHECK_NETLIST)) netlists" --work $(CHECK_DIR)/xcheck/netlist --simulator $(CHECK_FOURSTATE_SIM)
 
-# SLVT share over all levels, and flat utilization
+# SLVT share over all levels, and the starting utilization at scan insertion
+TOP_START_DEF ?= $(TOP_DIR)/3_scan_swap.def
+LANE_START_DEF ?= $(LANE_DIR)/3_scan_swap.def
 checks-vt:
-	python3 scripts/vt_utilization.py --top-def $(TOP_CHECK_DEF) --lane-def $(LANE_CHECK_DEF) --lane-lef $(LANE_LEF_VIEW)
+	python3 scripts/vt_utilization.py --top-def $(TOP_CHECK_DEF) --lane-def $(LANE_CHECK_DEF) \
+		--top-start-def $(TOP_START_DEF) --lane-start-def $(LANE_START_DEF) --lane-lef $(LANE_LEF_VIEW)
 
 # skew and insertion delay of the built trees
 checks-clock:
-	python3 scripts/clock_tree.py --lane-database $(LANE_CLOCK_DATABASE) --top-database $(TOP_CLOCK_DATABASE) \
-		--lane-lef $(LANE_LEF_VIEW) --corner $(CLOCK_CORNER) --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree
+	python3 scripts/clock_tree.py --lane-database $(LANE_CLOCK_DATABASE) --lane-spef $(LANE_CLOCK_SPEF) \
+		--top-database $(TOP_CLOCK_DATABASE) --top-spef $(TOP_CLOCK_SPEF) --lane-lef $(LANE_LEF_VIEW) \
+		--corner $(CLOCK_CORNER) --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree
 
 # March C- on all 36 macros through the TAP, on the latest or the synthesized netlists
 checks-bist:

@@ -15,8 +15,9 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 
 # A tree's leaf nets drive a few dozen sinks; a net with more has no tree under it.
 TREE_FANOUT = 64
-# Registers of one clock stand within the window that the sign-off allows the port
-# registers on this kit: 5% of the period, and never under 30 ps.
+# The whole spread of one clock's registers is held to the distance from the mean
+# that the sign-off allows the port registers on this kit: 5% of the period, and
+# never under 30 ps.
 SKEW_FRACTION = 0.05
 SKEW_FLOOR_PS = 30.0
 # The core clock's insertion delay is held to 400 ps, 44% of its period, because every
@@ -45,14 +46,49 @@ def skew_limit(period):
     return max(SKEW_FRACTION * period, SKEW_FLOOR_PS)
 
 
-def run_level(options, level, database, report):
+def spef_nets(path):
+    """The design named in a SPEF file and the nets that it gives parasitics."""
+    design, names, nets = None, {}, set()
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*DESIGN "):
+                design = line.split('"')[1]
+            elif line.startswith("*D_NET "):
+                name = line.split()[1]
+                nets.add(names.get(name, name).replace("\\", ""))
+            elif design and not nets and re.match(r"^\*\d+ \S+$", line):
+                index, name = line.split()
+                names[index] = name
+    return design, nets
+
+
+def check_annotation(judge, level, spef, report):
+    """Every net of the clock trees must carry extracted parasitics."""
+    design, nets = spef_nets(spef)
+    judge.expect(design == level, f"{level}: {spef} holds parasitics of {design}")
+    with open(report.replace(".tsv", ".nets")) as stream:
+        tree = {line.strip() for line in stream if line.strip()}
+    if not tree:
+        raise RuntimeError(f"the timing session of {level} found no clock nets")
+    missing = sorted(net for net in tree if net.replace("\\", "") not in nets)
+    judge.expect(not missing, f"{level}: {len(missing)} of {len(tree)} clock nets without parasitics in {spef}, "
+                 f"such as {missing[:3]}")
+
+
+def run_level(options, level, database, spef, report):
     environment = dict(os.environ, PLATFORM_DIR=os.environ.get("PLATFORM_DIR", PLATFORM), LEVEL=level,
                        BUILD_DIR=os.path.dirname(report), SDC_FILE=os.path.join("constraints", f"{level}.sdc"),
-                       SIGNOFF_MODE="func", LIB_CORNER=options.corner, CHECK_DATABASE=database, CHECK_REPORT=report)
+                       SIGNOFF_MODE="func", LIB_CORNER=options.corner, CHECK_DATABASE=database, CHECK_SPEF=spef,
+                       CHECK_REPORT=report, CHECK_NETS=report.replace(".tsv", ".nets"))
     if level == "vpu_top":
         environment.update(LANE_VIEWS=os.path.dirname(options.lane_lef), LANE_LEF=options.lane_lef)
-    if os.path.exists(report):
-        os.remove(report)
+    else:
+        # The lane's clock pin is driven by the top's tree, whose arrival at that pin
+        # already holds the driver, so the lane is timed without one, as for its views.
+        environment.update(SDC_FOR_VIEWS="1")
+    for old in (report, environment["CHECK_NETS"]):
+        if os.path.exists(old):
+            os.remove(old)
     log = report.replace(".tsv", ".log")
     with open(log, "w") as stream:
         code = subprocess.run(shlex.split(options.timer) + [os.path.join("scripts", "clock_tree.tcl")], cwd=ROOT,
@@ -152,8 +188,10 @@ def flat_figures(judge, top_sinks, lane_sinks, period):
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lane-database", required=True, help="the lane's .odb or .def after clock tree synthesis")
-    parser.add_argument("--top-database", help="the top's .odb or .def after clock tree synthesis")
+    parser.add_argument("--lane-database", required=True, help="the lane's routed .odb or .def")
+    parser.add_argument("--lane-spef", required=True, help="parasitics extracted from the lane's database")
+    parser.add_argument("--top-database", help="the top's routed .odb or .def")
+    parser.add_argument("--top-spef", help="parasitics extracted from the top's database")
     parser.add_argument("--lane-lef", help="the lane's abstract, for the top")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
@@ -162,17 +200,22 @@ def main(arguments=None):
     os.makedirs(options.work, exist_ok=True)
     judge = Judge()
 
+    work = os.path.abspath(options.work)
     try:
-        lane_rows = run_level(options, "vpu_lane", os.path.abspath(options.lane_database),
-                              os.path.join(os.path.abspath(options.work), "vpu_lane.tsv"))
+        lane_report = os.path.join(work, "vpu_lane.tsv")
+        lane_rows = run_level(options, "vpu_lane", os.path.abspath(options.lane_database), os.path.abspath(options.lane_spef),
+                              lane_report)
+        check_annotation(judge, "vpu_lane", options.lane_spef, lane_report)
         top_rows = None
         if options.top_database:
-            if not options.lane_lef:
-                raise RuntimeError("the top needs --lane-lef")
+            if not (options.lane_lef and options.top_spef):
+                raise RuntimeError("the top needs --lane-lef and --top-spef")
             options.lane_lef = os.path.abspath(options.lane_lef)
-            top_rows = run_level(options, "vpu_top", os.path.abspath(options.top_database),
-                                 os.path.join(os.path.abspath(options.work), "vpu_top.tsv"))
-    except (RuntimeError, OSError, KeyError, ValueError) as error:
+            top_report = os.path.join(work, "vpu_top.tsv")
+            top_rows = run_level(options, "vpu_top", os.path.abspath(options.top_database), os.path.abspath(options.top_spef),
+                                 top_report)
+            check_annotation(judge, "vpu_top", options.top_spef, top_report)
+    except (RuntimeError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL clock trees: {error}")
         return 1
 

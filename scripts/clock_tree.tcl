@@ -15,7 +15,9 @@ if {[file extension $database] eq ".odb"} {
     read_def $database
 }
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+
+# extracted parasitics of the same layout
+read_spef $::env(CHECK_SPEF)
 
 # Arrivals as built, without the derates for variation.
 set_propagated_clock [all_clocks]
@@ -47,16 +49,20 @@ proc arrivals {pin} {
 
 set report [open $::env(CHECK_REPORT) w]
 puts $report "clock\tperiod\tkind\tpin\tmaster\tnet\trise\tfall"
+set leaf_nets {}
 foreach clock [all_clocks] {
     set name [get_full_name $clock]
     set period [get_property $clock period]
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    # Lockup latches sit where two trees meet and are timed in shift alone, so only
+    # edge-triggered registers count.
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         # SRAMs and the lanes have timing checks on their clock pins, so the
         # timer counts them among the registers; they are listed below.
         if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
         set cell [get_full_name [get_cells -of_objects $pin]]
         set kind [expr {[dict exists $north_registers $cell] ? "port" : "register"}]
         set net [get_full_name [get_nets -of_objects $pin]]
+        dict set leaf_nets $net 1
         set master [get_property [get_cells -of_objects $pin] ref_name]
         puts $report "$name\t$period\t$kind\t[get_full_name $pin]\t$master\t$net\t[arrivals $pin]"
     }
@@ -78,8 +84,32 @@ foreach inst [[ord::get_db_block] getInsts] {
         set period [expr {[llength $clocks] ? [get_property [lindex $clocks 0] period] : 0}]
         set kind [expr {[string match fake* [[$inst getMaster] getName]] ? "memory" : "block"}]
         set master [[$inst getMaster] getName]
+        dict set leaf_nets [[$iterm getNet] getName] 1
         puts $report "$clock_name\t$period\t$kind\t[get_full_name $pin]\t$master\t[[$iterm getNet] getName]\t[arrivals $pin]"
     }
 }
 close $report
+
+# Every net of the trees, from the leaves back to the clock ports, for the
+# parasitics' coverage.
+set tree_nets {}
+set todo [dict keys $leaf_nets]
+while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $tree_nets $net]} {
+        continue
+    }
+    dict set tree_nets $net 1
+    foreach driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {[llength [get_property $input clocks]]} {
+                lappend todo [get_full_name [get_nets -of_objects $input]]
+            }
+        }
+    }
+}
+set channel [open $::env(CHECK_NETS) w]
+puts $channel [join [dict keys $tree_nets] \n]
+close $channel
 puts "clock arrivals written to $::env(CHECK_REPORT)"

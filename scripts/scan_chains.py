@@ -274,6 +274,7 @@ class Tracer:
         elements = []
         inversions = 0
         latched = False
+        latch = None
         visited = set()
         previous = None
         while True:
@@ -285,24 +286,27 @@ class Tracer:
             kind, name, output, extra = found[0]
             inversions += extra
             if kind == "port":
-                return {"elements": elements, "out": name, "inversions": inversions}
+                return {"elements": elements, "out": name, "inversions": inversions, "out_latch": latch}
             if name in visited:
                 raise TraceError(f"the chain from {port} loops at {name}")
             visited.add(name)
             if kind == "latch":
                 latched = True
+                latch = name
                 net = self.driven_net(name, output)
                 previous = name
                 continue
             if kind == "partition":
                 elements.append({"kind": "partition", "element": name, "pin": output, "x": 0.0, "y": 0.0,
-                                 "hop": 0.0, "master": self.netlist.master(name), "inversions": inversions})
+                                 "hop": 0.0, "master": self.netlist.master(name), "inversions": inversions,
+                                 "latch": latch})
                 lane_out = output.replace("scan_in", "scan_out")
                 net = self.driven_net(name, lane_out)
                 if net is None:
                     raise TraceError(f"{name} drives nothing from {lane_out}")
                 previous = name
                 latched = False
+                latch = None
                 continue
             x, y = self.center(name)
             last = next((element for element in reversed(elements) if element["kind"] != "partition"), None)
@@ -315,8 +319,9 @@ class Tracer:
             else:
                 row_kind = "flop"
             elements.append({"kind": row_kind, "element": name, "x": x, "y": y, "hop": hop,
-                             "master": self.netlist.master(name), "inversions": inversions})
+                             "master": self.netlist.master(name), "inversions": inversions, "latch": latch})
             latched = False
+            latch = None
             net = self.driven_net(name, output)
             if net is None:
                 raise TraceError(f"{name} drives nothing from {output}")
@@ -331,12 +336,16 @@ def scan_ports(netlist):
     return ports
 
 
-def trace(def_path, lefs):
+def open_tracer(def_path, lefs):
     sizes = check_floorplan.read_lefs(lefs)
     directions = read_pin_directions(lefs)
     functions = read_functions([os.path.join(check_floorplan.PLATFORM, "lib", "NLDM", name) for name in LOGIC_LIBRARIES])
-    netlist = Netlist(def_path)
-    tracer = Tracer(netlist, directions, sizes, functions)
+    return Tracer(Netlist(def_path), directions, sizes, functions)
+
+
+def trace(def_path, lefs, tracer=None):
+    tracer = tracer or open_tracer(def_path, lefs)
+    netlist = tracer.netlist
     chains = {}
     for port in scan_ports(netlist):
         chains[check_floorplan.bit_index(port)] = tracer.chain(port)

@@ -14,6 +14,7 @@ TOP_FINAL = $(TOP_DIR)/final
 FINAL_VIEWS = LANE_CHECK_DEF=$(LANE_FINAL)/vpu_lane.def LANE_CHECK_NETLIST=$(LANE_FINAL)/vpu_lane.v \
 	TOP_CHECK_DEF=$(TOP_FINAL)/vpu_top.def TOP_CHECK_NETLIST=$(TOP_FINAL)/vpu_top.v \
 	LANE_CLOCK_DATABASE=$(LANE_FINAL)/vpu_lane.def TOP_CLOCK_DATABASE=$(TOP_FINAL)/vpu_top.def \
+	LANE_CLOCK_SPEF=$(LANE_FINAL)/vpu_lane.spef TOP_CLOCK_SPEF=$(TOP_FINAL)/vpu_top.spef \
 	LANE_LEF_VIEW=$(LANE_DIR)/views/vpu_lane.lef
 
 # in this order; one sign-off run at a time
@@ -46,8 +47,8 @@ signoff-lane:
 signoff-top:
 	$(SIGNOFF_RUN) signoff/vpu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/vpu_top
 
-# Utilization is a target at placement, so it is judged on the placed layouts;
-# the final cells' SLVT share is judged on the final netlists.
+# The starting utilization is judged at scan insertion and the placed one printed
+# beside it; the final cells' SLVT share is judged on the final netlists.
 checks-vt-placed:
 	$(SIGNOFF_MAKE) checks-vt TOP_CHECK_DEF=$(TOP_DIR)/6_detail_place.def LANE_CHECK_DEF=$(LANE_DIR)/6_detail_place.def \
 		LANE_LEF_VIEW=$(LANE_DIR)/placed_views/vpu_lane.lef

@@ -21,6 +21,11 @@ def flat_timing(options, name, top_spef=None, lane_netlist="flat_slack_lane.v", 
     return command
 
 
+def clock_tree(options, name, database, spef):
+    return ["scripts/clock_tree.py", "--lane-database", os.path.join(CASES, database), "--lane-spef", os.path.join(CASES, spef),
+            "--timer", options.timer, "--work", os.path.join(options.work, name)]
+
+
 def cases(options):
     work = options.work
     bad_lane = [os.path.join(CASES, "scan_bad_lane.def")]
@@ -37,8 +42,10 @@ def cases(options):
         ("scan shift", 1,
          ["scripts/scan_shift.py", "--level", "vpu_lane", "--netlist", os.path.join(CASES, "scan_bad_lane.v"),
           "--def"] + bad_lane + ["--chains", os.path.join(CASES, "scan_bad_lane_chains.tsv"),
+                                 "--order", os.path.join(CASES, "scan_bad_lane_order.tsv"),
                                  "--work", os.path.join(work, "scan_shift"), "--simulator", options.simulator],
-         ["chain 1: the pattern never emerges intact", "chain 4: the pattern never emerges intact",
+         ["chain 0: 2 of 3 flops do not hold what the order file puts there",
+          "chain 1: the pattern never emerges intact", "chain 4: the pattern never emerges intact",
           "chain 7: the stitch step describes 4 flops, the database holds 3", "chains from 3 to 5 flops, beyond 2%",
           "FAIL scan shift of vpu_lane"]),
         ("four-state reset check", 1,
@@ -47,16 +54,18 @@ def cases(options):
          ["XCHECK unknown res_valid", "FAIL four-state reset check of bad top"]),
         ("threshold mix and utilization", 1,
          ["scripts/vt_utilization.py", "--top-def", os.path.join(CASES, "vt_bad_top.def"), "--lane-def"] + bad_lane
+         + ["--top-start-def", os.path.join(CASES, "vt_bad_top.def"), "--lane-start-def"] + bad_lane
          + ["--lane-lef", os.path.join(CASES, "vt_bad_lane.lef")],
-         ["SLVT share 51.8%, over 32%", "4 SRAMs counted, not 36", "flat utilization 35.9%",
+         ["SLVT share 51.8%, over 32%", "4 SRAMs counted, not 36", "starting utilization 35.9%",
           "FAIL threshold mix and utilization"]),
         ("clock tree skew", 1,
-         ["scripts/clock_tree.py", "--lane-database", os.path.join(CASES, "clock_bad_lane.def"),
-          "--timer", options.timer, "--work", os.path.join(work, "clock_bad")],
+         clock_tree(options, "clock_bad", "clock_bad_lane.def", "clock_bad_lane.spef"),
          ["vpu_lane clk: skew", "FAIL clock trees of the lane"]),
+        ("clock tree with parasitics of another layout", 1,
+         clock_tree(options, "clock_other_spef", "clock_balanced_lane.def", "flat_slack_lane.spef"),
+         ["vpu_lane: 5 of 6 clock nets without parasitics", "FAIL clock trees of the lane"]),
         ("clock tree, balanced control", 0,
-         ["scripts/clock_tree.py", "--lane-database", os.path.join(CASES, "clock_balanced_lane.def"),
-          "--timer", options.timer, "--work", os.path.join(work, "clock_balanced")],
+         clock_tree(options, "clock_balanced", "clock_balanced_lane.def", "clock_balanced_lane.spef"),
          ["PASS clock trees of the lane"]),
         ("BIST through the TAP", 1,
          ["scripts/bist_tap.py", "--sources"] + rtl

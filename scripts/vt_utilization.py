@@ -12,8 +12,8 @@ import check_floorplan  # noqa: E402
 
 SLVT_LIMIT = 0.32
 UTILIZATION_TARGET = 0.63
-# The outline is sized for 63% at placement; two points either way still mean
-# that it was sized from the same content.
+# The outline is sized for 63% of the scan-inserted cells with taps, before timing
+# repair; two points either way still mean that it was sized from the same content.
 UTILIZATION_TOLERANCE = 0.02
 LANES = 4
 SRAMS = 36
@@ -81,10 +81,18 @@ def census(design, macros):
             "sram_area": sram_area, "blocks": blocks, "unknown": sorted(set(unknown))}
 
 
+def flat_content(top, lane):
+    """Standard cells (taps included) and SRAMs of the top and four lanes, in um2."""
+    return (top["cell_area"] + LANES * lane["cell_area"], top["sram_area"] + LANES * lane["sram_area"],
+            top["srams"] + LANES * lane["srams"])
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--top-def", required=True, help="the top's latest layout, for the threshold mix")
+    parser.add_argument("--lane-def", required=True, help="the lane's latest layout, for the threshold mix")
+    parser.add_argument("--top-start-def", required=True, help="the top after scan insertion, before placement")
+    parser.add_argument("--lane-start-def", required=True, help="the lane after scan insertion, before placement")
     parser.add_argument("--lane-lef", required=True)
     options = parser.parse_args(arguments)
 
@@ -92,21 +100,25 @@ def main(arguments=None):
     try:
         macros = check_floorplan.read_lefs([os.path.join(check_floorplan.PLATFORM, path)
                                             for path in check_floorplan.PLATFORM_LEFS] + [options.lane_lef])
-        top_design = check_floorplan.read_def(options.top_def)
-        lane_design = check_floorplan.read_def(options.lane_def)
-        top = census(top_design, macros)
-        lane = census(lane_design, macros)
-        row_height = macros["TAPCELL_ASAP7_75t_R"].height
-        core, (width, height) = core_area(options.top_def, top_design, row_height)
+        levels = {}
+        for key, path in (("top", options.top_def), ("lane", options.lane_def),
+                          ("top_start", options.top_start_def), ("lane_start", options.lane_start_def)):
+            design = check_floorplan.read_def(path)
+            levels[key] = census(design, macros)
+            if key == "top_start":
+                row_height = macros["TAPCELL_ASAP7_75t_R"].height
+                core, (width, height) = core_area(path, design, row_height)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL threshold mix and utilization: cannot read the levels: {error}")
         return 1
-    for level, result in (("vpu_top", top), ("vpu_lane", lane)):
+    top, lane = levels["top"], levels["lane"]
+    for key, result in levels.items():
         if result["unknown"]:
-            failures.append(f"{level} has cells of no known size: {result['unknown'][:4]}")
-    lane_count = top["blocks"].get("vpu_lane", 0)
-    if lane_count != LANES:
-        failures.append(f"the top holds {lane_count} lanes, not {LANES}")
+            failures.append(f"{key.replace('_start', ' at scan insertion')} has cells of no known size: {result['unknown'][:4]}")
+    for key in ("top", "top_start"):
+        lane_count = levels[key]["blocks"].get("vpu_lane", 0)
+        if lane_count != LANES:
+            failures.append(f"the top holds {lane_count} lanes, not {LANES}")
 
     # threshold flavours, each lane counted four times
     flavours = Counter()
@@ -131,25 +143,29 @@ def main(arguments=None):
     else:
         print(f"pass: SLVT share {share:.1%}, at most {SLVT_LIMIT:.0%}")
 
-    # flat utilization at placement
-    srams = top["srams"] + LANES * lane["srams"]
+    # starting utilization, from the content that sized the outline
+    cells, sram_area, srams = flat_content(levels["top_start"], levels["lane_start"])
     if srams != SRAMS:
         failures.append(f"{srams} SRAMs counted, not {SRAMS}")
-    content = top["cell_area"] + top["sram_area"] + LANES * (lane["cell_area"] + lane["sram_area"])
-    utilization = content / core
-    print(f"core {width:.2f} x {height:.2f} um = {core:.0f} um2; standard cells {top['cell_area'] + LANES * lane['cell_area']:.0f} um2 "
-          f"(taps included), SRAMs {top['sram_area'] + LANES * lane['sram_area']:.0f} um2")
+    utilization = (cells + sram_area) / core
+    print(f"core {width:.2f} x {height:.2f} um = {core:.0f} um2; at scan insertion standard cells {cells:.0f} um2 "
+          f"(taps included), SRAMs {sram_area:.0f} um2")
     if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-        failures.append(f"flat utilization {utilization:.1%}, target {UTILIZATION_TARGET:.0%} "
+        failures.append(f"starting utilization {utilization:.1%}, target {UTILIZATION_TARGET:.0%} "
                         f"within {UTILIZATION_TOLERANCE * 100:.0f} points")
     else:
-        print(f"pass: flat utilization {utilization:.1%}, target {UTILIZATION_TARGET:.0%}")
+        print(f"pass: starting utilization {utilization:.1%}, target {UTILIZATION_TARGET:.0%}")
+
+    # The same content in the latest layouts has grown by the tree and timing repair.
+    cells, sram_area, _ = flat_content(top, lane)
+    print(f"information: utilization {(cells + sram_area) / core:.1%} with standard cells of {cells:.0f} um2 "
+          f"in {options.top_def} and {options.lane_def}, not judged")
 
     for failure in failures:
         print(f"FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
     print(f"{verdict} threshold mix and utilization: SLVT {share:.1%} (limit {SLVT_LIMIT:.0%}), "
-          f"utilization {utilization:.1%} (target {UTILIZATION_TARGET:.0%})")
+          f"starting utilization {utilization:.1%} (target {UTILIZATION_TARGET:.0%})")
     return 1 if failures else 0
 
 

@@ -10,10 +10,17 @@ module vpu_top_scan_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] stimulus [MAX_CYCLES];
+  logic snapshot [MAX_CYCLES + 1];
   string stimulus_file;
   string response_file;
+  string snapshot_file;
+  string cells_file;
   int cycles;
   int response;
+  int cells;
+
+  // every scan flop's output, from the order that scan_shift.py was given
+  vpu_scan_cells u_cells ();
 
   // functional clocks stopped, every reset pin released
   vpu_top u_top (
@@ -64,23 +71,38 @@ module vpu_top_scan_tb;
     .scan_out         (scan_out)
   );
 
+  task automatic read_cells(input int t);
+    if (snapshot[t]) begin
+      $fdisplay(cells, "snapshot %0d", t);
+      u_cells.dump(cells);
+    end
+  endtask
+
   // The response of a cycle is sampled just ahead of its rising edge, so a chain
-  // of N flops returns the stimulus of cycle t in the response of cycle t + N.
+  // of N flops returns the stimulus of cycle t in the response of cycle t + N. The
+  // flops are read at the same point, after t rising edges and the falling edge.
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("response=%s", response_file)
+        || !$value$plusargs("snapshots=%s", snapshot_file) || !$value$plusargs("cells=%s", cells_file)
         || !$value$plusargs("cycles=%d", cycles) || cycles > MAX_CYCLES) begin
-      $fatal(1, "needs +stimulus=FILE +response=FILE +cycles=N (at most %0d)", MAX_CYCLES);
+      $fatal(1, "needs +stimulus=FILE +response=FILE +snapshots=FILE +cells=FILE +cycles=N (at most %0d)", MAX_CYCLES);
     end
     $readmemb(stimulus_file, stimulus, 0, cycles - 1);
+    $readmemb(snapshot_file, snapshot, 0, cycles);
     response = $fopen(response_file, "w");
+    cells = $fopen(cells_file, "w");
     for (int t = 0; t < cycles; t++) begin
       scan_in = stimulus[t];
       #4;
+      read_cells(t);
       $fdisplay(response, "%b", scan_out);
       #1 scan_clk = 1'b1;
       #5 scan_clk = 1'b0;
     end
+    #4;
+    read_cells(cycles);
     $fclose(response);
+    $fclose(cells);
     $display("scan shift of %0d cycles done", cycles);
     $finish;
   end
