@@ -1,0 +1,377 @@
+Kilim-VPU integration
+=====================
+
+Kilim-VPU goes into the core as one hard block of 489.132 x 195.75 um (95,748 um2),
+2.5:1 with its long side north, in the slot beside the L2. Its four lanes stand in a row
+along the south. A band 71.01 um tall along the north holds the port registers, the
+sequencer, the context engine with its four staging buffers and the load/store unit.
+Every wide interface enters on the north edge in the core's order, and the configuration
+ring, the TAP and the scan ports are on the south edge. What the ports do is specified in
+Kilim-VPU interface. This document gives what the core's floorplan, clock tree, power
+network and timing must know about the block.
+
+The block is not signed off. The open items are listed at the end, and every measured
+figure names the run in ``runs/`` that gave it (R11 is the lane's sign-off, R12 the top's,
+R14 the latest top layout).
+
+Pins
+----
+
+Every signal pin is an M5 shape of 0.024 x 0.216 um on the outline, centred on an M5
+track (a 48 nm grid offset by 12 nm). The east and west edges carry no pins. The supply
+pins are the ends of the M9 straps on the north and south edges (see Power).
+
+North edge
+~~~~~~~~~~
+
+The 919 north pins are spread evenly between x = 2.0 um and 487.1 um, one every 0.528 um.
+Ports follow the core's order below, west to east, and each bus is in ascending bit
+order with bit 0 westmost. The x columns give the centres of a port's first and last
+pin in the final layout.
+
+======================  ===  ====  ========  ========
+Port                    Dir  Bits  x west    x east
+======================  ===  ====  ========  ========
+``op_valid``            in   1     2.268
+``op_ready``            out  1     2.796
+``op_data``             in   128   3.324     70.380
+``ctx_valid``           in   1     70.908
+``ctx_ready``           out  1     71.436
+``ctx_save_base``       in   40    71.964    92.556
+``ctx_restore_base``    in   40    93.084    113.628
+``ctx_fresh``           in   1     114.156
+``ctx_spill_busy``      out  1     114.684
+``ctx_spill_done``      out  1     115.212
+``res_valid``           out  1     115.740
+``res_ready``           in   1     116.268
+``res_data``            out  64    116.796   150.060
+``res_status``          out  6     150.588   153.228
+``clk``                 in   1     153.756
+``rst_n``               in   1     154.284
+``l2_ld_req_valid``     out  1     154.812
+``l2_ld_req_ready``     in   1     155.340
+``l2_ld_req_addr``      out  40    155.868   176.460
+``l2_ld_rsp_valid``     in   1     176.988
+``l2_ld_rsp_ready``     out  1     177.516
+``l2_ld_rsp_data``      in   256   178.044   312.684
+``l2_st_req_valid``     out  1     313.212
+``l2_st_req_ready``     in   1     313.740
+``l2_st_req_addr``      out  40    314.268   334.812
+``l2_st_data``          out  256   335.340   469.980
+``l2_st_mask``          out  32    470.508   486.876
+======================  ===  ====  ========  ========
+
+South edge
+~~~~~~~~~~
+
+Each chain's two pins lie under the middle of the lane that the chain enters, 20 pins a
+lane, alternating ``scan_in[c]`` and ``scan_out[c]``. The ring, TAP and test pins share
+the rest of the edge in the order below, which splits the two ring buses into runs
+between the scan groups.
+
+=================================  ====  ====  ========  ========
+Pins                               Dir   Bits  x west    x east
+=================================  ====  ====  ========  ========
+``ring_clk``                       in    1     3.852
+``ring_rst_n``                     in    1     7.548
+``ring_in_valid``                  in    1     11.244
+``ring_in_ready``                  out   1     14.940
+``ring_in_data[8:0]``              in    9     18.636    48.252
+``scan_*`` of chains 0 to 9        both  20    51.612    70.620
+``ring_in_data[36:9]``             in    28    73.884    170.604
+``scan_*`` of chains 10 to 19      both  20    173.868   192.876
+``ring_in_data[47:37]``            in    11    196.140   231.948
+``ring_out_valid``                 out   1     235.548
+``ring_out_ready``                 in    1     239.148
+``ring_out_data[14:0]``            out   15    242.700   292.860
+``scan_*`` of chains 20 to 29      both  20    296.124   315.132
+``ring_out_data[42:15]``           out   28    318.396   415.116
+``scan_*`` of chains 30 to 39      both  20    418.380   437.388
+``ring_out_data[47:43]``           out   5     440.748   455.580
+``tck``                            in    1     459.276
+``tms``                            in    1     463.020
+``tdi``                            in    1     466.716
+``tdo``                            out   1     470.412
+``trst_n``                         in    1     474.156
+``scan_clk``                       in    1     477.852
+``test_mode``                      in    1     481.548
+``scan_en``                        in    1     485.292
+=================================  ====  ====  ========  ========
+
+Clocks
+------
+
+==============  ==========  ===============================================  ==============================
+Clock           Period      Domain                                           Tree at SS (FF), final layout
+==============  ==========  ===============================================  ==============================
+``clk``         0.9009 ns   everything but the ring node and the TAP,        port registers 375.6 ps
+                            lanes included                                   (233.6 ps), all registers
+                                                                             365.0 to 392.1 ps
+``ring_clk``    10 ns       ring node and the ring copy of ``CONFIG``        own tree, not balanced to clk
+``tck``         20 ns       TAP controller and its data registers            own tree, not balanced to clk
+``scan_clk``    10 ns       every flop in scan shift and capture             through the three clock muxes
+==============  ==========  ===============================================  ==============================
+
+The three functional clocks are asynchronous to each other and meet only at
+synchronizers and handshakes inside the block. The port budgets below count from the
+mean clock arrival at the north port registers, not from the ``clk`` pin. The core's
+tree should therefore treat ``clk`` as a sink with an insertion delay of 375.6 ps at SS
+and 233.6 ps at FF, so that the core's flops on these channels are clocked together
+with our port registers. Inside the block the lanes' clock pins are reached early (217.0
+ps mean at SS), so that the lanes' registers, behind the lane's own tree of 180.8 ps,
+come out 19.7 ps after the top's (R14).
+
+With ``test_mode`` = 1 a clock mux at the root of each domain selects ``scan_clk``, so
+every flop, the lanes' included, runs on ``scan_clk``, and the reset synchronizers are
+bypassed so that the reset pins drive the flops directly. ``scan_en`` = 1 shifts the 40
+chains. In functional operation both pins must be held low, and the sign-off's
+functional modes take them as constants.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in
+its own domain. The core domain leaves reset one cycle after its synchronizer, because
+the top's logic and each lane have one more reset flop placed next to them. While a
+domain is in reset its ports accept nothing and its valid and ready outputs are low, and
+the first transfer may come in the first cycle after release. The full rules are in
+Kilim-VPU interface, section Resets. For integration, a reset of one domain alone does
+this:
+
+===============  ====  ==========================================================================
+Reset            Edge  Effect of this reset alone
+===============  ====  ==========================================================================
+``rst_n``        N     Clears the operations in flight, vtype, vl, the register tags, the core
+                       copy of ``CONFIG`` and the counters, and leaves every group restored and
+                       dirty, so the first switch after it spills all eight groups. The L2 must
+                       reset this unit's port with the same reset and drop every load response
+                       still owed, because the load channel has no tag. A ring request in
+                       progress is answered with the error bit.
+``ring_rst_n``   S     Clears the ring node and the ring copy of ``CONFIG`` and drops any message
+                       in the node. ``ring_in_ready`` is low during the reset. The core domain,
+                       its copy of ``CONFIG`` included, runs on unchanged.
+``trst_n``       S     Puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST run in
+                       progress completes on its own within 2,600 ``clk`` cycles.
+===============  ====  ==========================================================================
+
+Inside the block the path from each reset pin to its synchronizer is bounded, counted
+from the pin, to 900.9 ps for ``rst_n``, 4,900.9 ps for ``ring_rst_n`` and 8,900.9 ps
+for ``trst_n``. The release has no hold relation to the clock.
+
+Port budgets
+------------
+
+The block assumes the following budgets. An input delay is the time the core's logic and
+wires take after the clock edge at our port registers, and an output delay is the time
+the core needs before the next edge. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output sees 10 fF.
+
+=========================================  ====  ============  =========  ==========
+Ports                                      Edge  Clock         Input      Output
+=========================================  ====  ============  =========  ==========
+``op_*``, ``ctx_*``, ``res_*``             N     ``clk``       360 ps     360 ps
+``l2_*``                                   N     ``clk``       450 ps     450 ps
+``ring_*``                                 S     ``ring_clk``  4 ns       4 ns
+``tms``, ``tdi``, ``trst_n``, ``tdo``      S     ``tck``       8 ns       8 ns
+``scan_*``, ``test_mode``, functional      S     ``clk``       360.4 ps   360.4 ps
+every port in shift and capture            N, S  ``scan_clk``  4 ns       4 ns
+=========================================  ====  ============  =========  ==========
+
+Hold is checked with a minimum delay of 0 on every port. ``tdo`` leaves a falling-edge
+flop, so the next device on the chain takes it on the rising edge of ``tck``. Every
+output of the block leaves a flop. Every north input is captured by a flop next to its
+pin, but several pass through logic first, as the next section shows.
+
+Inputs with logic before their first register
+---------------------------------------------
+
+A port whose outputs leave flops must know within the cycle whether its transfer took
+place, so the three north ready inputs (``res_ready``, ``l2_ld_req_ready`` and
+``l2_st_req_ready``) select the next state of their channel's registers, and so do the
+valid inputs ``op_valid``, ``ctx_valid`` and ``l2_ld_rsp_valid``. A second register
+stage would change what ready means at the pins. The L2 request ports compute the next
+state for each outcome from their own registers, so there the pin only selects. The
+table counts the cells from each pin to its first register in the synthesized netlist.
+
+=========================  ======  =========  ==================================================
+Input                      Levels  Registers  What it drives
+=========================  ======  =========  ==================================================
+``res_ready``              6       356        the result register's next state, the bypass and
+                                              the pop of the result queue
+``l2_ld_req_ready``        4       95         the load request port's entry and skid, and the
+                                              store port's count of older loads
+``l2_st_req_ready``        6       671        the enables of the store request port's 328-bit
+                                              entry and skid, and the load port's count
+``op_valid``               7       11         the beat count and slot state of the operation
+                                              input
+``ctx_valid``              7       276        the switch handshake and the hold that stops
+                                              ``op_ready`` and the sequencer
+``l2_ld_rsp_valid``        3       2          the response ready of the next cycle
+``op_data``                5       547        bit 1 (a second beat follows) and the beat
+                                              multiplexer in front of the input slots
+``ctx_fresh``              3       91         the choice of header at a switch
+=========================  ======  =========  ==================================================
+
+``ctx_save_base`` and ``ctx_restore_base`` pass only the load-enable multiplexer of their
+flops, because the kit's flops have no enable, and ``l2_ld_rsp_data`` enters its flops
+directly. The five worst core-clock setup paths of the top start at these pins (R12,
+functional modes at SS): ``ctx_valid`` into the context engine at +34.0 ps,
+``l2_st_req_ready`` at +36.9 ps and ``l2_ld_req_ready`` at +38.0 ps. An input that
+arrives more than about 34 ps after its budget will therefore fail. On the south edge
+``ring_in_valid``, ``ring_out_ready`` and ``tms`` also pass a few cells, within budgets
+of 4 and 8 ns.
+
+Power
+-----
+
+Bumps
+~~~~~
+
+The block takes its supply from 40 bumps on a 50 um checkerboard over its whole area,
+VDD and VSS alternating along each row and from row to row, with the south-west bump
+VDD. Each bump lands on an M9 strap of its own net. The drop analysis holds every bump
+at its ideal voltage, so the core's bump map must place a bump of the named net at
+each point below, and the drop of the package and of the network ahead of the bumps is
+outside the block's figures.
+
+============  ======================================  ======================================
+Row y (um)    VDD bumps, x (um)                       VSS bumps, x (um)
+============  ======================================  ======================================
+24.2, 124.2   29.2, 129.2, 229.2, 329.2, 429.2        69.2, 169.2, 269.2, 369.2, 469.2
+74.2, 174.2   79.2, 179.2, 279.2, 379.2, 479.2        19.2, 119.2, 219.2, 319.2, 419.2
+============  ======================================  ======================================
+
+Grid
+~~~~
+
+The top's grid as the flow builds it today:
+
+=======  ==================================================  ====================================
+Layer    Straps                                              Use
+=======  ==================================================  ====================================
+M1, M2   0.018 um rails on every row (0.27 um)               standard-cell rails
+M5       0.12 um, a VDD and VSS pair every 5.4 um            the band's cells, and every 2.7 um
+                                                             over the staging buffers
+M6       0.288 um pairs every 10.8 um                        the band's cells
+M7       0.544 um, one VDD and one VSS every 10.8 um, over   the band, and the lanes' own M6
+         the whole die                                       straps, which are their supply pins
+M8       2 um, east to west, VDD and VSS alternating         spreads the bump current onto M7
+         every 5 um
+M9       2 um, north to south, each net one strap on its     from the bumps
+         bump column and one 5 um further out, every 25 um
+=======  ==================================================  ====================================
+
+.. The M7 row above and the figures of the top's drop and of the busiest bumps
+   below describe the grid of R14. The grid over the lanes is being changed to close
+   vpu_top:ir. Replace them with the new straps and the run that measures them.
+
+M8 and M9 carry supply only and run to the outline on every side, where the M9 straps
+end as the block's VDD and VSS pins. Inside a lane the grid is the lane's own, with
+rails on M1 and M2, M5 pairs every 2.7 um and M6 straps every 5.4 um. The grid over the lanes is
+being changed to close the top's drop, so the M7 straps there, the top's drop and the
+share of the busiest bumps will change. The bump pattern, M8, M9 and the total current
+will not.
+
+Current and drop
+~~~~~~~~~~~~~~~~
+
+On the workload run the whole block draws 432 mW at TT (R12), of which each lane counts
+the 95.6 mW of its own run (R11) and each staging buffer 3 mW. At 0.7 V, the supply of
+the drop analysis, that is 617 mA a rail, 30.9 mA a bump on average, and 771 mA and
+38.6 mA a bump at 1.25 times that power. The bumps over the lanes carry more than those
+over the band. In the grid of R14 the busiest VDD bump (429.2, 24.2) carried 47.5 mA
+and the busiest VSS bump (419.2, 74.2) 45.1 mA at the workload's power, or 59.4 mA and
+56.4 mA at 1.25 times.
+
+The limit of 3% per rail at 1.25 times the workload's power is 2.4% at the workload's
+power, and since the drops of the two levels add, the block shares it out:
+
+============  ======================  ==============  =========================================  ======
+Level         At workload power       At 1.25 times   Measured at workload power                 Run
+============  ======================  ==============  =========================================  ======
+lane          0.6% (4.2 mV)           0.75%           0.219% VDD, 0.243% VSS                     R11
+top           1.8% (12.6 mV)          2.25%           6.07% VDD (42.5 mV), 4.56% VSS, open       R14
+block         2.4% (16.8 mV)          3.0%
+============  ======================  ==============  =========================================  ======
+
+The lane's drop is measured from its own M6 straps held ideal, and the top's from the
+bumps to the lanes' straps and the band's cells. The worst top drop lies in the middle of
+the lanes (u_lane0 at (61.1, 63.8) um for VDD), where the current comes down through the
+0.544 um M7 straps onto the lanes' M6.
+
+Routing layers and keep-outs
+----------------------------
+
+===========  ==================================================================
+Layers       Use inside the block
+===========  ==================================================================
+M1 to M6     signals and supply inside each lane, and in the band
+M7           the top's signals, over the lanes included (51,015 um in R14), and
+             the supply straps onto the lanes
+M8, M9       supply only, over the whole outline (no signal wire in R14)
+===========  ==================================================================
+
+The block's signals stay on M7 and below, and M8 and M9 hold only its supply mesh,
+which covers the whole outline. Inside the block the lanes and the staging buffers have
+a halo of 1.35 um without rows, and the floorplan check holds every cell 1.3 um away
+from them. The channels between the lanes (5.4 um) and the gaps beside the outer lanes
+(2.69 um west, 2.82 um east) hold no rows, so only the top's M7 crosses them. The strip of rows under
+the lanes (2.7 um) takes only the buffers of the south pins and the lockup latches in
+front of the lanes' scan inputs.
+
+Views
+-----
+
+The final layout gives the merged GDS (lanes included), the DEF, the netlist, the SPEF
+and the SDC of the top, and the lane's abstract and timing views at SS, TT and FF. The
+top's own abstract and timing model are not built by the flow yet. The scan chains are
+40 chains of 1,345 to 1,346 flops (R14), chain c made of its top segment followed by
+lane c div 10's chain c mod 10.
+
+Open items and deviations
+-------------------------
+
+Each open item stands in ``signoff/pending`` under the key given.
+
+===========================  =====================================================================
+Item                         Figure, and what it means for integration
+===========================  =====================================================================
+``vpu_top:slack``,           Shift and capture fail hold to -286 ps at SS (R12) and -340 ps in flat
+``flat_timing``              timing (R14). ``scan_clk`` reaches the core clock mux as a data net,
+                             and the TAP and ring trees are about 250 ps shorter than the core's.
+                             Scan at 100 MHz is not timed clean until the test-mode trees are
+                             built. The functional modes pass at SS, TT and FF.
+``vpu_top:clocks``           Port skew in shift and capture is 0.887 ns at SS against 0.5 ns
+                             (R12), from the same trees. Every functional clock passes.
+``vpu_top:ir``               The top's drop is 6.07% against 1.8% (R14). The grid over the lanes
+                             is being changed.
+``vpu_top:drc``              180 markers of rule M4.W.3 inside the lanes (R12), from the two-cut
+                             M4-M5 vias of the lane grid onto the banks' supply bars. The fix is
+                             one cut row there and on the staging buffers' bars.
+``vpu_lane:mutants``,        The lane's mutants check catches 24 of 30 against a bar of 26 (R11),
+``vpu_top:levels``           which leaves both levels open. It has no effect on the layout.
+``clock_tree``               The top's registers spread over 59.6 ps in the project's own
+                             estimate against its own limit of 45 ps. The extracted tree gives
+                             27.1 ps (R14).
+``flat_utilization``         65.4% at placement against the 63% that sized the outline (R12).
+                             The outline itself is as planned.
+``review-s1-overlap``        An operation whose destination overlaps a source held at another
+                             element width, with kept elements, is reported as illegal, where
+                             RVV 1.0 allows it.
+===========================  =====================================================================
+
+Two sizes differ from the plan. Four element slices made a lane of 96,000 cells (R01),
+so each lane has two, and the unit issues at most 8 FP32 FMAs a cycle instead of 16.
+The block holds 346,661 cells after placement and repair (lanes 66,579 each, top
+80,345, R14) against about 310,000 planned.
+
+Estimates
+---------
+
+Neither SRAM has a timing view beyond typical, so every path into or out of a bank or a
+staging buffer is timed with a 10% derate and is an estimate. The SRAMs draw only the
+power given for them (2.5 mW a bank, 3 mW a staging buffer), so the 432 mW, the current
+per bump and both drops are estimates. The top's timing, power and drop see each lane
+through its abstract and timing views, and the flat timing across the hierarchy (R14) is
+the one timing figure that does not. The sizes of both SRAMs, and with them the outline,
+come from the kit's stand-in memories, which exist only as abstracts.
