@@ -131,15 +131,20 @@ Second review
        undisturbed, vl = 300. Reshuffling the destination first would destroy the
        source layout.
      - serious
-     - Not built. Such an operation is reported illegal: every compare whose
-       destination overlaps a source held at a data width (a mask destination always
-       keeps its tail, which would be left in the old layout under the new tag), and
-       every widening overlap with kept elements. In-order execution alone would be
-       safe for the data (a lane writes its mask word m only after reading its source
-       elements up to 64m + 63), but not for the tail. Open against RVV 1.0, and listed
-       as pending.
-     - integer (both cases and nine more overlaps return the illegal status, checked
-       against the reference model)
+     - A register in the destination group and in a source group of another width is not
+       reshuffled first. If the steps read it before they write it, it is reshuffled just
+       before the first step that writes it. The one
+       register that a step both reads and writes gets a merge around that step: a
+       merge-out exports it through the load/store unit's permutation, and a merge-in
+       writes the old values back at the inactive elements only. The step writes a word
+       only after the merge-out has exported it, and the merge-in writes a word only after
+       the step has passed it or finished. Overlaps that RVV reserves stay illegal at any
+       vl, and so do widening multiply-adds and ``.wv`` forms that would need one register
+       in two layouts within one step.
+     - integer (compares, BF16 narrowings and widenings into their own sources, masked
+       and unmasked, at fractional LMUL and LMUL 1 to 8, with vstart and vl = 0, and the
+       overlaps that stay illegal, all checked against the reference model, with a switch
+       after each part that saves the tags and the registers)
    * - S2
      - A reshuffle of a clean group changes the tag and the layout in the registers but
        not the saved image, so the next header disagrees with the saved data.
@@ -170,3 +175,79 @@ Second review
      - Macros use R0, R180, MX or MY only. The north band is sized from the 46.8 um
        buffer height plus halos, with the pin channels to the east or west.
      - floorplan run and the floorplan check (macro orientation); sign-off DRC of the top
+
+Review of the overlap sequence
+------------------------------
+
+The sequence that fixed S1 (specification, section Tags, reshuffles and overlapping
+operands) was reviewed before its RTL was written, by a reader who had no part in it and
+was given the requirements, the plan, the specification and the interface only. The
+reader worked the compare into its own source, a narrowing into the lowest part of its
+source, widenings at LMUL 1, 2 and 4, a context switch between the steps of each, vl = 0,
+vstart > 0 and a reserved overlap through the documents word by word. The findings and
+their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A destination register with no element below vl still got its step, reshuffle or
+       merge: ``vwadd.vv v4, v5, v6`` at e16, m1, tail undisturbed, vl = 200 rewrote v5
+       in e32 layout under its old e16 tag, so a later ``vse16.v v5`` stored the wrong
+       bytes and the saved header disagreed with the saved image.
+     - serious
+     - Only registers holding an element below vl take part. The others keep their bytes
+       and tag. The examples were corrected.
+     - integer (overlap cases at short vl, with a switch to a fresh context that checks
+       the header tags and the saved registers)
+   * - V2
+     - Read literally, the step waited for the merge-out to export all 32 words of the
+       shared register, more than the queues hold, and the unit hung.
+     - lesser
+     - The condition is per word: a step that writes word w issues once the merge-out has
+       passed w.
+     - integer (masked widening at full vl)
+   * - V3
+     - Nothing kept a merge-out behind an older held reshuffle, so returning words of v11
+       could be written into v10 (``vwadd.vv v8, v10, v12`` at e16, m2, masked).
+     - lesser
+     - The lane dispatches in micro-operation order, and the export reader and import
+       writer each take their micro-operations in that order.
+     - integer (m2 and m4 widening)
+   * - V4
+     - A shared register was on the reshuffle-first list and had two candidate tags
+       (``vmseq.vv v8, v8, v9`` with v8 tagged e16).
+     - lesser
+     - Shared registers are left off that list, and the destination tag takes precedence.
+     - integer (compare into a source held at another width)
+   * - V5
+     - A switch request between the two beats of one operation deadlocked.
+     - lesser
+     - An operation belongs to the context of its first beat, and its second beat is
+       taken while a switch is pending.
+     - context
+   * - V6
+     - A reserved overlap at vl = 0 did nothing where an unsupported encoding is illegal.
+     - lesser
+     - Reserved overlap shapes are checked on the encoding and vtype alone, at any vl.
+     - integer (vl = 0 case)
+   * - V7
+     - The interface's widening row left out the ``.vx`` forms.
+     - lesser
+     - ``.vx`` added.
+     - interface
+   * - V8
+     - "vl below VLMAX" was wrong at fractional LMUL, where the part past VLMAX is kept.
+     - lesser
+     - The interface lists what a destination register keeps.
+     - interface
+
+The reader found the step tables, the word order inside each step, the compare at vl = 256
+and vl = 10, the vl = 300 widening, freedom from deadlock under the per-word rule, and the
+agreement of saved tags and data across a switch sound.

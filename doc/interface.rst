@@ -139,14 +139,46 @@ sets ``vill``. Agnostic tails and masked-off elements are always left undisturbe
 Every other OP-V, LOAD-FP or STORE-FP encoding (divide, square root, reductions, slides,
 gathers, indexed and segment accesses, SEW 64) is an illegal operation.
 
-An operation whose destination register group overlaps a source group held in another
-element width, while some destination element must keep its old value, is also
-reported as illegal. A mask destination always keeps its tail, so this covers every
-compare whose destination overlaps one of its sources at a data width (for example
-``vmseq.vv v8, v8, v9`` at e32), and the widening forms that RVV 1.0 allows to overlap
-with a kept tail, such as ``vwadd.vv v4, v5, v6`` at e16 with tail undisturbed and vl
-below VLMAX. RVV 1.0 allows these operations, so the restriction is a known deviation.
-An operation that reads one register at two element widths is illegal too.
+Overlapping register groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A destination group may overlap a source group of the same element width in any way.
+Where the widths differ, the unit follows the overlap rule of RVV 1.0 (The RISC-V "V"
+Vector Extension 1.0, section Vector Operands) and executes the three shapes that it
+allows, masked or not, at every LMUL the operation supports:
+
+=======================================  ========================================  ===================================
+Shape                                    Operations                                Example
+=======================================  ========================================  ===================================
+mask destination in the lowest register  integer and FP compares                   ``vmseq.vv v8, v8, v9`` at e32, m1
+of a source group
+narrow destination in the lowest part    ``vfncvtbf16.f.f.w``                      ``vfncvtbf16.f.f.w v8, v8`` at e16,
+of its source group                                                                m2 (source v8 to v11)
+narrow source group (EMUL of 1 or more)  ``vwadd(u)`` and ``vwsub(u)`` (``.vv``,   ``vwadd.vv v4, v5, v6`` at e16, m1
+in the highest part of a wide            ``.vx``, and the narrow vs1 of ``.wv``),
+destination group                        ``vwmul(u,su)``, ``vfwcvtbf16.f.f.v``
+=======================================  ========================================  ===================================
+
+The result is that of RVV: every source element is read as it was before the operation,
+and tail, prestart and masked-off destination elements keep their old values, as they
+do everywhere else. The tail of a mask destination (bits vl to 8191) keeps its old bits
+too, which RVV allows.
+
+The operation returns the illegal status (``res_data`` = 0, ``res_status[5]`` = 1) and
+changes no register and no tag in these cases:
+
+* Any other overlap of a destination group with a source group of another width,
+  whatever vl and vstart are. RVV reserves these, for example a widening overlap at
+  fractional LMUL, or ``vfncvtbf16.f.f.w v9, v8`` at e16, m1.
+* An operation that reads one register at two element widths, provided it has an
+  element to execute (vl above zero and vstart below vl), and counting only registers
+  that hold an element below vl. Without an element to execute it does nothing, like
+  any other operation at vl = 0. The cases are two sources of different widths in one
+  register, a data source in v0 under a mask, a widening multiply-add (``vwmacc*``,
+  ``vfwmaccbf16``) whose narrow source lies in its destination group, and a ``.wv``
+  form whose narrow vs1 lies in its wide vs2 group. RVV allows these, for example
+  ``vwmacc.vv v4, v5, v6`` at e16, m1, so this is a known deviation. The unit refuses
+  them because the shared register would be needed in two layouts within one step.
 
 Results
 ~~~~~~~
@@ -173,10 +205,22 @@ Element layout
 Element i of any width is held in lane i mod 4 at lane-local index i div 4. The unit
 keeps for every register the width it is held in (its tag: 8, 16, 32 or mask). An
 operation that reads a register at another width first reshuffles that register, at 32
-cycles a register. A destination whose old elements must survive (vl below VLMAX, a
-masked operation, vstart above zero, ``vmv.s.x``, a mask written into a register held at
-a data width) is reshuffled first in the same way. An operation with vl = 0 changes no
-register and no tag. Reshuffles are invisible at the ports apart from their time.
+cycles a register. A destination register that holds an element below vl and must keep
+others is reshuffled first in the same way. It keeps the elements at or above vl in the
+same register (at fractional LMUL that includes the part past VLMAX), masked-off
+elements, elements below vstart, the elements that ``vmv.s.x`` leaves, and every bit of a
+mask written into a register held at a data width. A register that is both a source and
+a destination at another width, as in the overlaps above, is reshuffled or exported and
+imported while the operation runs, so that each of its bytes is read before it is
+overwritten. An operation with vl = 0, or with vstart at or above vl, changes no register
+and no tag. Reshuffles are invisible at the ports apart from their time.
+
+After an operation, every destination register that holds an element below vl carries
+the destination width, every other source register that holds an element below vl the
+width it was read at, and v0 read as a mask the mask tag. Other registers keep their
+tags. The tags are seen in the header beat of a switch (below). A switch waits for every
+earlier operation to complete, so the header always shows the tags after whole
+operations.
 
 Context switch
 --------------
@@ -186,7 +230,9 @@ switch from the running context (outgoing) to another (incoming). The unit raise
 ``ctx_ready`` only when every earlier operation has completed and no spill is in
 progress (``ctx_spill_busy`` low). An operation beat offered in the same cycle as a
 switch request, or later, belongs to the incoming context: it may be taken before the
-switch, but it is held and executed only after the switch.
+switch, but it is held and executed only after the switch. This applies to the first
+beat of an operation. A second beat belongs to the operation of its first beat, and the
+unit takes it even while a switch is pending.
 
 The register file is split into eight groups of four registers (v0 to v3 is group 0). A
 group is *dirty* once an operation that writes it, or a reshuffle of one of its

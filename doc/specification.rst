@@ -23,10 +23,56 @@ Level         Contents                                               Instances  
 ============  =====================================================  =========  ===============================
 
 SLICES is set in ``vpu_pkg``. It may be 2 or 4: the lane moves SLICES/2 words of each
-operand per cycle, so an odd count is not supported. The first synthesis of the whole
-lane at SLICES = 4 gave 93,000 to 96,000 cells (each slice about 13,400), against a plan
-of 70,000. SLICES = 2 gives about 69,000 and is the value we build. The unit then issues
-8 FP32 FMAs per cycle at most, half of what SLICES = 4 would give.
+operand per cycle, so an odd count is not supported. We build SLICES = 2, so the unit
+issues 8 FP32 FMAs per cycle at most, half of what SLICES = 4 would give.
+
+Sizes
+~~~~~
+
+=============  ========  ============  =================
+Level          Planned   Synthesized   Placed and routed
+=============  ========  ============  =================
+``vpu_lane``   70,000    59,656 (R11)  66,579 (R14)
+``vpu_top``    30,000    51,681 (R12)  80,345 (R14)
+whole unit     310,000   290,305       346,661
+=============  ========  ============  =================
+
+The lane was planned at SLICES = 4. A slice alone synthesizes to about 13,400 cells
+(multiplier 5,350, FMA 4,770, ALU 1,640, conversions 1,170), so four slices take
+54,000 cells before any queue or control, and the first lane at SLICES = 4 gave 93,000
+to 96,000 (run R01). At SLICES = 2 the lane is 59,656 cells, 15% under the plan.
+Synthesized with its units kept as modules (61,336 cells, 3% more than flat), the two
+slices take 25,051, control and issue 11,750, the three operand fetches with their
+queues and the three mask fetches 10,056, import, export, mask and scalar logic and
+write-back 9,252, and the crossbar, bank arbiter, bank wrappers and BIST 3,801.
+
+The top was planned at 30,000 cells and synthesizes to 51,681, still well inside the
+110,000 that the sign-off can hold in one level. Synthesized with its units kept as
+modules (52,308 cells, 1% more than flat), it divides as follows:
+
+==============================  ======  =========  ===============================================
+Unit                            Cells   Registers  Largest parts
+==============================  ======  =========  ===============================================
+load/store unit                 27,239  5,788      store engine 12,172, L2 port registers and
+                                                   arbiter 6,646, load engine 4,731, import port
+                                                   and permutations 3,690
+sequencer                       11,105  2,388      issue stage 5,974, decode and tags 3,455,
+                                                   operation input 1,671
+context engine                  8,617   1,866      spill engine 4,025, restore engine 3,089,
+                                                   with the staging buffers
+result unit                     2,913   837
+ring node, TAP, BIST control    2,374   750        March C- engine 790
+clock and reset roots           60      11
+==============================  ======  =========  ===============================================
+
+Two things make the difference. The load/store unit alone is about the whole plan,
+because it holds 256-bit beats at every step: the store engine's queue of six export
+words, the beat it assembles and the previous beat for unaligned lines, the L2 port
+registers with their skid entries (328 bits each on the store side) and the 256-bit
+response register, and the two lines that the load engine joins. And the kit's flops
+have no load enable, so a register that loads only sometimes takes a multiplexer in
+front. In the top 7,064 of the 11,640 registers take their input straight from such an
+AO32 cell. The permutations between byte order and lane order are only 817 cells.
 
 Throughput
 ----------
@@ -133,8 +179,9 @@ those of ``vpu_pkg::uop_t``:
   import words for ``vd`` arrive on the import port in word order), ``UOP_EXPORT`` (a store:
   the lane exports ``vs2`` in word order), ``UOP_RESHUFFLE`` (the lane exports ``vs2`` in
   order and the same words come back on the import port to be written to ``vd`` = ``vs2``),
-  ``UOP_MASK`` (word-wise mask logic) and ``UOP_SCALAR`` (scalar moves, ``vcpop.m``,
-  ``vfirst.m``).
+  ``UOP_MERGE_OUT`` and ``UOP_MERGE_IN`` (the two halves of a reshuffle split around an
+  arithmetic micro-operation, see Overlapping operands), ``UOP_MASK`` (word-wise mask
+  logic) and ``UOP_SCALAR`` (scalar moves, ``vcpop.m``, ``vfirst.m``).
 * ``funct6``, ``funct3`` and ``vs1_field`` are the instruction's own fields, so the slices
   decode the RVV encoding directly.
 * ``vd``, ``vs1`` and ``vs2`` are the registers of this micro-operation. ``vs1_half`` and
@@ -165,8 +212,8 @@ In-order exports are read only in cycles where ``exp_ready`` is high, and up to 
 words may still arrive after ``exp_ready`` falls.
 
 Import words come in the order sent. A restore word (``imp_raw``) is written whole to the
-word that ``imp_reg`` and ``imp_word`` name, and the words of a load or reshuffle go in word
-order to the register of the oldest import micro-operation. The lane writes an import word
+word that ``imp_reg`` and ``imp_word`` name, and the words of a load, a reshuffle or a
+merge go in word order to the register of the oldest import micro-operation. The lane writes an import word
 only into a bank that write-back leaves free, so a word can wait in the queue for some
 cycles. ``imp_pending`` is a flop that is high from the cycle after a restore word was taken
 until the cycle after the last restore word was written. The context engine sets a group's
@@ -189,6 +236,162 @@ the TAP and the BIST control. The rules that keep the dirty and restored bits, t
 sequencer's issue and the L2 traffic in order, and the Murphi models that check them,
 are in Lazy context protocol.
 
+Tags, reshuffles and overlapping operands
+-----------------------------------------
+
+Element i of any width lies in lane i mod 4 at lane-local index i div 4. Bytes 32w to
+32w+31 of a register are therefore word w in the four lanes, whatever the width, and a
+change of layout moves bytes only within one 256-bit beat. The load/store unit's
+permutation does exactly that, so a reshuffle is one pass of the register through it
+(``UOP_RESHUFFLE``): the lanes export the register in word order, the unit turns each
+beat into byte order and then into the new layout, and the lanes write the words back in
+order.
+
+The sequencer's front keeps a tag for every register, coded as in the header beat. Only
+registers that hold an element below vl take part in an operation: the steps cover
+them, and a destination register without such an element gets no step, no reshuffle
+and no merge, and keeps its bytes and its tag. Before an operation the front lists the
+registers to reshuffle first: a source that holds an element below vl in another
+layout, v0 read as a mask, and a destination register in another layout that holds an
+element below vl and keeps some other element (below vstart, at or above vl, masked off,
+the elements that a scalar move leaves, or any bit of a mask destination). A shared
+register (below) is never on this list. A destination register that the operation
+writes whole only changes its tag. The front writes the new tags when it hands the
+operation to the issue stage, before the banks have changed: every destination register
+with an element below vl takes the destination width, which also settles a shared
+register, and every other reshuffled register the width it is reshuffled to.
+
+Overlapping operands
+~~~~~~~~~~~~~~~~~~~~
+
+RVV allows a destination group to overlap a source group of another width in three
+shapes: a compare into the lowest register of a source group, a narrowing into the
+lowest part of its source group, and a widening whose narrow source group lies in the
+highest part of its destination group (Kilim-VPU interface, Overlapping register
+groups). A register in both groups, a shared register, is read at the source width and
+written at the destination width. The steps of an operation read their words before
+they write them, and no step writes a word of a shared register that a later step still
+reads, so an operation that writes every element of its shared registers simply runs in
+place. When a shared register holds an element below vl and keeps others, reshuffling it
+first would destroy the source layout, and what matters is when its reading ends:
+
+=============  =============================================  =========================================
+Shape, LMUL n  Shared registers read before they are written  Shared register R, read and written by
+                                                              the same step A
+=============  =============================================  =========================================
+compare        none                                           vd, read by step 0 and written by every
+                                                              step
+narrowing      vd+i for 0 < i < n, read by step i and first   vd, read by step 0 and written by steps
+               written by step 2i                             0 and 1
+widening       vd+n+j for 0 <= j < n-1, read by steps 2j and  vd+2n-1, whose upper half step 2n-1 reads
+               2j+1 and first written by step n+j             while it writes the register
+=============  =============================================  =========================================
+
+At fractional LMUL the compare and narrowing shapes lie in one register, which is R.
+
+A shared register that is read before it is written gets a plain reshuffle to the
+destination width just before the first step that writes it. The sequencer's scoreboard
+and the lane hold that reshuffle until the steps that read the register have retired.
+
+R is read and written by the same step, A, and the issue stage sends a merge around A:
+
+1. ``UOP_MERGE_OUT`` of R, with a reshuffle descriptor to the load/store unit. The lanes
+   export R in word order at the source width, and the words come back on the import
+   port in the destination layout.
+2. A itself.
+3. ``UOP_MERGE_IN`` of R. The lanes write the returning words into R in word order, but
+   only at the bits of elements that the operation leaves inactive: below vstart, at or
+   above vl, masked off, and for a mask destination every bit from vl to 8191. These bit
+   masks are formed as for a masked load, per bit for a mask destination, so A's results
+   and the old values never write the same bit.
+
+The remaining steps follow. Two orderings in the lane make the merge correct without
+holding the register anywhere:
+
+* A dispatches while the merge-out is still exporting. A step of A that writes word w
+  of R issues once the merge-out's count has passed w, so it waits only for the old
+  value of that one word. For this the merge-out's slot counts the words it has
+  exported, as a writer's slot counts the words written. A's writes therefore never
+  reach a word whose old value has not left.
+* The merge-in dispatches without waiting for A or the merge-out, and writes word w of R
+  only once A's count has passed w or A has finished its last write. A writes word w only
+  after its last read of R word w: a widening step reads R word w for its destination
+  words 2w-32 and 2w-31, and a narrowing step for its destination word w div 2. A compare
+  keeps its count at zero, so the merge-in waits for it to finish. A cannot retire before
+  the merge-out, which waits for the merge-in to take its words, so its retirement
+  would come too late to serve here.
+
+Every other pair keeps the lane's ordinary rules. The merge-in waits for older steps
+that read R (in a widening, step 2n-2 reads the lower half of R), and every later writer
+of R waits for the merge-in. In the sequencer's scoreboard the merge-out and the
+merge-in count as arithmetic, so the three do not wait for one another there. The lane
+dispatches in micro-operation order, and its export reader and import writer each take
+their micro-operations in that order, as the load/store unit takes the descriptors. A
+plain reshuffle that is held at dispatch therefore holds a later merge-out too, and the
+words that come back always belong to the oldest import micro-operation.
+
+Words that the merge-out has exported and the merge-in has not yet written wait in the
+load/store unit's export queue and import stage and in the lanes' import queues. The
+merge-in takes the oldest of them once A has passed it, and A can pass any word that has
+been exported, so these queues always drain. Restore words share the import queues. The
+issue stage therefore sends the merge-out only once every group that the operation
+touches is restored, so no restore is under way while the merge words are parked, and a
+restore started by a later operation only waits behind merge words that are draining.
+
+As an example, take ``vwadd.vv v4, v5, v6`` at e16, m1, tail undisturbed, vl = 300, with
+v4 to v6 tagged e16. v4 holds elements 0 to 255 and is written whole. v5 is the shared
+register R: it holds the narrow sources 0 to 511 and the wide elements 256 to 511, of
+which 300 to 511 keep their old bytes 176 to 1023.
+
+==  =================  =============================================  ==========================================
+#   Micro-operation    Registers                                      Effect
+==  =================  =============================================  ==========================================
+1   ``UOP_ARITH``      ``vd`` v4, lower halves of ``vs2`` v5 and      elements 0 to 255
+                       ``vs1`` v6
+2   ``UOP_MERGE_OUT``  ``vs2`` v5, ``src_eew`` e16, ``vd_eew`` e32    v5 leaves in word order and returns at e32
+3   ``UOP_ARITH``      ``vd`` v5, upper halves of ``vs2`` v5 and      elements 256 to 299, words 0 to 5 of v5
+                       ``vs1`` v6
+4   ``UOP_MERGE_IN``   ``vd`` v5, ``vd_eew`` e32, ``elem_base`` 256,  elements 300 to 511 get the old bytes
+                       ``vl`` 300
+==  =================  =============================================  ==========================================
+
+v4 and v5 are then tagged e32 and v6 stays e16. At vl = 200 the same operation has one
+step, and v5 keeps its bytes and its e16 tag. A masked ``vwadd.vv v8, v10, v12`` at e16,
+m2 and vl above 768 reshuffles v10 before step 2 and merges v11 around step 3.
+``vmseq.vv v8, v8, v9`` at e32, m1 merges v8 around its one step, and the merge-in keeps
+bits 256 to 8191. A masked ``vfncvtbf16.f.f.w v8, v8`` at e16, m2 and vl above 512 merges
+v8 around step 0 and reshuffles v9 before step 2.
+
+Some cases need a word more:
+
+* An operation with vl = 0, or with vstart at or above vl, sends no micro-operation and
+  changes no tag.
+* Elements below vstart are kept like any other inactive element, by the merge-in and by
+  the plain reshuffles.
+* A masked operation keeps its masked-off elements whatever ``vma`` says, and the
+  merge-in reads v0 as a masked load does.
+* The tail of a mask destination is kept as well, which RVV allows since a mask tail is
+  agnostic. Leaving it in the banks as it was would not do: under the mask tag those bits
+  read as the old bytes in another order, which is neither the old value nor all ones.
+* A widening multiply-add or a ``.wv`` form whose narrow source lies in its destination
+  or wide source group needs R in both layouts within one step, at its last word. Such
+  an operation reads one register at two widths and stays illegal.
+* The front checks the overlap shapes on the encoding and vtype alone, so a shape that
+  RVV reserves is illegal at any vl and vstart. The check for a register read at two
+  widths counts only registers with an element below vl, so it passes an operation with
+  vl = 0.
+
+A switch is taken only when the sequencer is idle (Lazy context protocol, rule P1). An
+operation belongs to the context of its first beat, and its second beat is taken even
+while a switch is pending. For an operation of the outgoing context, in flight covers
+everything from the taking of its first beat until the last of its micro-operations (the
+reshuffles, the steps, the merge-out and the merge-in) has retired in all four lanes and
+the load/store unit holds no descriptor and no word. Operations of the incoming context
+wait behind the switch and do not count (rules P2 and P3). A switch requested during a
+sequence waits for all of it, so the header beat carries the tags after the operation and
+the saved registers are in the layouts that those tags name. The front's early tag
+update is never seen.
+
 Clocks, modes and resets
 ------------------------
 
@@ -209,8 +412,9 @@ There are four modes. In ``func`` all three functional clocks run. In ``shift`` 
 ``capture`` (``test_mode`` = 1) a clock mux at the root of each domain
 (``vpu_clock_mux``) selects ``scan_clk``, and each reset synchroniser
 (``vpu_reset_sync``) is bypassed, so that the reset pin drives the flops directly;
-``scan_en`` is 1 in ``shift`` and 0 in ``capture``. ``bist`` is ``func`` with the
-memory wrappers switched to their BIST ports, at speed. The lanes have one clock port and
+``scan_en`` is 1 in ``shift`` and 0 in ``capture``. The tester holds the three reset
+pins inactive through shift and capture, so the bypassed resets are constants there.
+``bist`` is ``func`` with the memory wrappers switched to their BIST ports, at speed. The lanes have one clock port and
 one reset port, driven by the top's core-domain mux and synchroniser, so a lane sees
 ``scan_clk`` through its ``clk`` port in test mode.
 
@@ -219,31 +423,62 @@ Clock gates are ``ICGx1`` cells behind ``vpu_clock_gate``, with their test enabl
 reset and datapath flops none. ASAP7 has no scan flop with an asynchronous reset, so the
 scan step puts a mux ahead of each ``DFFASRHQNx1`` for those.
 
+The core clock's tree spans both levels. The top's tree reaches each lane's ``clk`` pin
+early by the lane's own insertion delay, so that the ``clk`` registers of the top and of
+the four lanes are clocked together, and only the north port registers form a group of
+their own. Across both levels those registers must arrive within 45 ps of each other,
+taken from the extracted parasitics of the final layouts without derates, at SS and at
+FF. The figure is the sign-off's port-skew rule for ASAP7, which keeps every register on
+a port path within 5% of the period (45 ps) of the mean arrival. We hold the whole spread
+to it, so that every register meets the rule whatever the shape of the spread. Read only
+as a distance from the mean, the rule would allow a spread of up to 90 ps.
+
+In test mode all three domains run on ``scan_clk``, so a path that crosses between domains
+in ``func`` is an ordinary path in ``capture``, and the domains must be clocked together.
+``scan_clk`` enters on the south edge and reaches the three muxes through a buffered
+branch of strong buffers (about 250 ps at SS to the core mux). The core domain, lanes
+included, has the deepest tree; the ring and TAP domains get a chain of buffers on their
+mux's test input, which no functional clock passes, until their registers' mean arrival
+meets the core's within a few ps. The longer insertion of the test clock widens the
+early-late spread of 5% on every path that its domains do not share, so hold in
+``capture`` and ``shift`` is repaired with the functional modes loaded beside them, and
+the functional setup is kept.
+
 Floorplan
 ---------
 
 The die is a 2.5:1 rectangle, wide side north, sized so that the standard cells (taps
-included, at placement after scan insertion) and the 36 SRAMs fill 63% of it. The
-outline was derived at RTL freeze from the scan-inserted databases of both levels (run
-R10 in ``runs/``):
+included, after scan insertion and before timing repair) and the 36 SRAMs fill 63% of it.
+This is the starting utilization. The outline was derived at RTL freeze from the
+scan-inserted databases of both levels (run R10 in ``runs/``):
 
-==================================  ====================  ======================
-Content                             Lane                  Top
-==================================  ====================  ======================
-standard cells after scan insertion 9,161.8 um2           8,425.5 um2
-SRAMs                               8 x 280.9 um2         4 x 1,556.1 um2
-total                               11,409.0 um2          14,649.9 um2
-==================================  ====================  ======================
+===================================  ===================  ======================
+Content                              Lane                 Top
+===================================  ===================  ======================
+standard cells after scan insertion  9,161.8 um2          8,425.5 um2
+SRAMs                                8 x 280.9 um2        4 x 1,556.1 um2
+total                                11,409.0 um2         14,649.9 um2
+===================================  ===================  ======================
 
-Four lanes and the top hold 60,286 um2. At 63% the die is 95,692 um2, which as a 2.5:1
-rectangle on the placement grid is 489.132 x 195.75 um, or 95,748 um2.
+Four lanes and the top hold 60,286 um2, so at 63% the die is 95,692 um2. As a 2.5:1
+rectangle that is 489.11 um wide, 489.132 um on the 0.054 um site grid, and 195.65 um
+tall, 195.75 um (725 rows) on the 0.27 um row grid. The die is thus 95,748 um2, at
+2.499:1.
+Taps, scan multiplexers and repair buffers added after the scan swap bring the placed
+utilization to 65.4% (run R12). Both SRAMs are the kit's stand-in memories, which exist
+only as abstracts, so their areas, and the outline, band and lane sizes derived from
+them below, are estimates for real memories of the same organization.
 
 The staging buffers (``fakeram7_64x256``, 33.25 x 46.8 um, every pin on one 46.8 um edge)
 are placed only in the orientations R0, R180, MX and MY. ASAP7 fixes the direction of
 fins and gates, so a real memory could not be turned by 90 degrees. A buffer therefore
-stands 46.8 um tall with its pins facing east or west. The north band is 71.0 um tall:
-the buffers stand at its top with a 1.35 um halo above and below, and a strip of 21.6 um
-of logic under them carries the buses between the west and the east of the band.
+stands 46.8 um tall with its pins facing east or west. The buffers stand at the top of
+the north band with a 1.35 um halo above and below, and a strip of 21.6 um of logic
+under them carries the buses between the west and the east of the band. The band is
+therefore 46.8 + 2 x 1.35 + 21.6 = 71.1 um, or 71.01 um (263 rows) on the row grid. The
+strip was sized by the top's global routing (run R04), not by the band's cells. The band
+and the strip under the lanes cover 36,054 um2, which the top's cells and buffers fill
+to 41% at scan insertion and to about 48% in the final layout.
 
 The two buffers of a pair take the same write data, and their read data meet in one
 256-bit mux, so they face each other across a channel of 20.16 um that holds that logic
@@ -254,12 +489,16 @@ over a buffer, and the top's first routes left thousands of faults there (run R1
 restore pair stands at the west end of the load-data pins and the spill pair is centred
 under the store-data pins.
 
-The four lanes stand in a row along the south, lane 0 west, each 116.856 x 122.04 um,
-2.7 um from the die's west and east edges and 5.4 um apart. The channels between them
-hold no rows, so only the top's M7 crosses them. A strip of 2.7 um of top rows under the
-lanes takes the buffers of the south pins and the lockup latches ahead of the lanes' scan
-inputs. With its banks and its cells at scan insertion a lane is 80% full, and about 84%
-after the clock tree and repair; it routes at that density.
+The four lanes stand in a row along the south, lane 0 west, 5.4 um (100 sites) apart,
+which leaves 6.6 um of the 12 um that a channel may take. The channels between them hold
+no rows, so only the top's M7 crosses them. A strip of 2.7 um (10 rows) of top rows under
+the lanes takes the buffers of the south pins and the lockup latches ahead of the lanes'
+scan inputs. A lane is then 195.75 - 71.01 - 2.7 = 122.04 um tall (452 rows) and
+(489.132 - 2 x 2.7 - 3 x 5.4) / 4 = 116.88 um wide, 116.856 um on the site grid, or
+14,261 um2. The lanes stand on the 48 nm grid of the M5 tracks, 2.69 um from the die's
+west edge and 2.82 um from its east edge. With its banks and its cells at scan insertion
+a lane is (9,161.8 + 2,247.2) / 14,261 = 80% full, and 84% (11,936 um2) in the final
+layout after the clock tree and repair. It routes at that density (runs R05 and R11).
 
 Inside a lane the eight banks stand as four columns of two (67.2 um tall), in two
 back-to-back pairs with pins facing outward (R0 and MY), with the arbiter and crossbar
@@ -277,8 +516,35 @@ Power and drop budget
 
 The drop limit of 3% per rail at 1.25 times the workload's power is 2.4% at the
 workload's power. It is shared as 0.6% inside a lane and 1.8% at the top, because the
-drops of the two levels add. Each bank counts 2.5 mW and each staging buffer 3 mW, so the
-SRAMs alone are 8 x 4 x 2.5 + 4 x 3 = 92 mW.
+drops of the two levels add. At the 0.7 V of the drop analysis that is 4.2 mV in a lane
+and 12.6 mV at the top. The lane's share is measured from its own M6 straps held ideal,
+and the top's from the bumps to the lanes' straps and the band's cells. Each bank counts
+2.5 mW and each staging buffer 3 mW, so the SRAMs alone are 8 x 4 x 2.5 + 4 x 3 = 92 mW.
+
+On the workload run a lane draws 95.6 mW (run R11) and the whole unit 432 mW at TT (run
+R12), so each rail carries 617 mA through its 20 bumps, 30.9 mA a bump on average.
+
+The top's grid is sized from that current. The lanes draw 137 mA each, about 9.6 uA per
+um2, and nearly all of the top's drop is the spread of each bump's 31 mA through M8 and
+M9 to the 5,000 um2 that it feeds. Both layers have 0.4 ohm a square in the sign-off's
+rules. For a point feed of current I on a sheet of R ohm a square, feeding a disc of
+radius b evenly from a pad of radius a, the drop is about I R (ln(b/a) - 1/2) / 2 pi.
+With b = 40 um (the disc of 5,000 um2), a 2 um feed point and each net at a fifth of the
+metal (the grid of run R14), that is 17 mV before any via or lane strap, more than the
+top's whole 12.6 mV. So each net takes a third of M8 and of M9: 2 um straps, the widest
+that the rules allow, with the 1 um spacing that they then need, VDD and VSS alternating
+every 3 um, and each bump lands on a 16 x 16 um pad that reaches the two or three M9
+straps of its net below it. The sign-off feeds each bump at points 2 um apart along those
+straps under its pad (generated by ``scripts/bump_sources.py``). Over the lanes, M7
+carries only the south edge's few wires, so its straps come four times as dense as in
+the band, a 0.544 um VDD and VSS pair every 2.7 um, each with vias onto every lane strap
+of its net that it crosses. The estimate of the flow's own drop analysis for that grid,
+with the lanes' power alone, is 1.38% on VDD and 1.42% on VSS, against 5.3% for the grid
+of R14 in the same analysis. The
+lane's drop is 0.219% on VDD and 0.243% on VSS (R11). The top's is 6.07% on VDD and
+4.56% on VSS (R14), well over its share, and stays open. These power and drop figures
+are estimates, because the SRAMs draw only the power counted for them above and the top
+sees each lane through its abstract, with the lane's own power.
 
 Port timing
 -----------

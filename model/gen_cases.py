@@ -509,37 +509,115 @@ def mask_chain_section(p, out):
             p.drain()
 
 
+OVERLAP_AREAS = (0x0060_0000, 0x0061_0000, 0x0062_0000)
+OVERLAP_SCRATCH = 0x0063_0000
+
+
+def overlap_checkpoint(p, area):
+    """A switch into a fresh context saves the header, whose tags the testbench compares
+    with the model's, and every dirty group in the layout that those tags name."""
+    p.switch(area, OVERLAP_SCRATCH, fresh=True)
+
+
 def overlap_section(p, out):
-    """Compares into a data source, kept widening overlaps and registers read at two widths
-    are illegal and change nothing."""
+    """Destinations that overlap a source held at another width, in the three shapes that
+    RVV allows, masked and unmasked, at fractional LMUL, LMUL 1 and above, with vstart and
+    with vl = 0. Each part ends in a switch that saves the tags. Registers read at two widths
+    and the overlaps that RVV reserves stay illegal."""
+    rng = random.Random(26)
+    ncvt = CVT["ncvtbf16"]
+    wcvt = CVT["wcvtbf16"]
+
+    # compares into a data source
+    p.drain()
+    int_sources(p)
     p.vset(32, 1, 256)
-    p.op(asm.opv(INT["vadd"], OPIVV, 8, 16, 17))
-    p.op(asm.opv(INT["vadd"], OPIVX, 9, 16, 0), rs1=3)
+    p.op(asm.opv(INT["vadd"], OPIVX, 9, 8, 0, masked=True), rs1=0)
     p.op(asm.opv(INT["vmseq"], OPIVV, 8, 8, 9))
-    p.op(asm.opv(INT["vmsne"], OPIVV, 9, 16, 9))
-    p.op(asm.opv(INT["vmsltu"], OPIVX, 9, 9, 0), rs1=5)
-    p.op(asm.opv(INT["vmsne"], OPIVV, 9, 16, 9, masked=True))
-    p.vset(8, 2, 2048)
-    p.op(asm.opv(INT["vmseq"], OPIVI, 16, 16, 1))
+    p.vset(32, 1, 200, ma=0)
+    p.op(asm.opv(INT["vmsltu"], OPIVV, 10, 10, 11, masked=True))
+    p.vset(16, 2, 700)
+    p.op(asm.opv(INT["vmsne"], OPIVI, 12, 12, 3), vstart=37)
+    p.vset(32, 2, 512)
+    p.op(asm.opv(INT["vmslt"], OPIVV, 20, 22, 20))
+    p.vset(32, 4, 1000)
+    p.op(asm.opv(FLOAT["vmfle"], OPFVV, 4, 4, 16, masked=True))
+    p.vset(8, 0.25, 200)
+    p.op(asm.opv(INT["vmsleu"], OPIVX, 14, 14, 0), rs1=rng.getrandbits(8))
+    p.vset(8, 8, 8192)
+    p.op(asm.opv(INT["vmsltu"], OPIVV, 24, 24, 16, masked=True), cycles=300)
+    p.vset(32, 1, 0)
+    p.op(asm.opv(INT["vmseq"], OPIVV, 13, 13, 9))
     p.vset(32, 1, 256)
-    p.op(asm.vse(32, 8), rs1=out.take(1024), cycles=40)
-    p.op(asm.vse(32, 9), rs1=out.take(1024), cycles=40)
     p.op(asm.vsm(8), rs1=out.take(32))
     p.op(asm.opv(MUL["unary"], OPMVV, 0, 8, 0b10000))
-    p.op(asm.opv(MUL["unary"], OPMVV, 0, 8, 0b10001))
+    p.op(asm.opv(MUL["unary"], OPMVV, 0, 10, 0b10001))
+    p.vset(8, 1, None)
+    p.op(asm.vsr(1, 12), rs1=out.take(1024), cycles=50)
+    overlap_checkpoint(p, OVERLAP_AREAS[0])
 
+    # BF16 narrowing into the lowest part of its source
+    int_sources(p)
+    p.vset(16, 1, 512)
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 8, 8, ncvt))
+    p.vset(16, 1, 300)
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 10, 10, ncvt))
+    p.vset(16, 2, 1024, ma=0)
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 16, 16, ncvt, masked=True), cycles=60)
+    p.vset(16, 4, 2000)
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 24, 24, ncvt), vstart=5, cycles=100)
+    p.vset(16, 0.5, 200)
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 12, 12, ncvt, masked=True))
+    p.vset(16, 1, 300)
+    store_group(p, out, 16, 10, 300)
+    overlap_checkpoint(p, OVERLAP_AREAS[1])
+
+    # widening with the narrow source in the highest part of the destination
+    int_sources(p)
+    p.vset(16, 1, 512)
+    p.op(asm.opv(INT["vadd"], OPIVV, 5, 8, 9))
+    p.op(asm.opv(INT["vadd"], OPIVV, 6, 10, 11))
+    p.vset(8, 1, None)
+    p.op(asm.opv(INT["vxor"], OPIVV, 4, 12, 13))
     p.vset(16, 1, 300)
     p.op(asm.opv(MUL["vwadd"], OPMVV, 4, 5, 6))
-    p.vset(16, 1, 8192 // 16)
-    p.op(asm.opv(MUL["vwadd.w"], OPMVV, 26, 24, 24))
-    p.op(asm.opv(MUL["vwmacc"], OPMVV, 26, 27, 12))
+    p.vset(8, 1, 1024, ma=0)
+    p.op(asm.opv(MUL["vwmulu"], OPMVV, 14, 15, 16, masked=True))
+    p.vset(8, 2, 2000)
+    p.op(asm.opv(MUL["vwaddu"], OPMVX, 8, 10, 0, masked=True), rs1=rng.getrandbits(64), cycles=60)
+    p.vset(8, 4, 4000)
+    p.op(asm.opv(MUL["vwsub"], OPMVV, 16, 20, 24, masked=True), cycles=100)
+    p.vset(16, 1, 400)
+    p.op(asm.opv(MUL["vwadd.w"], OPMVV, 28, 30, 29))
+    p.vset(16, 1, 500)
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 26, 27, wcvt, masked=True))
+    p.vset(16, 1, 512)
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 12, 13, 13))
+    p.vset(8, 1, 1024)
+    p.op(asm.opv(MUL["vwaddu"], OPMVV, 6, 7, 3), vstart=100)
+    p.vset(16, 1, 0)
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 2, 3, 3))
+    p.vset(32, 2, 300)
+    store_group(p, out, 32, 4, 300)
+
+    # still illegal: a register read at two widths, and overlaps that RVV reserves
+    p.vset(16, 1, 300)
+    p.op(asm.opv(MUL["vwmacc"], OPMVV, 4, 6, 5))
+    p.op(asm.opv(MUL["vwadd.w"], OPMVV, 4, 4, 5))
+    p.op(asm.opv(FLOAT["vfunary0"], OPFVV, 9, 8, ncvt))
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 4, 4, 6))
+    p.vset(8, 0.5, 100)
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 4, 4, 6))
+    p.vset(32, 2, 256)
+    p.op(asm.opv(INT["vmseq"], OPIVV, 9, 8, 10))
     p.vset(32, 1, 256)
     p.op(asm.opv(INT["vadd"], OPIVV, 12, 0, 13, masked=True))
     p.op(asm.opv(INT["vmerge"], OPIVV, 12, 0, 13, masked=True))
     p.op(asm.vse(32, 0, masked=True), rs1=out.take(1024))
-    p.vset(8, 2, None)
-    for vd in (4, 12, 26):
-        p.op(asm.vsr(2, vd), rs1=out.take(2048), cycles=80)
+    p.vset(16, 1, 0)
+    p.op(asm.opv(MUL["vwmacc"], OPMVV, 4, 6, 5))
+    p.op(asm.opv(MUL["vwadd"], OPMVV, 4, 4, 6))
+    overlap_checkpoint(p, OVERLAP_AREAS[2])
 
 
 def illegal_section(p):

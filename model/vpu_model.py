@@ -722,40 +722,36 @@ class Vpu:
         if masked and not mask_dest and 0 in dest_regs:
             raise Reserved("masked with v0 in the destination")
 
-        # one register read at two widths, counting the mask and an accumulated destination
-        reads = list(source_groups)
-        if masked:
-            reads.append(([0], 1))
-        if needs_old:
-            reads.append((dest_regs, dest_bits))
-        for k, (first, first_bits) in enumerate(reads):
-            for second, second_bits in reads[k + 1:]:
-                if first_bits != second_bits and set(first) & set(second):
-                    raise Illegal("a register read at two element widths")
-
-        # overlaps that RVV reserves, then the unit's own rule
+        # An overlap that RVV reserves is illegal at any vl. A register read at two widths
+        # is illegal too, but the unit counts a register as read only where it holds an
+        # element below vl, and checks that only in an operation with an element to execute.
         for registers, bits in source_groups:
             if not set(registers) & set(dest_regs) or bits == dest_bits:
                 continue
             if bits == 1 and not mask_dest:
                 raise Reserved("v0 mask overlaps the destination")
-            if mask_dest:
+            if mask_dest or dest_bits < bits:
                 if dest_regs[0] != registers[0]:
-                    raise Reserved("mask destination overlap")
-            elif dest_bits > bits:
-                if registers[-1] != dest_regs[-1] or bits / sew * lmul < 1:
-                    raise Reserved("widening overlap")
-            else:
-                raise Reserved("narrowing overlap")
-        # a mask destination always keeps its tail, so every compare into a data source is illegal
-        dest_per = VLEN // dest_bits
-        kept = (masked or self.vstart > 0 or keeps_old or mask_dest
-                or self.vl < len(dest_regs) * dest_per)
-        for registers, bits in source_groups:
-            if bits == dest_bits or bits == 1 or not set(registers) & set(dest_regs):
-                continue
-            if kept:
-                raise Illegal("overlap with kept elements")
+                    raise Illegal("destination above the lowest part of a wider source")
+            elif registers[-1] != dest_regs[-1] or bits / sew * lmul < 1:
+                raise Illegal("widening source outside the highest part of the destination")
+
+        def below_vl(registers, bits):
+            per = VLEN // bits
+            return {r for k, r in enumerate(registers) if k * per < self.vl}
+
+        reads = [(below_vl(registers, bits), bits) for registers, bits in source_groups]
+        if masked:
+            reads.append(({0}, 1))
+        if needs_old:
+            reads.append((below_vl(dest_regs, dest_bits), dest_bits))
+        for k, (first, first_bits) in enumerate(reads):
+            for second, second_bits in reads[k + 1:]:
+                if first_bits != second_bits and first & second:
+                    if self.vl > self.vstart:
+                        raise Illegal("a register read at two element widths")
+                    if self.vl > 0:
+                        raise Reserved("a register read at two widths with vstart at or above vl")
 
         if self.vl == 0:
             for base, bits, _ in sources:

@@ -95,10 +95,14 @@ module vpu_lane
   logic [TAG_BITS-1:0] import_done_tag;
   logic export_done;
   logic [TAG_BITS-1:0] export_done_tag;
+  logic export_count_valid;
+  logic [TAG_BITS-1:0] export_count_tag;
+  logic [5:0] export_count;
   logic [SLOTS-1:0][5:0] counts;
   logic [TAG_BITS-1:0] head;
   logic [TAG_BITS-1:0] occupancy;
   logic [SLOTS-1:0] exported;
+  logic [SLOTS-1:0] finished;
   logic control_busy;
 
   vpu_lane_control u_control (
@@ -141,10 +145,14 @@ module vpu_lane
     .import_done_tag    (import_done_tag),
     .export_done        (export_done),
     .export_done_tag    (export_done_tag),
+    .export_count_valid (export_count_valid),
+    .export_count_tag   (export_count_tag),
+    .export_count       (export_count),
     .counts             (counts),
     .head               (head),
     .occupancy          (occupancy),
-    .exported           (exported)
+    .exported           (exported),
+    .finished           (finished)
   );
 
   // read requests and grants
@@ -282,6 +290,9 @@ module vpu_lane
     .push            (arith_push),
     .descriptor      (arith_issue),
     .ready           (arith_ready),
+    .counts          (counts),
+    .head            (head),
+    .occupancy       (occupancy),
     .vs1_word        (vs1_word),
     .vs1_empty       (vs1_empty),
     .vs1_pop         (vs1_pop),
@@ -435,6 +446,7 @@ module vpu_lane
     .head                 (head),
     .occupancy            (occupancy),
     .exported             (exported),
+    .finished             (finished),
     .export_active        (export_active),
     .export_tag           (export_tag),
     .export_words         (export_words),
@@ -501,6 +513,9 @@ module vpu_lane
     .words_read           (export_words),
     .done                 (export_done),
     .done_tag             (export_done_tag),
+    .count_valid          (export_count_valid),
+    .count_tag            (export_count_tag),
+    .count                (export_count),
     .spilling             (spilling)
   );
 

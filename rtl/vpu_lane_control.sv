@@ -3,7 +3,10 @@
 // that writes a register counts the words that its producer has passed; a reader keeps the tag of
 // the last older writer of each source and reads word w once that count exceeds w or the writer
 // has retired. Engines run concurrently, so a write that could overtake an older access of the same
-// register in another engine is held at dispatch.
+// register in another engine is held at dispatch. A merge is the exception: the arithmetic step
+// after a merge-out and the merge-in after that step go ahead, ordered word by word instead (the
+// step waits for the merge-out's count of exported words, the merge-in for the step's count or
+// its last write).
 module vpu_lane_control
   import vpu_pkg::*;
   import vpu_lane_pkg::*;
@@ -52,12 +55,16 @@ module vpu_lane_control
   input  logic [TAG_BITS-1:0]        import_done_tag,
   input  logic                       export_done,
   input  logic [TAG_BITS-1:0]        export_done_tag,
+  input  logic                       export_count_valid,
+  input  logic [TAG_BITS-1:0]        export_count_tag,
+  input  logic [5:0]                 export_count,
 
   // chaining state for the readers
   output logic [SLOTS-1:0][5:0]      counts,
   output logic [TAG_BITS-1:0]        head,
   output logic [TAG_BITS-1:0]        occupancy,
-  output logic [SLOTS-1:0]           exported
+  output logic [SLOTS-1:0]           exported,
+  output logic [SLOTS-1:0]           finished
 );
 
   localparam int UOP_DEPTH = 5;
@@ -289,6 +296,7 @@ module vpu_lane_control
   logic [SLOTS-1:0] slot_import;
   logic [SLOTS-1:0] slot_export;
   logic [SLOTS-1:0] slot_writes;
+  logic [SLOTS-1:0] slot_merge_out;
   logic [4:0] slot_write_register [SLOTS];
   logic [SLOTS-1:0] slot_reads_vs1;
   logic [SLOTS-1:0] slot_reads_vs2;
@@ -326,6 +334,7 @@ module vpu_lane_control
   logic plan_use_vs2;
   logic plan_use_vd;
   logic plan_use_mask;
+  logic plan_merge_out;
   logic [4:0] plan_vs1_register;
   logic [4:0] plan_vs2_register;
   logic [4:0] plan_vd_register;
@@ -355,6 +364,17 @@ module vpu_lane_control
   logic [4:0] v0_mask_first;
 
   assign v0_mask_first = decode_uop.elem_base[12:8];
+
+  logic decode_merge_out;
+  logic decode_merge_in;
+  logic follows_merge;
+  logic last_merge_out;
+
+  assign decode_merge_out = decode_uop.kind == UOP_MERGE_OUT;
+  assign decode_merge_in = decode_uop.kind == UOP_MERGE_IN;
+
+  // the micro-operation dispatched just before this one is a merge-out
+  assign follows_merge = plan_valid ? plan_merge_out : last_merge_out;
 
   always_comb begin
     step_round = ({4'd0, decode_elements} + (16'd1 << decode_shift) - 16'd1) >> decode_shift;
@@ -423,6 +443,7 @@ module vpu_lane_control
       plan_use_vs2 <= decode_use_vs2;
       plan_use_vd <= decode_use_vd;
       plan_use_mask <= decode_use_mask;
+      plan_merge_out <= decode_merge_out;
       plan_vs1_register <= decode_vs1_register;
       plan_vs2_register <= decode_uop.vs2;
       plan_vd_register <= decode_uop.vd;
@@ -443,7 +464,7 @@ module vpu_lane_control
       plan_arith_mask.chained <= lookup_valid(5'd0);
       plan_arith_mask.producer <= lookup_tag(5'd0);
       plan_import_mask.first <= v0_mask_first;
-      plan_import_mask.words <= 6'd4 >> decode_uop.vd_eew;
+      plan_import_mask.words <= (decode_uop.vd_eew == EEW_MASK) ? 6'd32 : (6'd4 >> decode_uop.vd_eew);
       plan_import_mask.chained <= lookup_valid(5'd0);
       plan_import_mask.producer <= lookup_tag(5'd0);
       plan_export_mask.first <= v0_mask_first;
@@ -473,6 +494,7 @@ module vpu_lane_control
       plan_issue.mask_active <= decode_mask_active;
       plan_issue.use_mask <= decode_use_mask && (step_count != '0);
       plan_issue.fma <= decode_fma;
+      plan_issue.after_export <= decode_arith && follows_merge;
       plan_issue.low <= decode_low;
       plan_issue.high <= decode_high;
       plan_issue.scalar <= decode_uop.scalar;
@@ -481,16 +503,18 @@ module vpu_lane_control
       plan_import_job.vreg <= decode_write_register;
       plan_import_job.eew <= decode_uop.vd_eew;
       plan_import_job.reshuffle <= decode_export;
+      plan_import_job.merge <= decode_merge_in;
       plan_import_job.mask_active <= decode_mask_active;
-      plan_import_job.chained <= 1'b0;
-      plan_import_job.producer <= '0;
+      plan_import_job.chained <= decode_merge_in && lookup_valid(decode_write_register);
+      plan_import_job.producer <= lookup_tag(decode_write_register);
       plan_import_job.low <= decode_low;
       plan_import_job.high <= decode_high;
 
       plan_export_job.tag <= '0;
       plan_export_job.vreg <= decode_uop.vs2;
       plan_export_job.eew <= decode_uop.src_eew;
-      plan_export_job.reshuffle <= decode_import;
+      plan_export_job.reshuffle <= decode_import || decode_merge_out;
+      plan_export_job.merge <= decode_merge_out;
       plan_export_job.mask_active <= decode_mask_active;
       plan_export_job.chained <= lookup_valid(decode_uop.vs2);
       plan_export_job.producer <= lookup_tag(decode_uop.vs2);
@@ -517,25 +541,46 @@ module vpu_lane_control
   endfunction
 
   logic plan_touches;
+  logic plan_exempt;
   logic plan_clash;
+  logic merged_valid;
+  logic [2:0] merged_slot;
+
+  // A merge-out lets the step after it through, and a merge-in the step before it, the
+  // last writer of its register.
+  always_comb begin
+    merged_valid = writer_valid[decode_write_register];
+    merged_slot = writer_tag[decode_write_register][2:0];
+    if (dispatch && plan_writes && (plan_write_register == decode_write_register)) begin
+      merged_valid = 1'b1;
+      merged_slot = tail_slot;
+    end
+  end
 
   assign plan_touches = (plan_writes && (plan_write_register == decode_write_register))
     || (plan_use_vs1 && (plan_vs1_register == decode_write_register))
     || (plan_use_vs2 && (plan_vs2_register == decode_write_register))
     || (plan_use_vd && (plan_vd_register == decode_write_register))
     || (plan_use_mask && (decode_write_register == 5'd0));
-  assign plan_clash = decode_writes && plan_touches && !ordered_pair(decode_arith, decode_import, decode_export, plan_arith, plan_import);
+  assign plan_exempt = ((decode_arith || decode_merge_in) && plan_merge_out)
+    || (decode_merge_in && plan_writes && (plan_write_register == decode_write_register));
+  assign plan_clash = decode_writes && plan_touches && !plan_exempt
+    && !ordered_pair(decode_arith, decode_import, decode_export, plan_arith, plan_import);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic touches;
+      logic exempt;
       logic clash;
       touches = (slot_writes[s] && (slot_write_register[s] == decode_write_register))
         || (slot_reads_vs1[s] && (slot_vs1[s] == decode_write_register))
         || (slot_reads_vs2[s] && (slot_vs2[s] == decode_write_register))
         || (slot_reads_vd[s] && (slot_vd[s] == decode_write_register))
         || (slot_reads_v0[s] && (decode_write_register == 5'd0));
-      clash = decode_writes && touches && !ordered_pair(decode_arith, decode_import, decode_export, slot_arith[s], slot_import[s]);
+      exempt = ((decode_arith || decode_merge_in) && slot_merge_out[s])
+        || (decode_merge_in && merged_valid && (merged_slot == 3'(s)));
+      clash = decode_writes && touches && !exempt
+        && !ordered_pair(decode_arith, decode_import, decode_export, slot_arith[s], slot_import[s]);
       // the slot that the dispatching micro-operation takes in this cycle
       conflict_next[s] = (dispatch && (3'(s) == tail_slot)) ? plan_clash : clash;
     end
@@ -604,6 +649,8 @@ module vpu_lane_control
       slot_import <= '0;
       slot_export <= '0;
       slot_writes <= '0;
+      slot_merge_out <= '0;
+      last_merge_out <= 1'b0;
       slot_reads_vs1 <= '0;
       slot_reads_vs2 <= '0;
       slot_reads_vd <= '0;
@@ -625,6 +672,9 @@ module vpu_lane_control
       if (import_count_valid) begin
         slot_count[import_count_tag[2:0]] <= import_count;
       end
+      if (export_count_valid) begin
+        slot_count[export_count_tag[2:0]] <= export_count;
+      end
       if (arith_done) begin
         slot_done_arith[arith_done_tag[2:0]] <= 1'b1;
       end
@@ -643,6 +693,8 @@ module vpu_lane_control
         slot_import[tail_slot] <= plan_import;
         slot_export[tail_slot] <= plan_export;
         slot_writes[tail_slot] <= plan_writes;
+        slot_merge_out[tail_slot] <= plan_merge_out;
+        last_merge_out <= plan_merge_out;
         slot_reads_vs1[tail_slot] <= plan_use_vs1;
         slot_reads_vs2[tail_slot] <= plan_use_vs2;
         slot_reads_vd[tail_slot] <= plan_use_vd;
@@ -669,5 +721,6 @@ module vpu_lane_control
 
   assign counts = slot_count;
   assign exported = slot_done_export;
+  assign finished = slot_done_arith;
 
 endmodule

@@ -175,6 +175,16 @@ module vpu_lane_decode
         write_register = uop.vs2;
         use_vs2 = 1'b1;
       end
+      UOP_MERGE_OUT: begin
+        engine_export = 1'b1;
+        use_vs2 = 1'b1;
+      end
+      UOP_MERGE_IN: begin
+        engine_import = 1'b1;
+        writes_vd = 1'b1;
+        mask_active = uop.masked;
+        use_mask = uop.masked;
+      end
       default: begin
       end
     endcase

@@ -2,7 +2,8 @@
 // offers the first word of the half that it still holds, the arbiter picks a bank that the operand
 // queues left free, and the word leaves with its staging entry. Stores and reshuffles read their
 // register in word order while exp_ready allows. After patience cycles without a grant the reader
-// takes its bank first for one cycle. Data leaves two cycles after the grant.
+// takes its bank first for one cycle. Data leaves two cycles after the grant. A merge-out counts
+// the words it has read into its slot, for the arithmetic step that writes the register after it.
 module vpu_lane_exporter
   import vpu_pkg::*;
   import vpu_lane_pkg::*;
@@ -53,6 +54,9 @@ module vpu_lane_exporter
   output logic [5:0]                        words_read,
   output logic                              done,
   output logic [TAG_BITS-1:0]               done_tag,
+  output logic                              count_valid,
+  output logic [TAG_BITS-1:0]               count_tag,
+  output logic [5:0]                        count,
   output logic                              spilling
 );
 
@@ -349,15 +353,18 @@ module vpu_lane_exporter
   logic [5:0] read_entry;
   logic [7:0] read_bytes;
   logic read_last;
+  logic read_merge;
   logic [TAG_BITS-1:0] read_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       exp_valid <= 1'b0;
       done <= 1'b0;
+      count_valid <= 1'b0;
     end else begin
       exp_valid <= fill;
       done <= fill && !read_spill && read_last;
+      count_valid <= fill && !read_spill && read_merge;
     end
   end
 
@@ -367,6 +374,7 @@ module vpu_lane_exporter
       read_entry <= spill_mode ? granted_entry : {1'b0, word_index};
       read_bytes <= spill_mode ? 8'hff : byte_active;
       read_last <= (word_index == 5'd31);
+      read_merge <= current.merge;
       read_tag <= current.tag;
     end
     if (fill) begin
@@ -374,8 +382,10 @@ module vpu_lane_exporter
       exp_entry <= read_entry;
       exp_bytes <= read_bytes;
       exp_data <= fill_data;
+      count <= read_entry + 6'd1;
     end
     done_tag <= read_tag;
+    count_tag <= read_tag;
   end
 
   // progress for a reshuffle's import side

@@ -2,7 +2,8 @@
 // register and word that it names, and the words of a load or reshuffle are written in word order
 // to the register of the oldest import micro-operation, with bit masks for the inactive elements.
 // The writer takes a bank only where write-back has left it free, so a restore word may wait;
-// imp_pending tells the context engine when every restore word has reached the banks.
+// imp_pending tells the context engine when every restore word has reached the banks. A merge-in
+// writes only the inactive elements, each word once the arithmetic step before it has passed it.
 module vpu_lane_importer
   import vpu_pkg::*;
   import vpu_lane_pkg::*;
@@ -28,6 +29,7 @@ module vpu_lane_importer
   input  logic [TAG_BITS-1:0]               head,
   input  logic [TAG_BITS-1:0]               occupancy,
   input  logic [SLOTS-1:0]                  exported,
+  input  logic [SLOTS-1:0]                  finished,
   input  logic                              export_active,
   input  logic [TAG_BITS-1:0]               export_tag,
   input  logic [5:0]                        export_words,
@@ -240,12 +242,37 @@ module vpu_lane_importer
         2'd0: bit_mask[b] = element_active[b / 8];
         2'd1: bit_mask[b] = element_active[b / 16];
         2'd2: bit_mask[b] = element_active[b / 32];
-        default: bit_mask[b] = ($signed(14'(b)) < high_left) && ($signed(14'(b)) >= low_left);
+        default: bit_mask[b] = ($signed(14'(b)) < high_left) && ($signed(14'(b)) >= low_left)
+                             && (!current.mask_active || shifted[b]);
       endcase
+    end
+    if (current.merge) begin
+      bit_mask = ~bit_mask;
     end
     if (current.reshuffle) begin
       bit_mask = '1;
     end
+  end
+
+  // A merge-in writes word w only once the step before it has written w or finished, so
+  // that the step has read w as a source. The step cannot retire before the merge-out
+  // ahead of it, which waits for these words, so its retirement is no signal here.
+  logic [5:0] chain_count;
+  logic [5:0] chain_limit;
+  logic chain_fresh;
+
+  vpu_lane_chain_check u_chain (
+    .chained   (current.chained),
+    .producer  (current.producer),
+    .head      (head),
+    .occupancy (occupancy),
+    .counts    (counts),
+    .limit     (chain_count)
+  );
+
+  always_ff @(posedge clk) begin
+    chain_limit <= finished[current.producer[2:0]] ? 6'd32 : chain_count;
+    chain_fresh <= !job_pop;
   end
 
   // a reshuffle writes a word only after its own export has read it
@@ -274,7 +301,8 @@ module vpu_lane_importer
 
   assign request_free = !request_valid || request_granted;
   assign take_ordered = request_free && head_valid && !head_raw && current_valid
-    && (!current.reshuffle || export_passed) && (!current.mask_active || mask_valid);
+    && (!current.reshuffle || export_passed) && (!current.mask_active || mask_valid)
+    && (!current.chained || (chain_fresh && ({1'b0, word_index} < chain_limit)));
   assign take = (request_free && head_valid && head_raw) || take_ordered;
   assign queue_pop = take;
   assign mask_pop = take_ordered && current.mask_active && ((6'(mask_position + word_elements[5:0]) == 6'd0) || (word_index == 5'd31));

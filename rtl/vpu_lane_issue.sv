@@ -1,7 +1,8 @@
 // Issue stage of the arithmetic engine. It takes the queued micro-operations in order and issues
 // one step per cycle once every operand word of the step is in its queue: SLICES chunks to the
 // slices, or a word step to the lane's own mask and scalar logic. It also works out which
-// elements of the step are active and passes that with the step towards write-back.
+// elements of the step are active and passes that with the step towards write-back. A step
+// right after a merge-out issues only once the merge-out has exported every word it writes.
 module vpu_lane_issue
   import vpu_pkg::*;
   import vpu_lane_pkg::*;
@@ -12,6 +13,10 @@ module vpu_lane_issue
   input  logic                              push,
   input  issue_t                            descriptor,
   output logic                              ready,
+
+  input  logic [SLOTS-1:0][5:0]             counts,
+  input  logic [TAG_BITS-1:0]               head,
+  input  logic [TAG_BITS-1:0]               occupancy,
 
   input  logic [STREAMS-1:0][63:0]          vs1_word,
   input  logic [STREAMS-1:0]                vs1_empty,
@@ -188,9 +193,42 @@ module vpu_lane_issue
   assign vd_ready = !current.use_vd || !(|vd_empty);
   assign operands_ready = vs1_ready && vs2_ready && vd_ready && (!current.use_mask || mask_valid);
 
+  // A step after a merge-out waits for the words it writes to be exported. The merge-out
+  // is the micro-operation just ahead; its count is taken a cycle late, which only holds
+  // the step longer, and not at all in the first cycle of a micro-operation.
+  logic [5:0] export_limit;
+  logic [5:0] export_limit_next;
+  logic export_fresh;
+  logic [4:0] write_word;
+  logic export_clear;
+
+  vpu_lane_chain_check u_export_chain (
+    .chained   (current.after_export),
+    .producer  (current.tag - TAG_BITS'(1)),
+    .head      (head),
+    .occupancy (occupancy),
+    .counts    (counts),
+    .limit     (export_limit_next)
+  );
+
+  always_ff @(posedge clk) begin
+    export_limit <= export_limit_next;
+    export_fresh <= !queue_pop;
+  end
+
+  always_comb begin
+    case (current.dest)
+      DEST_WIDE: write_word = current.dest_first + 5'(32'(step) * STREAMS + STREAMS - 1);
+      DEST_NARROW: write_word = current.dest_first + 5'((32'(step) * STREAMS) / 2);
+      default: write_word = current.mask_word + bit_position[10:6];
+    endcase
+  end
+
+  assign export_clear = !current.after_export || (export_fresh && ({1'b0, write_word} < export_limit));
+
   // a local step waits until every slice step ahead of it has reached write-back
   assign slice_busy = |slice_history;
-  assign fire = current_valid && operands_ready && (!is_local || !slice_busy);
+  assign fire = current_valid && operands_ready && (!is_local || !slice_busy) && export_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -33,7 +33,9 @@ package vpu_pkg;
     UOP_EXPORT = 3'd2,
     UOP_RESHUFFLE = 3'd3,
     UOP_MASK = 3'd4,
-    UOP_SCALAR = 3'd5
+    UOP_SCALAR = 3'd5,
+    UOP_MERGE_OUT = 3'd6,
+    UOP_MERGE_IN = 3'd7
   } uop_kind_e;
 
   // RVV major opcode forms (funct3 of OP-V)

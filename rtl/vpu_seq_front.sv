@@ -2,7 +2,10 @@
 // in order and plans their reshuffles. Stage one decodes fields and applies a
 // vector-length setting; stage two checks the register groups against the tags,
 // updates the tags, sends every result request in operation order and hands the
-// operation to the issue stage. Only operations ahead of a switch reach this unit.
+// operation to the issue stage. A register that is both a source and the destination at
+// another width cannot be reshuffled first; it is listed for a reshuffle before the step
+// that first writes it, or for a merge around that step. Only operations ahead of a
+// switch reach this unit.
 module vpu_seq_front
   import vpu_pkg::*;
   import vpu_seq_pkg::*;
@@ -107,6 +110,42 @@ module vpu_seq_front
     end
   end
 
+  // Shared registers: in the destination group and in a source group of another width.
+  // Only kept ones need work. The one that a step reads and writes (the highest
+  // destination register of a widening, else the first) gets a merge around that step,
+  // and the others a reshuffle before the step that first writes them.
+  logic [31:0] shared_vs1;
+  logic [31:0] shared_vs2;
+  logic [31:0] shared;
+  logic [31:0] shared_kept;
+  logic [4:0]  in_place;
+  logic [31:0] in_place_bit;
+  logic [31:0] touched;
+  logic [GROUPS-1:0] touched_groups;
+
+  always_comb begin
+    shared_vs1 = '0;
+    shared_vs2 = '0;
+    if (d2.vd.used & d2.vs1.used & (d2.vs1.eew != d2.vd.eew)) begin
+      shared_vs1 = vd_group & vs1_group;
+    end
+    if (d2.vd.used & d2.vs2.used & (d2.vs2.eew != d2.vd.eew)) begin
+      shared_vs2 = vd_group & vs2_group;
+    end
+  end
+
+  assign shared = shared_vs1 | shared_vs2;
+  assign shared_kept = shared & vd_keep;
+  assign in_place = d2.widen ? 5'(d2.vd.base + (5'd1 << d2.vd.count_log2) - 5'd1) : d2.vd.base;
+  assign in_place_bit = 32'd1 << in_place;
+  assign touched = vd_active | vs1_active | vs2_active | mask_active;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      touched_groups[g] = |touched[4*g +: 4];
+    end
+  end
+
   // registers held at another width than the operand wants
   logic [31:0] other [4];
 
@@ -137,22 +176,21 @@ module vpu_seq_front
   assign from_vs1 = vs1_active & vs1_other;
   assign from_vs2 = vs2_active & vs2_other;
   assign from_acc = acc_active & vd_other;
-  assign from_keep = vd_keep & vd_other;
+  assign from_keep = vd_keep & vd_other & ~shared;
   assign from_mask = mask_active & other[EEW_MASK];
   assign reshuffle = from_vs1 | from_vs2 | from_acc | from_keep | from_mask;
 
-  // A register read at two widths, or a kept destination register read at another
-  // width, cannot be served by one layout.
+  // A register read at two widths cannot be served by one layout.
   always_comb begin
     conflict = 1'b0;
     if (d2.vs1.eew != d2.vs2.eew) begin
       conflict = conflict | ((vs1_active & vs2_active) != '0);
     end
     if (d2.vs1.eew != d2.vd.eew) begin
-      conflict = conflict | ((vs1_active & (acc_active | vd_keep)) != '0);
+      conflict = conflict | ((vs1_active & acc_active) != '0);
     end
     if (d2.vs2.eew != d2.vd.eew) begin
-      conflict = conflict | ((vs2_active & (acc_active | vd_keep)) != '0);
+      conflict = conflict | ((vs2_active & acc_active) != '0);
     end
     if (d2.vs1.eew != EEW_MASK) begin
       conflict = conflict | ((vs1_active & mask_active) != '0);
@@ -190,17 +228,9 @@ module vpu_seq_front
     end
   end
 
-  // A destination group that overlaps a source group of another width is refused
-  // whenever any element of the destination group keeps its old value, even in a
-  // register that the operation does not write.
-  logic keep_any;
-  logic shared;
-
-  assign keep_any = d2.full_vd != (4'd1 << d2.vd.count_log2);
-  assign shared = d2.vd.used
-                & ((d2.vs1.used & (d2.vs1.eew != d2.vd.eew) & ((vd_group & vs1_group) != '0))
-                 | (d2.vs2.used & (d2.vs2.eew != d2.vd.eew) & ((vd_group & vs2_group) != '0)));
-  assign illegal_groups = d2.issue & (conflict | overlap | (shared & keep_any));
+  // The overlap shapes depend on the encoding and vtype alone, so a reserved one is
+  // refused at any vl. A read at two widths counts registers below vl only.
+  assign illegal_groups = (d2.issue & conflict) | ((d2.op_class != CLS_NONE) & overlap);
 
   // tags after the reshuffles and after the operation
   logic [63:0] tags_mid;
@@ -277,6 +307,11 @@ module vpu_seq_front
     plan.reshuffle = reshuffle;
     plan.tags_before = tags;
     plan.tags_after = tags_mid;
+    plan.late = shared_kept & ~in_place_bit;
+    plan.merge = (shared_kept & in_place_bit) != '0;
+    plan.merge_reg = in_place;
+    plan.shared_eew = (shared_vs1 != '0) ? d2.vs1.eew : d2.vs2.eew;
+    plan.groups = touched_groups;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,6 +2,9 @@
 // then one micro-operation per destination register (or half register, or source
 // register for mask destinations), sends the load/store descriptor of each memory or
 // reshuffle micro-operation, and broadcasts the micro-operations to the four lanes.
+// Before the first step that writes a shared register it sends that register's
+// reshuffle, or for the register that the step itself reads a merge-out, and a merge-in
+// right after the step.
 // A candidate issues once its groups are restored, all lanes had room in the previous
 // cycle and the scoreboard shows no conflict with an in-flight micro-operation that the
 // lanes do not order themselves (anything but arithmetic after arithmetic).
@@ -77,6 +80,10 @@ module vpu_seq_issue
   // walk through the head plan
   logic                 armed;
   logic [31:0]          left;
+  logic [31:0]          late_left;
+  logic [1:0]           merge_state;
+  logic                 steps_done;
+  logic [VL_BITS-1:0]   merge_base;
   logic [3:0]           step;
   logic [ADDR_BITS-1:0] addr;
   logic [VL_BITS-1:0]   base;
@@ -103,7 +110,13 @@ module vpu_seq_issue
   uop_t                 gen;
   logic                 gen_valid;
   logic                 gen_resh;
+  logic                 gen_late;
+  logic                 gen_out;
+  logic                 gen_in;
+  logic                 gen_step;
   logic                 gen_last;
+  logic [4:0]           step_reg;
+  logic [4:0]           resh_reg;
   logic [4:0]           gen_reg;
   logic                 gen_mem;
   logic [2:0]           gen_mem_kind;
@@ -129,9 +142,32 @@ module vpu_seq_issue
     end
   end
 
+  localparam logic [1:0] MERGE_WAIT = 2'd0;
+  localparam logic [1:0] MERGE_OUT_SENT = 2'd1;
+  localparam logic [1:0] MERGE_STEP_SENT = 2'd2;
+  localparam logic [1:0] MERGE_DONE = 2'd3;
+
+  always_comb begin
+    case (cur.vd_shift)
+      2'd0: step_vd = step;
+      2'd1: step_vd = {1'b0, step[3:1]};
+      default: step_vd = 4'd0;
+    endcase
+    step_reg = 5'(cur.vd + 5'(step_vd));
+
+    // what goes next: reshuffles first, then for each step its shared register's
+    // reshuffle or merge-out, the step, and a merge-in straight after the merged step
+    gen_resh = left != '0;
+    gen_in = ~gen_resh & (merge_state == MERGE_STEP_SENT);
+    gen_late = ~gen_resh & ~gen_in & ~steps_done & late_left[step_reg];
+    gen_out = ~gen_resh & ~gen_in & ~gen_late & ~steps_done & cur.merge
+            & (merge_state == MERGE_WAIT) & (step_reg == cur.merge_reg);
+    gen_step = ~gen_resh & ~gen_in & ~gen_late & ~gen_out & ~steps_done;
+    resh_reg = gen_resh ? gen_reg : step_reg;
+  end
+
   always_comb begin
     gen_valid = armed;
-    gen_resh = left != '0;
     gen = '0;
     gen_mem = 1'b0;
     gen_mem_kind = cur.mem_kind;
@@ -141,24 +177,19 @@ module vpu_seq_issue
     gen_track = '0;
     gen_last = step == (cur.steps - 4'd1);
 
-    case (cur.vd_shift)
-      2'd0: step_vd = step;
-      2'd1: step_vd = {1'b0, step[3:1]};
-      default: step_vd = 4'd0;
-    endcase
     step_vs1 = cur.vs1_shift ? {1'b0, step[3:1]} : step;
     step_vs2 = cur.vs2_shift ? {1'b0, step[3:1]} : step;
     base_step = cur.base_zero ? '0 : (VL_BITS'(1) << cur.base_log2);
     per_reg = VL_BITS'(1) << log2_elems(cur.mem_eew);
     whole_eew = cur.tags_before[2*(cur.vs2 + 5'(step)) +: 2];
 
-    if (gen_resh) begin
-      gen.kind = UOP_RESHUFFLE;
-      gen.vd = gen_reg;
-      gen.vs1 = gen_reg;
-      gen.vs2 = gen_reg;
-      gen.src_eew = cur.tags_before[2*gen_reg +: 2];
-      gen.vd_eew = cur.tags_after[2*gen_reg +: 2];
+    if (gen_resh | gen_late | gen_out) begin
+      gen.kind = gen_out ? UOP_MERGE_OUT : UOP_RESHUFFLE;
+      gen.vd = resh_reg;
+      gen.vs1 = resh_reg;
+      gen.vs2 = resh_reg;
+      gen.src_eew = gen_resh ? cur.tags_before[2*gen_reg +: 2] : cur.shared_eew;
+      gen.vd_eew = gen_resh ? cur.tags_after[2*gen_reg +: 2] : cur.vd_eew;
       gen.sew = gen.vd_eew;
       gen.vl = VL_BITS'(VLEN);
       gen_mem = 1'b1;
@@ -166,17 +197,33 @@ module vpu_seq_issue
       gen_mem_eew = gen.src_eew;
       gen_mem_to_eew = gen.vd_eew;
       gen_mem_elems = VL_BITS'(1) << log2_elems(gen.src_eew);
-      gen_track.ordered = 1'b1;
-      gen_track.write_en = 1'b1;
-      gen_track.write_reg = gen_reg;
+      // The lanes order a merge-out, its step and the merge-in among themselves.
+      gen_track.ordered = ~gen_out;
+      gen_track.write_en = ~gen_out;
+      gen_track.write_reg = resh_reg;
       gen_track.read_en = 4'b0001;
-      gen_track.read_reg = {15'd0, gen_reg};
+      gen_track.read_reg = {15'd0, resh_reg};
+    end else if (gen_in) begin
+      gen.kind = UOP_MERGE_IN;
+      gen.vd = cur.merge_reg;
+      gen.vs1 = cur.merge_reg;
+      gen.vs2 = cur.merge_reg;
+      gen.sew = cur.sew;
+      gen.vd_eew = cur.vd_eew;
+      gen.src_eew = cur.shared_eew;
+      gen.masked = cur.masked;
+      gen.vl = cur.vl;
+      gen.vstart = cur.vstart;
+      gen.elem_base = merge_base;
+      gen_track.write_en = 1'b1;
+      gen_track.write_reg = cur.merge_reg;
+      gen_track.read_en = {cur.use_v0, 3'b000};
     end else begin
       gen.kind = cur.uop_kind;
       gen.funct6 = cur.funct6;
       gen.funct3 = cur.funct3;
       gen.vs1_field = cur.vs1_field;
-      gen.vd = 5'(cur.vd + 5'(step_vd));
+      gen.vd = step_reg;
       gen.vs1 = 5'(cur.vs1 + 5'(step_vs1));
       gen.vs2 = 5'(cur.vs2 + 5'(step_vs2));
       gen.vs1_half = cur.vs1_half_en & step[0];
@@ -220,6 +267,12 @@ module vpu_seq_issue
       if (gen_track.read_en[i]) begin
         gen_groups[gen_track.read_reg[5*i+2 +: 3]] = 1'b1;
       end
+    end
+
+    // Merge words wait in the import queues, where a restore word would have to wait
+    // behind them, so a merge-out waits until every group of its operation is restored.
+    if (gen_out) begin
+      gen_groups = gen_groups | cur.groups;
     end
   end
 
@@ -274,7 +327,7 @@ module vpu_seq_issue
   assign uop_valid = fire;
   assign uop = cand;
   assign load = gen_valid & (~cand_valid | fire);
-  assign plan_pop = load & ~gen_resh & gen_last;
+  assign plan_pop = load & ((gen_step & gen_last & (merge_state != MERGE_OUT_SENT)) | (gen_in & steps_done));
 
   assign mem_kind = cand_mem_kind;
   assign mem_eew = cand_mem_eew;
@@ -293,7 +346,7 @@ module vpu_seq_issue
       cand_mem_kind <= gen_mem_kind;
       cand_mem_eew <= gen_mem_eew;
       cand_mem_to_eew <= gen_mem_to_eew;
-      cand_mem_addr <= gen_resh ? '0 : addr;
+      cand_mem_addr <= gen_step ? addr : '0;
       cand_mem_stride <= cur.mem_stride;
       cand_mem_elems <= gen_mem_elems;
       cand_track <= gen_track;
@@ -307,10 +360,13 @@ module vpu_seq_issue
       addr <= cur.mem_addr;
       base <= '0;
       remain <= cur.vl;
-    end else if (load & ~gen_resh) begin
+    end else if (load & gen_step) begin
       addr <= addr + cur.mem_step;
       base <= base + base_step;
       remain <= (remain > per_reg) ? (remain - per_reg) : '0;
+    end
+    if (load & gen_step & (merge_state == MERGE_OUT_SENT)) begin
+      merge_base <= base;
     end
   end
 
@@ -320,6 +376,9 @@ module vpu_seq_issue
       spare_full <= 1'b0;
       armed <= 1'b0;
       left <= '0;
+      late_left <= '0;
+      merge_state <= MERGE_WAIT;
+      steps_done <= 1'b0;
       step <= 4'd0;
       cand_valid <= 1'b0;
       ready_to_go <= 1'b0;
@@ -332,18 +391,41 @@ module vpu_seq_issue
       cur_full <= move | to_cur | (cur_full & ~plan_pop);
       spare_full <= (plan_take & ~to_cur) | (spare_full & ~move);
 
-      // a new head plan takes one cycle to load its reshuffle list
+      // a new head plan takes one cycle to load its reshuffle lists
       if (~armed & cur_full) begin
         armed <= 1'b1;
         left <= cur.reshuffle;
+        late_left <= cur.late;
+        merge_state <= MERGE_WAIT;
+        steps_done <= 1'b0;
         step <= 4'd0;
       end else if (load) begin
         if (gen_resh) begin
           left[gen_reg] <= 1'b0;
-        end else if (gen_last) begin
-          armed <= 1'b0;
-        end else begin
-          step <= step + 4'd1;
+        end
+        if (gen_late) begin
+          late_left[step_reg] <= 1'b0;
+        end
+        if (gen_out) begin
+          merge_state <= MERGE_OUT_SENT;
+        end
+        if (gen_in) begin
+          merge_state <= MERGE_DONE;
+          if (steps_done) begin
+            armed <= 1'b0;
+          end
+        end
+        if (gen_step) begin
+          if (merge_state == MERGE_OUT_SENT) begin
+            merge_state <= MERGE_STEP_SENT;
+          end
+          if (~gen_last) begin
+            step <= step + 4'd1;
+          end else if (merge_state == MERGE_OUT_SENT) begin
+            steps_done <= 1'b1;
+          end else begin
+            armed <= 1'b0;
+          end
         end
       end
 

@@ -75,7 +75,8 @@ package vpu_seq_pkg;
     logic [ADDR_BITS-1:0] mem_stride;
   } dec_t;
 
-  // Operation handed to the issue stage: how to cut it, and its reshuffle list
+  // Operation handed to the issue stage: how to cut it, its reshuffle list, and the
+  // registers that it shares between a source and the destination
   typedef struct packed {
     logic mem_op;
     logic whole_store;
@@ -116,6 +117,11 @@ package vpu_seq_pkg;
     logic [31:0] reshuffle;
     logic [63:0] tags_before;
     logic [63:0] tags_after;
+    logic [31:0] late;
+    logic merge;
+    logic [4:0] merge_reg;
+    logic [1:0] shared_eew;
+    logic [GROUPS-1:0] groups;
   } plan_t;
 
   // in-flight micro-operation as seen by the scoreboard
