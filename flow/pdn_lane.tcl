@@ -106,6 +106,35 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
+# bank bar vias
+# The banks' supply bars are 96 nm tall, and the vias onto them get M4 pads of
+# that height, an even multiple of the minimum width, which rule M4.W.3
+# forbids. The banks have no layout of their own, so only the pads are drawn:
+# each such via becomes a single row of cuts with a pad 72 nm tall, which
+# encloses the cut by 24 nm above and below.
+set replaced 0
+foreach via [$block getVias] {
+    if {![string match via4_5_*_96_* [$via getName]]} continue
+    set params [$via getViaParams]
+    $params setNumCutRows 1
+    $params setYBottomEnclosure 24
+    set short_via [odb::dbVia_create $block [string map {_96_2_1_ _72_1_1_} [$via getName]]]
+    $short_via setViaGenerateRule [$via getViaGenerateRule]
+    $short_via setViaParams $params
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] ne $via} continue
+                lassign [$box getViaXY] x y
+                odb::dbSBox_create $swire $short_via $x $y STRIPE
+                odb::dbSBox_destroy $box
+                incr replaced
+            }
+        }
+    }
+}
+puts "bank bar vias with 72 nm pads: $replaced"
+
 # rails under the edge pins
 # The pins along the north and south edges keep the straps out of the
 # outermost rows, whose rails were then fed only from the lane's west corners
