@@ -19,21 +19,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# The bumps stand on a 50 um checkerboard, VDD and VSS alternating, with VSS
-# columns at x = 19.2 and VDD columns at x = 29.2 (mod 50). M9 repeats that
-# pair every 25 um: each net has a strap on its bump column, where its bumps
-# land, and a second one 5 um further from the other net's column. M8
-# alternates every 5 um. Straps are at most 2 um wide on both layers, and the
-# grid generator drops a strap within 2 um of the next; M9 is thin:
-# single 1.6 um straps at the bump pitch dropped about 13% in a first
-# estimate. The straps run to the die's edges: trimmed to their last via,
-# some stopped short of the outer bump rows.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10 -offset 2.5 -extend_to_boundary
-foreach {net centre shifts} {VSS 19.2 {0.0 -5.0} VDD 29.2 {0.0 5.0}} {
-    foreach shift $shifts {
-        add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 25 -offset [expr {$centre + $shift}] -extend_to_boundary
-    }
-}
+# M8 and M9 spread the bumps' current; each bump's pad reaches every M9
+# strap of its net below it. Straps of 2 um, the widest the rules allow, need
+# 1 um between them, so both layers alternate VDD and VSS every 3 um, two
+# thirds of each layer in metal (the specification derives the drop). VDD
+# straps of M9 fall on the VDD bump columns (x = 29.2 mod 50).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 8.2 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -45,8 +37,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: their M6 straps are their supply pins
+# M7 over a lane carries only the few south-edge wires that cross it, so its
+# straps come four times as dense as in the band: a VDD and VSS pair every
+# 2.7 um, each strap joined to every lane strap of its net that it crosses.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells vpu_lane -halo {1.35 1.35 1.35 1.35}
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 # staging buffers: M4 bars across the macro, reached by M5 straps over it
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1.35 0 1.35 0}
