@@ -32,6 +32,11 @@ if {$hold_test_pins} {
     set_case_analysis $test_clocked [get_ports test_mode]
     # scan_en is 1 while shifting and 0 in every other mode.
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+    # The tester holds the reset pins inactive through shift and capture; the
+    # bypass then drives the flops' resets from them, so they are constant.
+    if {$test_clocked} {
+        set_case_analysis 1 [get_ports {rst_n ring_rst_n trst_n}]
+    }
 } else {
     # The layout flow builds for the functional modes, where test_mode is 0; left
     # free, it would carry its input delay through the clock muxes into every

@@ -24,7 +24,7 @@ lane_macro_gds =
 top_macro_gds = $(LANE_FINAL)/vpu_lane.gds
 
 .PHONY: route-lane route-top
-.PHONY: $(foreach level,lane top,$(addprefix $(level)-,clock-tree global-route detail-route eco finish gds final-image)) lane-views
+.PHONY: $(foreach level,lane top,$(addprefix $(level)-,clock-tree test-clocks global-route detail-route eco finish gds final-image)) lane-views
 
 # stages on checkpoints: name, previous stage, script, input checkpoint, output checkpoint
 define backend_stage
@@ -35,7 +35,9 @@ $(1)-$(2): $(1)-$(3)
 		sh -c '$($(1)_backend_env) $(PNR) $(4) > $($(1)_dir)/logs/$(6).log 2>&1 || { tail -30 $($(1)_dir)/logs/$(6).log; exit 1; }'
 endef
 $(foreach level,lane top,$(eval $(call backend_stage,$(level),clock-tree,detail-place,flow/clock_tree.tcl,6_detail_place,7_clock_tree)))
-$(foreach level,lane top,$(eval $(call backend_stage,$(level),global-route,clock-tree,flow/global_route.tcl,7_clock_tree,8_global_route)))
+$(eval $(call backend_stage,top,test-clocks,clock-tree,flow/test_clocks.tcl,7_clock_tree,7_1_test_clocks))
+$(eval $(call backend_stage,lane,global-route,clock-tree,flow/global_route.tcl,7_clock_tree,8_global_route))
+$(eval $(call backend_stage,top,global-route,test-clocks,flow/global_route.tcl,7_1_test_clocks,8_global_route))
 $(foreach level,lane top,$(eval $(call backend_stage,$(level),detail-route,global-route,flow/detail_route.tcl,8_global_route,9_detail_route)))
 $(foreach level,lane top,$(eval $(call backend_stage,$(level),eco,detail-route,flow/eco.tcl,9_detail_route,10_eco)))
 

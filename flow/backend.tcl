@@ -185,6 +185,32 @@ proc read_stage {name} {
     set_layers
 }
 
+# Reads a checkpoint with the functional constraints and, beside them, those
+# of shift and capture, each mode timed at SS and FF, so that a repair keeps
+# all three. Commands are left in the functional mode.
+proc read_stage_all_modes {name} {
+    read_db $::build/$name.odb
+    set_mode func
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set libraries [lmap library [get_libs *] {get_name $library}]
+    foreach mode {capture shift} {
+        set_mode $mode
+        foreach corner {SS FF} {
+            set corner_libraries [concat [lsearch -all -inline -glob $libraries *_$corner*] fakeram7_64x256]
+            define_scene ${mode}_$corner -mode $mode -liberty $corner_libraries
+        }
+        set ::SIGNOFF_MODE $mode
+        read_sdc $::env(SDC_FILE)
+        unset ::SIGNOFF_MODE
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_layers
+}
+
 # Parasitics of the routed metal, handed to the timer through a SPEF file
 proc extract_timing {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules

@@ -292,6 +292,23 @@ if {$level eq "vpu_top"} {
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $port_clock_pins -buffer_name port_clock -net_name port_clock
 }
 
+# clock muxes
+# Each domain's root mux is one gate between its clocks and its tree. Repair
+# must neither copy nor resize it: copies split the tree, and in test mode
+# each copy would take scan_clk at another time.
+if {$level eq "vpu_top"} {
+    set muxes {}
+    foreach inst [$block getInsts] {
+        if {[string match *_clock_mux.u_mux [$inst getName]]} {
+            lappend muxes [$inst getName]
+        }
+    }
+    if {[llength $muxes] != 3} {
+        error "expected three clock muxes, found [llength $muxes]"
+    }
+    set_dont_touch [get_cells $muxes]
+}
+
 # tree
 # Buffers are LVT, which gives a shorter tree than RVT with a small share of
 # the cells. Skew is bounded well inside the sign-off's window for port

@@ -3,7 +3,12 @@
 
 source flow/backend.tcl
 set clock_tree_built 1
-read_stage 9_detail_route
+# At the top, the rounds keep hold in the test modes as well.
+if {$level eq "vpu_top"} {
+    read_stage_all_modes 9_detail_route
+} else {
+    read_stage 9_detail_route
+}
 
 extract_timing $build/10_eco_before_repair.spef
 report_stage 10_eco_before_repair
@@ -13,8 +18,12 @@ proc violations {} {
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}
 }
 
+# Rounds of repair, each routed and extracted again. A repaired net can come
+# back from the router longer than its estimate, so a round that leaves
+# violations is followed by another, three at most.
 set block [ord::get_db_block]
-if {[violations]} {
+for {set round 1} {$round <= 3 && [violations]} {incr round} {
+    puts "ECO round $round"
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

@@ -118,7 +118,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
     place_pin_row $names south [expr {$middle - 10.0}] [expr {$middle + 10.0}]
     lappend taken [list [expr {$middle - 11.0}] [expr {$middle + 11.0}]]
 }
-set others [port_bits {ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data ring_out_valid ring_out_ready ring_out_data tck tms tdi tdo trst_n scan_clk test_mode scan_en}]
+
+# scan_clk enters at the foot of the channel between lanes 0 and 1, the
+# shortest way to the core clock mux in the band. Its insertion in test mode,
+# and with it the early-late spread on every port path of the test modes,
+# stays small.
+set scan_clk_x [expr {[lindex $lane_left 1] - $lane_channel / 2}]
+place_pin_row [list scan_clk] south [expr {$scan_clk_x - 0.048}] [expr {$scan_clk_x + 0.048}]
+lappend taken [list [expr {$scan_clk_x - 1.0}] [expr {$scan_clk_x + 1.0}]]
+set taken [lsort -real -index 0 $taken]
+
+set others [port_bits {ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data ring_out_valid ring_out_ready ring_out_data tck tms tdi tdo trst_n test_mode scan_en}]
 set free {}
 set start 2.0
 foreach span $taken {

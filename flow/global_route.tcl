@@ -2,7 +2,12 @@
 
 source flow/backend.tcl
 set clock_tree_built 1
-read_stage 7_clock_tree
+# At the top, repairs keep hold in the test modes as well.
+if {$level eq "vpu_top"} {
+    read_stage_all_modes 7_1_test_clocks
+} else {
+    read_stage 7_clock_tree
+}
 
 # supply straps opened over SRAM mask pins
 # One pin in eight on an SRAM's edge lines up with the SRAM's own M4 supply

@@ -229,6 +229,26 @@ proc place_synchronizers_together {elements} {
     return $result
 }
 
+# Each chain starts on a flop of the core clock. A scan input wired straight to
+# a ring or TAP flop would be a crossing from the core clock's port budget in
+# the functional modes, and in capture its hold padding would break that
+# bound. The first core flop of the piece that is no synchronizer stage moves
+# to its head.
+proc core_head {piece core_root} {
+    if {![llength $piece] || [dict get [lindex $piece 0] root] eq $core_root} {
+        return $piece
+    }
+    for {set index 1} {$index < [llength $piece]} {incr index} {
+        set element [lindex $piece $index]
+        set name [register_name [dict get $element name]]
+        if {[dict get $element root] eq $core_root && [dict get $element edge] ne "L"
+                && ![regexp {\.(meta|q|released)(\\?\[\d+\\?\])?$} $name]} {
+            return [linsert [lreplace $piece $index $index] 0 $element]
+        }
+    }
+    error "a chain piece holds no flop of the core clock"
+}
+
 # A cut between the stages of a synchronizer moves the second stage back into
 # the piece of the first.
 proc join_cut_synchronizers {pieces} {
@@ -352,11 +372,16 @@ if {$level eq "vpu_lane"} {
     }
     set lanes [lsort -dictionary $lanes]
     set elements [place_synchronizers_together $elements]
+    set roots {}
+    foreach element $elements {
+        dict incr roots [dict get $element root]
+    }
+    set core_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
     set pieces [join_cut_synchronizers [cut [keep_synchronizers_together [serpentine $elements x 2.16]] 40]]
     for {set chain 0} {$chain < 40} {incr chain} {
         set lane [$block findInst [lindex $lanes [expr {$chain / 10}]]]
         set lane_chain [expr {$chain % 10}]
-        set piece [keep_synchronizers_together [falling_first [lindex $pieces $chain]]]
+        set piece [core_head [keep_synchronizers_together [falling_first [lindex $pieces $chain]]] $core_root]
         set last [stitch $chain $piece [port_net "scan_in\[$chain\]"]]
         set lane_input [$lane findITerm "scan_in\[$lane_chain\]"]
         $lane_input disconnect

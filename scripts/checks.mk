@@ -120,7 +120,7 @@ checks-vt-final:
 
 # The same before the top is routed, never a sign-off result: the top's newest
 # database with parasitics estimated from its placement.
-TOP_STAGE_DATABASES = $(wildcard $(foreach stage,10_eco 9_detail_route 8_global_route 7_clock_tree 6_detail_place,$(TOP_DIR)/$(stage).odb))
+TOP_STAGE_DATABASES = $(wildcard $(foreach stage,10_eco 9_detail_route 8_global_route 7_1_test_clocks 7_clock_tree 6_detail_place,$(TOP_DIR)/$(stage).odb))
 TOP_ESTIMATE_DATABASE ?= $(firstword $(if $(TOP_STAGE_DATABASES),$(shell ls -t $(TOP_STAGE_DATABASES))) $(TOP_DIR)/6_detail_place.odb)
 checks-flat-timing-early:
 	python3 scripts/flat_timing.py --development --estimate-from $(TOP_ESTIMATE_DATABASE) \

@@ -11,7 +11,7 @@ import os
 import re
 import sys
 
-STAGES = ["11_finish", "10_eco", "9_detail_route", "8_global_route", "7_clock_tree", "6_detail_place"]
+STAGES = ["11_finish", "10_eco", "9_detail_route", "8_global_route", "7_1_test_clocks", "7_clock_tree", "6_detail_place"]
 
 
 def pending_keys(path):
