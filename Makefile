@@ -5,6 +5,7 @@
 include tools/flow.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/ci.mk
@@ -23,7 +24,7 @@ endif
 .PHONY: help lint lint-rtl lint-python test-scripts ci
 
 help:
-	@echo "targets: synth-lane place-lane views-lane synth-top place-top check-floorplan equiv-lane equiv-top lane-modes top-modes lint model"
+	@echo "targets: synth-lane place-lane views-lane synth-top place-top check-floorplan equiv-lane equiv-top lane-modes top-modes handoff test-handoff lint model"
 
 lint: lint-rtl lint-python test-scripts
 
