@@ -41,61 +41,25 @@
     "sync": false
   },
   "bench": {
-    "top": "vpu_tb",
+    "top": "vpu_lane_bench",
     "files": [
-      "rtl/vpu_seq_pkg.sv",
-      "rtl/vpu_bist_ctrl.sv",
-      "rtl/vpu_clock_mux.sv",
-      "rtl/vpu_context.sv",
-      "rtl/vpu_ctx_restore.sv",
-      "rtl/vpu_ctx_spill.sv",
-      "rtl/vpu_lsu.sv",
-      "rtl/vpu_lsu_arbiter.sv",
-      "rtl/vpu_lsu_l2_port.sv",
-      "rtl/vpu_lsu_load.sv",
-      "rtl/vpu_lsu_permute.sv",
-      "rtl/vpu_lsu_store.sv",
-      "rtl/vpu_reset_sync.sv",
-      "rtl/vpu_result.sv",
-      "rtl/vpu_ring_core.sv",
-      "rtl/vpu_ring_node.sv",
-      "rtl/vpu_ring_port.sv",
-      "rtl/vpu_seq_decode.sv",
-      "rtl/vpu_seq_front.sv",
-      "rtl/vpu_seq_input.sv",
-      "rtl/vpu_seq_issue.sv",
-      "rtl/vpu_sequencer.sv",
-      "rtl/vpu_stage_ram.sv",
-      "rtl/vpu_sync.sv",
-      "rtl/vpu_tap.sv",
-      "rtl/vpu_top.sv",
-      "rtl/vpu_reset_pipe.sv",
-      "tb/vpu_tb_jtag.sv",
-      "tb/vpu_tb_l2.sv",
-      "tb/vpu_tb_op.sv",
-      "tb/vpu_tb_ring.sv",
-      "tb/vpu_tb_scoreboard.sv",
-      "tb/vpu_tb.sv"
+      "tb/vpu_lane_bench.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/lane"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=spill_stall",
       "+test=integer",
       "+test=float",
       "+test=memory",
-      "+test=context",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=bist",
-      "+test=backpressure",
+      "+test=hazard",
+      "+test=chain",
+      "+test=spill",
+      "+test=reset",
       "+test=random",
-      "+test=lane_export"
+      "+test=random_b"
     ]
   },
   "spec": "doc/specification.rst",

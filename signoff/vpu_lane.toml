@@ -12,11 +12,6 @@ gds = "build/vpu_lane/final/vpu_lane.gds"
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# the top's staging buffers, only for the top bench that tests the lane where it stands
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/vpu_lane.sdc"]
@@ -90,22 +85,7 @@ what = "unread_input"
 names = ["test_mode", "uop[0]"]
 reason = "test_mode selects the clock at the top's mux and reaches no lane logic once no clock gate remains; uop[0] is the micro-operation's last flag, which only the top's sequencer reads"
 
-# Coverage items that no legal input reaches from the lane's ports, as the top's sequencer drives them
-[[coverage.exclude]]
-module = "vpu_lane_control"
-text = ["(step_count == '0) ? LOCAL_EMPTY"]
-reason = "step_count is zero only for a vector micro-operation whose register holds no element below vl. The sequencer sends a register only when it holds an element below vl, drops operations with vl = 0 or vstart >= vl, gives whole-register accesses and reshuffles vl = VLEN, and gives every scalar micro-operation one step, so no such micro-operation reaches the lane"
-
-[[coverage.exclude]]
-module = "vpu_lane_decode"
-text = ["default: begin"]
-reason = "uop.kind has eight codes but names six micro-operation kinds (vpu_pkg::uop_kind_e, codes 0 to 5); the sequencer sends only those six, so codes 6 and 7 never enter the micro-operation queue"
-
-[[coverage.exclude]]
-module = "vpu_lane_decode"
-text = ["low = (uop.vstart != '0)"]
-reason = "only a move into element 0 (vmv.s.x, vfmv.s.f) takes this path, and the sequencer drops such a move when vstart is above zero, because element 0 then lies before vstart and RVV 1.0 writes nothing; the lane never sees one with vstart above zero"
-
+# Coverage items that no legal input reaches from the lane's ports
 [[coverage.exclude]]
 module = "vpu_mbist"
 text = ["if (compare_valid && (|compare_error))"]

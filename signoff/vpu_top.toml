@@ -385,11 +385,6 @@ reason = "step_count is zero only for a vector micro-operation whose register ho
 
 [[coverage.exclude]]
 module = "vpu_lane_decode"
-text = ["default: begin"]
-reason = "uop.kind has eight codes but names six micro-operation kinds (vpu_pkg::uop_kind_e, codes 0 to 5); the sequencer sends only those six, so codes 6 and 7 never enter the micro-operation queue"
-
-[[coverage.exclude]]
-module = "vpu_lane_decode"
 text = ["low = (uop.vstart != '0)"]
 reason = "only a move into element 0 (vmv.s.x, vfmv.s.f) takes this path, and the sequencer drops such a move when vstart is above zero, because element 0 then lies before vstart and RVV 1.0 writes nothing; the lane never sees one with vstart above zero"
 
