@@ -15,8 +15,8 @@ from vpu_asm import INT, MUL, FLOAT, CVT
 from vpu_model import Memory, Vpu, Illegal, Reserved, PERMUTATION, EEW8, EEW16, EEW32, EEWMASK
 import lane_uops as lu
 from lane_uops import (UopLayout, Plan, reshuffle_uop, UOP_ARITH, UOP_IMPORT, UOP_EXPORT,
-                       UOP_MASK, UOP_SCALAR, OPIVV, OPFVV, OPMVV, OPIVI, OPIVX,
-                       OPFVF, OPMVX)
+                       UOP_RESHUFFLE, UOP_MASK, UOP_SCALAR, UOP_MERGE_OUT, UOP_MERGE_IN, OPIVV, OPFVV,
+                       OPMVV, OPIVI, OPIVX, OPFVF, OPMVX)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "lane")
@@ -81,6 +81,13 @@ def mix64(x):
 
 def seeded_word(seed, r, w, lane):
     return mix64(((seed & 0xFFFFFFFFFFF) << 12) | (r << 7) | (w << 2) | lane)
+
+
+def relayout(phys, old, new):
+    """A register's bits, all four lanes, moved from the layout of one tag to another's."""
+    moved = np.zeros_like(phys)
+    moved[PERMUTATION[new]] = phys[PERMUTATION[old]]
+    return moved
 
 
 def fnv1a(h, value, count):
@@ -365,15 +372,14 @@ class LaneRun:
         vpu.dirty, vpu.dirty_sure, vpu.restored = dirty, dirty_sure, restored
 
     def op(self, instruction, rs1=0, rs2=0, vstart=0, frm=0, gap=1, mark=False, import_gap=1,
-           check=False, fma=False):
+           check=False, fma=False, merge_gap=None, merge_import_gap=1, early_words=True):
         """One operation: the model executes it, and its reshuffles and micro-operations go to the lane.
-        Returns the numbers of its micro-operations, or None where the model refuses it."""
+        Returns the numbers of its micro-operations, or None where the model refuses it. merge_gap
+        holds back a merge-in, and the merge's words may come back before it (early_words) or only
+        after it has been sent."""
         vpu = self.vpu
         self.note("%08x %02x %d %d" % (instruction, vpu.vtype, vpu.vl, vstart))
         plan = Plan(instruction, rs1, vpu.vtype, vpu.vl, vstart, frm)
-        if plan.overlaps_across_widths():
-            self.refused += 1
-            return None
         before = self.snapshot()
         tags = list(vpu.tag)
         vpu.vstart = vstart
@@ -399,12 +405,36 @@ class LaneRun:
             if vpu.tag[r] != new and r not in destination:
                 raise SystemExit("%s: the model and the cutting disagree on the reshuffle of v%d" % (self.name, r))
         numbers = []
+        phys = {}
         for r, new in moves.items():
             numbers.append(self.reshuffle(r, tags[r], new, before[0][r], gap=gap))
+            phys[r] = relayout(before[0][r], tags[r], new)
             tags[r] = new
-        uops = plan.uops(tags)
+        uops = plan.sequence(tags)
+        steps = [fields for fields in uops if fields["kind"] not in (UOP_RESHUFFLE, UOP_MERGE_OUT, UOP_MERGE_IN)]
         self.last_marks = []
+        merge_out = 0
         for fields in uops:
+            r = fields["vd"]
+            if fields["kind"] == UOP_RESHUFFLE:
+                numbers.append(self.reshuffle(r, tags[r], fields["vd_eew"], phys.get(r, before[0][r]), gap=gap))
+                continue
+            if fields["kind"] == UOP_MERGE_OUT:
+                merge_out = self.send(fields, gap=gap)
+                numbers.append(merge_out)
+                old = phys.get(r, before[0][r])
+                exported = self.exports
+                self.expect_words(r, self.register_words(r, phys=old))
+                back = relayout(old, fields["src_eew"], fields["vd_eew"])
+                merge_words = [self.word(r, w, phys=back) for w in range(32)]
+                continue
+            if fields["kind"] == UOP_MERGE_IN:
+                number = self.send(fields, gap=gap if merge_gap is None else merge_gap)
+                numbers.append(number)
+                for w, data in enumerate(merge_words):
+                    self.import_words([data], gap=merge_import_gap, after_exports=exported + w + 1,
+                                      after_uops=merge_out if early_words else number)
+                continue
             if mark:
                 self.last_marks.append(self.mark())
             number = self.send(fields, gap=gap, mark=self.last_marks[-1] if mark else 0)
@@ -418,12 +448,12 @@ class LaneRun:
             width = WIDTH[plan.sew] if plan.funct3 == OPMVV else 32
             self.expect_scalar(result & 0xFFFFFFFF, ((1 << width) - 1) if self.lane == 0 else 0)
         if plan.cpop or plan.first:
-            self.expect_scalar(*self.mask_scalar(uops[0], plan.first))
+            self.expect_scalar(*self.mask_scalar(steps[0], plan.first))
         self.flags |= vpu.lane_flags[self.lane]
         if fma:
-            self.fmas += sum(int(self.active(fields, EEW32).sum()) for fields in uops)
+            self.fmas += sum(int(self.active(fields, EEW32).sum()) for fields in steps)
         if check:
-            for r in sorted({fields["vd"] for fields in uops}):
+            for r in sorted({fields["vd"] for fields in steps}):
                 self.check(r)
         if STEP:
             self.wait_idle()
@@ -436,8 +466,7 @@ class LaneRun:
     def reshuffle(self, r, old, new, phys_old, gap=1):
         """The lane exports the register in order and takes it back in the new layout, which
         the top's load/store unit builds from all four lanes' words."""
-        phys_new = np.zeros_like(phys_old)
-        phys_new[PERMUTATION[new]] = phys_old[PERMUTATION[old]]
+        phys_new = relayout(phys_old, old, new)
         number = self.send(reshuffle_uop(r, old, new), gap=gap)
         self.expect_words(r, self.register_words(r, phys=phys_old))
         self.import_words([self.word(r, w, phys=phys_new) for w in range(32)], after_exports=self.exports,
@@ -1028,6 +1057,180 @@ def reset_section(run):
     run.op(asm.opv(INT["vadd"], OPIVV, 3, 1, 2), check=True)
 
 
+LMUL_OF = {0: 1, 1: 2, 2: 4, 3: 8, 5: 0.125, 6: 0.25, 7: 0.5}
+
+
+def overlap_instruction(run, rng):
+    """An operation whose destination shares a register with a source of another width, in one of
+    the shapes that RVV allows at the current vtype: a compare into the lowest register of its
+    source, a BF16 narrowing into the lowest part of its source, or a widening whose narrow source
+    is the highest part of its destination."""
+    sew = 8 << ((run.vtype >> 3) & 3)
+    lmul = LMUL_OF[run.vtype & 7]
+    count = max(1, int(lmul))
+    masked = rng.random() < 0.4
+    shapes = ["compare"]
+    if sew == 16 and lmul <= 4:
+        shapes.append("narrow")
+    if sew < 32 and 1 <= lmul <= 4:
+        shapes.append("widen")
+    shape = rng.choice(shapes)
+
+    if shape == "compare":
+        vd = rng.randrange(count, 32, count)
+        other = group_register(rng, count, avoid=range(vd, vd + count))
+        if sew == 32 and rng.random() < 0.4:
+            name = rng.choice(["vmfeq", "vmfne", "vmflt", "vmfle", "vmfgt", "vmfge"])
+            funct3 = OPFVF if name in ("vmfgt", "vmfge") else rng.choice([OPFVV, OPFVF])
+            funct6 = FLOAT[name]
+        else:
+            funct6, funct3, _ = rng.choice([form for form in int_forms(sew) if form[2]])
+        if funct3 in (OPIVV, OPFVV) and rng.random() < 0.3:
+            return asm.opv(funct6, funct3, vd, other, vd, masked)
+        vs1 = rng.randrange(32) if funct3 == OPIVI else other
+        return asm.opv(funct6, funct3, vd, vd, vs1, masked)
+
+    if shape == "narrow":
+        span = max(1, int(2 * lmul))
+        vd = rng.randrange(span, 32, span)
+        return asm.opv(FLOAT["vfunary0"], OPFVV, vd, vd, CVT["ncvtbf16"], masked)
+
+    vd = rng.randrange(2 * count, 32, 2 * count)
+    narrow = vd + count
+    other = group_register(rng, count, avoid=range(vd, vd + 2 * count))
+    choice = rng.random()
+    if choice < 0.15 and sew == 16:
+        return asm.opv(FLOAT["vfunary0"], OPFVV, vd, narrow, CVT["wcvtbf16"], masked)
+    if choice < 0.3:
+        name = rng.choice(["vwaddu.w", "vwadd.w", "vwsubu.w", "vwsub.w"])
+        wide = group_register(rng, 2 * count, avoid=range(vd, vd + 2 * count))
+        return asm.opv(MUL[name], OPMVV, vd, wide, narrow, masked)
+    name = rng.choice(["vwaddu", "vwadd", "vwsubu", "vwsub", "vwmulu", "vwmulsu", "vwmul"])
+    funct3 = rng.choice([OPMVV, OPMVX])
+    if funct3 == OPMVX:
+        return asm.opv(MUL[name], funct3, vd, narrow, 0, masked)
+    vs2, vs1 = rng.choice([(narrow, other), (other, narrow), (narrow, narrow)])
+    return asm.opv(MUL[name], funct3, vd, vs2, vs1, masked)
+
+
+def overlap_section(run):
+    """Destinations that share a register with a source of another width, each checked at the
+    lane's ports: the shared register's export at the source width and the words that come
+    back, and every register of both groups afterwards. A fixed list first, then random shapes
+    with the merge-in held back, the words parked or slow, exports stalled, and a reader and a
+    writer of the shared register right behind."""
+    run.note("overlaps")
+    rng = run.rng
+    ncvt = CVT["ncvtbf16"]
+    wcvt = CVT["wcvtbf16"]
+
+    def sources(tags=()):
+        run.fill(range(1, 32), tag=EEW32, values=fp_words(rng))
+        run.fill([0], tag=EEWMASK)
+        for registers, tag in tags:
+            run.fill(registers, tag=tag, values=fp_words(rng))
+
+    def case(instruction, sew, lmul, vl, registers, vstart=0, rs1=0, **timing):
+        run.vset(sew, lmul, vl)
+        numbers = run.op(instruction, rs1=rs1, vstart=vstart, **timing)
+        if numbers is None:
+            raise SystemExit("%s: the model refuses overlap case %08x" % (run.name, instruction))
+        for r in registers:
+            run.check(r)
+
+    # compares into their own source
+    sources()
+    case(asm.opv(INT["vmseq"], OPIVV, 8, 8, 9), 32, 1, 256, [8, 9])
+    case(asm.opv(INT["vmseq"], OPIVV, 9, 9, 8), 32, 1, 10, [8, 9])
+    case(asm.opv(INT["vmsltu"], OPIVV, 10, 10, 11, masked=True), 32, 1, 200, [10, 11])
+    run.fill([12, 13], tag=EEW32, values=fp_words(rng))
+    case(asm.opv(INT["vmsne"], OPIVI, 12, 12, 3), 16, 2, 700, [12, 13], vstart=37)
+    case(asm.opv(INT["vmslt"], OPIVV, 20, 22, 20), 32, 2, 512, [20, 21, 22, 23])
+    case(asm.opv(FLOAT["vmfle"], OPFVV, 4, 4, 16, masked=True), 32, 4, 1000, [4, 5, 6, 7])
+    case(asm.opv(INT["vmsleu"], OPIVX, 14, 14, 0), 8, 0.25, 200, [14], rs1=rng.getrandbits(8))
+    case(asm.opv(INT["vmsltu"], OPIVV, 24, 24, 16, masked=True), 8, 8, 8192, range(24, 32))
+    case(asm.opv(FLOAT["vmfeq"], OPFVF, 6, 6, 0), 32, 1, 256, [6], rs1=run.word(6, 3) & 0xFFFFFFFF)
+    case(asm.opv(INT["vmsgt"], OPIVX, 18, 18, 0, masked=True), 16, 1, 512, [18], vstart=5, rs1=0x1234)
+    case(asm.opv(INT["vmseq"], OPIVV, 13, 13, 9), 32, 1, 0, [13])
+
+    # BF16 narrowings into the lowest part of their source
+    sources()
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 8, 8, ncvt), 16, 1, 512, [8, 9], frm=1)
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 10, 10, ncvt), 16, 1, 300, [10, 11])
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 16, 16, ncvt, masked=True), 16, 2, 1024, range(16, 20))
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 24, 24, ncvt), 16, 4, 2000, range(24, 32), vstart=5, frm=2)
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 12, 12, ncvt, masked=True), 16, 0.5, 200, [12])
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 20, 20, ncvt), 16, 2, 600, range(20, 24))
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 4, 4, ncvt, masked=True), 16, 2, 300, range(4, 8))
+    run.fill([28, 29], tag=EEW8, values=fp_words(rng))
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 28, 28, ncvt), 16, 1, 400, [28, 29], frm=3)
+    run.check_flags()
+
+    # widenings from the highest part of their destination
+    sources([(range(4, 8), EEW16), (range(12, 14), EEW16), (range(26, 32), EEW16)])
+    case(asm.opv(MUL["vwadd"], OPMVV, 4, 5, 6), 16, 1, 300, [4, 5, 6])
+    run.fill([4, 5], tag=EEW16, values=fp_words(rng))
+    case(asm.opv(MUL["vwadd"], OPMVV, 4, 5, 6), 16, 1, 200, [4, 5, 6])
+    run.fill([4, 5], tag=EEW16, values=fp_words(rng))
+    case(asm.opv(MUL["vwadd"], OPMVV, 4, 5, 6), 16, 1, 512, [4, 5, 6])
+    case(asm.opv(MUL["vwmulu"], OPMVV, 14, 15, 16, masked=True), 8, 1, 1024, [14, 15, 16])
+    run.fill([10, 11], tag=EEW16, values=fp_words(rng))
+    case(asm.opv(MUL["vwaddu"], OPMVX, 8, 10, 0, masked=True), 8, 2, 2000, range(8, 12), rs1=rng.getrandbits(64))
+    case(asm.opv(MUL["vwsub"], OPMVV, 16, 20, 24, masked=True), 8, 4, 4000, range(16, 28))
+    case(asm.opv(MUL["vwadd.w"], OPMVV, 28, 30, 29), 16, 1, 400, [28, 29, 30, 31])
+    case(asm.opv(FLOAT["vfunary0"], OPFVV, 26, 27, wcvt, masked=True), 16, 1, 500, [26, 27])
+    case(asm.opv(MUL["vwadd"], OPMVV, 12, 13, 13), 16, 1, 400, [12, 13])
+    case(asm.opv(MUL["vwaddu"], OPMVV, 6, 7, 3), 8, 1, 1024, [3, 6, 7], vstart=100)
+    sources([(range(8, 14), EEW16)])
+    case(asm.opv(MUL["vwadd"], OPMVV, 8, 10, 12, masked=True), 16, 2, 800, range(8, 14))
+    case(asm.opv(MUL["vwmul"], OPMVX, 20, 22, 0), 16, 2, 1024, range(20, 24), rs1=rng.getrandbits(64))
+    case(asm.opv(MUL["vwadd"], OPMVV, 2, 3, 3), 16, 1, 0, [2, 3])
+    run.check_flags()
+
+    # random shapes and timing
+    sources()
+    for round in range(60):
+        if round % 10 == 0:
+            groups = rng.sample(range(8), 3)
+            for group in groups:
+                run.fill(range(4 * group, 4 * group + 4), tag=rng.choice([EEW8, EEW16, EEW32]), values=fp_words(rng))
+        sew = rng.choice([8, 16, 16, 32])
+        lmul = rng.choice([1, 1, 2, 2, 4, 0.5] + ([0.25] if sew == 8 else []))
+        if lmul < 1 and sew > 32 * lmul:
+            lmul = 1
+        vlmax = int(8192 * lmul) // sew
+        run.vset(sew, lmul, rng.choice([vlmax, rng.randint(1, vlmax), rng.randint(1, vlmax), vlmax - rng.randint(1, 9)]))
+        instruction = overlap_instruction(run, rng)
+        timing = rng.choice(["plain", "held", "parked", "slow", "stalled"])
+        if timing == "stalled":
+            run.knob(KNOB_EXP_READY, rng.choice([2, 3, 5]))
+        numbers = run.op(instruction, rs1=rng.getrandbits(64), vstart=rng.choice([0] * 5 + [rng.randint(1, 40)]),
+                         frm=rng.randrange(5), gap=rng.choice([1, 1, 2]),
+                         merge_gap={"held": 30, "parked": 60}.get(timing),
+                         early_words=timing != "held",
+                         merge_import_gap=7 if timing == "slow" else rng.choice([1, 1, 2]))
+        if numbers is None:
+            continue
+        vd = lu.bits(instruction, 11, 7)
+        if rng.random() < 0.5:
+            # a reader and a writer of the destination right behind, at the width it now holds
+            tag = run.vpu.tag[vd]
+            if tag == EEWMASK:
+                run.vset(8, 8, 8192)
+                run.op(asm.opv(MUL["unary"], OPMVV, 0, vd, 0b10000))
+                run.op(asm.opv(MUL["vmxor"], OPMVV, vd, vd, 1))
+            else:
+                width = WIDTH[tag]
+                run.vset(width, 1, 8192 // width - rng.randrange(3))
+                run.op(asm.opv(INT["vadd"], OPIVV, vd ^ 1, vd, vd))
+                run.op(asm.opv(INT["vxor"], OPIVX, vd, vd, 0, masked=rng.random() < 0.5), rs1=rng.getrandbits(32))
+        run.knob(KNOB_EXP_READY, 0)
+        for r in range(32):
+            if rng.random() < 0.25 or vd <= r < vd + 8:
+                run.check(r)
+        run.check_flags()
+
+
 def random_instruction(run, rng):
     """One operation of any supported kind, at the current vtype, on random registers."""
     sew = 8 << ((run.vtype >> 3) & 3)
@@ -1064,7 +1267,9 @@ def random_instruction(run, rng):
     if kind < 0.72:
         name = rng.choice(["vmand", "vmnand", "vmandn", "vmxor", "vmor", "vmnor", "vmorn", "vmxnor"])
         return asm.opv(MUL[name], OPMVV, rng.randrange(32), rng.randrange(32), rng.randrange(32))
-    if kind < 0.78:
+    if kind < 0.75:
+        return overlap_instruction(run, rng)
+    if kind < 0.8:
         field = rng.choice([0, 0b10000, 0b10001])
         if rng.random() < 0.3:
             return asm.opv(MUL["unary"], OPMVX, reg(1), 0, 0)
@@ -1123,11 +1328,11 @@ def random_section(run, count=500):
 
 
 RUNS = {
-    "integer": (0, 11, [integer_section, mask_section]),
+    "integer": (0, 11, [integer_section, mask_section, overlap_section]),
     "float": (1, 12, [float_section, bf16_section]),
     "memory": (2, 13, [memory_section]),
     "hazard": (1, 14, [hazard_section, restore_read_section, empty_uop_section]),
-    "chain": (3, 15, [chain_section]),
+    "chain": (3, 15, [chain_section, overlap_section]),
     "spill": (2, 16, [spill_section]),
     "reset": (3, 17, [reset_section]),
     "random": (0, 18, [random_section]),

@@ -3,7 +3,8 @@
 The layout of vpu_pkg::uop_t is read from rtl/vpu_pkg.sv, so a field added there only needs
 a value where a case sets it. The cutting follows the lane interface of the specification
 (one micro-operation per destination register, one per destination half for narrowing
-forms and one per source register for mask destinations, reshuffles first).
+forms and one per source register for mask destinations, reshuffles first, and the
+reshuffles and the merge of registers shared with a source of another width among the steps).
 """
 
 import os
@@ -38,6 +39,8 @@ UOP_EXPORT = KINDS["UOP_EXPORT"]
 UOP_RESHUFFLE = KINDS["UOP_RESHUFFLE"]
 UOP_MASK = KINDS["UOP_MASK"]
 UOP_SCALAR = KINDS["UOP_SCALAR"]
+UOP_MERGE_OUT = KINDS["UOP_MERGE_OUT"]
+UOP_MERGE_IN = KINDS["UOP_MERGE_IN"]
 EEW8 = TAGS["EEW_8"]
 EEW16 = TAGS["EEW_16"]
 EEW32 = TAGS["EEW_32"]
@@ -299,25 +302,33 @@ class Plan:
             self.vl = VLEN
             self.vstart = 0
 
-    def overlaps_across_widths(self):
-        """A destination group that shares a register with a source group of another width.
-        How such an operation reaches the lanes is not part of the lane interface yet."""
-        if not self.vd.used:
-            return False
-        destination = set(range(self.vd.base, self.vd.base + (1 << self.vd.count_log2)))
+    def group(self, operand):
+        return set(range(operand.base, operand.base + (1 << operand.count_log2)))
+
+    def destination_active(self):
+        return set(range(self.vd.base, self.vd.base + self.vd.active)) if self.vd.used else set()
+
+    def destination_kept(self):
+        """Destination registers with an element below vl that keep some other element."""
+        return self.destination_active() - set(range(self.vd.base, self.vd.base + self.full_vd))
+
+    def shared(self):
+        """Destination registers with an element below vl that also lie in a source group of
+        another width, each with the width it is read at."""
+        result = {}
         for source in (self.vs1, self.vs2):
-            group = set(range(source.base, source.base + (1 << source.count_log2)))
-            if source.used and source.eew != self.vd.eew and destination & group:
-                return True
-        return False
+            if source.used and source.eew != self.vd.eew:
+                for r in self.destination_active() & self.group(source):
+                    result[r] = source.eew
+        return result
 
     def reshuffles(self, tags):
         """Registers read or kept at another width than they are held in, with their new tags."""
         def span(base, count):
             return set(range(base, base + count))
 
-        vd_active = span(self.vd.base, self.vd.active) if self.vd.used else set()
-        vd_keep = vd_active - span(self.vd.base, self.full_vd)
+        vd_active = self.destination_active()
+        vd_keep = self.destination_kept() - set(self.shared())
         vs1_active = span(self.vs1.base, self.vs1.active) if self.vs1.used else set()
         vs2_active = span(self.vs2.base, self.vs2.active) if self.vs2.used else set()
         if self.whole and self.is_store:
@@ -356,6 +367,43 @@ class Plan:
             result.append(fields)
             if not self.whole:
                 base += 1 << self.base_log2
+        return result
+
+    def reads(self, fields, register):
+        return ((self.vs1.used and fields["vs1"] == register)
+                or (self.vs2.used and fields["vs2"] == register))
+
+    def sequence(self, tags):
+        """The steps, with the shared registers that keep elements placed among them. One that
+        the steps read before they write it is reshuffled just before its first writer, and
+        the one that a step both reads and writes is merged around that step. tags are those
+        after the reshuffles that go first, which hold every shared register at its source width."""
+        steps = self.uops(tags)
+        before = {}
+        merged = {}
+        for r, source in sorted(self.shared().items()):
+            if r not in self.destination_kept():
+                continue
+            if tags[r] != source:
+                raise SystemExit("v%d is shared but not held at its source width" % r)
+            first = min(k for k, fields in enumerate(steps) if fields["vd"] == r)
+            if self.reads(steps[first], r):
+                merged[first] = (r, source)
+            else:
+                before.setdefault(first, []).append(reshuffle_uop(r, source, self.vd.eew))
+        result = []
+        for k, fields in enumerate(steps):
+            result.extend(before.get(k, []))
+            if k in merged:
+                r, source = merged[k]
+                result.append(dict(reshuffle_uop(r, source, self.vd.eew), kind=UOP_MERGE_OUT))
+                result.append(fields)
+                result.append({"kind": UOP_MERGE_IN, "vd": r, "vs1": r, "vs2": r, "sew": self.sew,
+                               "vd_eew": self.vd.eew, "src_eew": source, "masked": self.masked, "vl": self.vl,
+                               "vstart": self.vstart,
+                               "elem_base": (r - self.vd.base) << elements_log2(self.vd.eew)})
+            else:
+                result.append(fields)
         return result
 
 
