@@ -486,6 +486,57 @@ if {$level eq "vpu_top"} {
     puts "clock buffers left without loads and removed: $removed"
     estimate_parasitics -placement
 }
+# registers steered by the ready pins
+# The ready pins of the L2 channels and the result channel come 450 and 360 ps
+# into the cycle, and each selects the next state of several hundred registers
+# of its request port (its entries and their control) through a few gates and
+# a wide fanout. Those registers take their clock one buffer later, about
+# 25 ps, inside the sign-off's window for registers on port paths (45 ps
+# about the mean); what they launch, the port's own outputs and next states,
+# has that time to spare.
+if {$level eq "vpu_top"} {
+    set steered {}
+    foreach port {l2_st_req_ready l2_ld_req_ready res_ready} {
+        set front [list [[$block findBTerm $port] getNet]]
+        set seen {}
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
+                    dict set seen [$inst getName] 1
+                    if {[$master isSequential]} {
+                        dict set steered [$inst getName] 1
+                        continue
+                    }
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    set by_leaf {}
+    foreach name [dict keys $steered] {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+                dict lappend by_leaf [[$iterm getNet] getName] [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    dict for {leaf pins} $by_leaf {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name ready_clock -net_name ready_clock
+    }
+    puts "registers steered by the ready pins: [dict size $steered], on [dict size $by_leaf] later leaves"
+    estimate_parasitics -placement
+}
 report_stage 7_clock_tree_before_repair
 
 # repair
@@ -496,7 +547,7 @@ report_stage 7_clock_tree_before_repair
 if {$level eq "vpu_top"} {
     set tree_cells {}
     foreach inst [$block getInsts] {
-        if {[regexp {^(clkbuf_|clock_macro|port_clock)} [$inst getName]]} {
+        if {[regexp {^(clkbuf_|clock_macro|port_clock|ready_clock)} [$inst getName]]} {
             lappend tree_cells [$inst getName]
         }
     }
