@@ -29,9 +29,14 @@ for {set round 1} {$round <= 3 && [violations]} {incr round} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
+    # Setup is mended by sizing alone. A buffer that an ECO adds lands where
+    # the rows have room and can come back from the router on a long wire: one
+    # trial with buffering ended 55 ps worse than it started.
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 5
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+        repair_design
+    }
+    repair_timing -setup -setup_margin 5 -skip_buffering
     repair_timing -hold -hold_margin 5
 
     # Only new and resized cells move in legalization; the rest keep their
