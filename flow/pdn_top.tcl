@@ -53,6 +53,68 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
 
+# strip under the lanes
+# The rows under the lanes meet the grid only at the channels, 122 um apart,
+# because the lanes' halo cuts the straps over the strip, and with the clock
+# buffers that stand there the strip's M6 strap dropped 12 mV at mid-lane.
+# Each M7 strap of the lanes' grid runs on down over the strip to the die's
+# edge, with a via onto each strip strap of its net.
+proc extend_lane_straps_over_strip {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set m6 [$tech findLayer M6]
+    set m7 [$tech findLayer M7]
+    set die_bottom [[$block getDieArea] yMin]
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "vpu_lane"} {
+            lappend lanes [$inst getBBox]
+        }
+    }
+    set lane_bottom [[lindex $lanes 0] yMin]
+    set via ""
+    foreach candidate [$block getVias] {
+        if {[string match via6_7_544_288_* [$candidate getName]]} {
+            set via $candidate
+        }
+    }
+    if {$via eq ""} {
+        error "no M6-M7 via for the strip"
+    }
+    set added 0
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set strip_rows {}
+        set straps {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                if {[$box getTechLayer] eq $m6 && [$box yMax] <= $lane_bottom} {
+                    lappend strip_rows [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+                if {[$box getTechLayer] eq $m7 && [$box yMin] > $lane_bottom - 1000 && [$box yMin] < $lane_bottom + 1000} {
+                    foreach lane $lanes {
+                        if {[$box xMin] >= [$lane xMin] && [$box xMax] <= [$lane xMax]} {
+                            lappend straps [list $swire [$box xMin] [$box xMax] [$box yMin]]
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        foreach strap $straps {
+            lassign $strap swire x1 x2 y1
+            odb::dbSBox_create $swire $m7 $x1 $die_bottom $x2 [expr {$y1 + 100}] STRIPE
+            foreach y $strip_rows {
+                odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] $y STRIPE
+            }
+            incr added
+        }
+    }
+    return $added
+}
+puts "lane straps run on over the strip: [extend_lane_straps_over_strip]"
+
 # rails under the edge pins
 # The pins along the north and south edges keep half the straps out of the
 # outermost rows, which left up to 16 um of rail between via stacks there.
