@@ -42,7 +42,7 @@ handoff_env = LEVEL=$($(1)_name) BUILD_DIR=$(HANDOFF_WORK)/$($(1)_name) FINAL_DI
 
 .PHONY: handoff test-handoff $(foreach level,lane top,$(addprefix handoff-$(level)-,files views sdc check-layout check-timing check-constraints))
 
-handoff: $(foreach level,lane top,$(addprefix handoff-$(level)-,files views sdc check-layout check-timing check-constraints))
+handoff: test-description $(foreach level,lane top,$(addprefix handoff-$(level)-,files views sdc check-layout check-timing check-constraints))
 
 # GDS, netlist and parasitics as the flow wrote them. ASAP7 has one set of
 # extraction rules, so the one SPEF serves every corner.

@@ -19,7 +19,7 @@ FINAL_VIEWS = LANE_CHECK_DEF=$(LANE_FINAL)/vpu_lane.def LANE_CHECK_NETLIST=$(LAN
 
 # in this order; one sign-off run at a time
 SIGNOFF_ITEMS = route-lane route-top signoff-lane signoff-top $(filter-out checks-vt,$(CHECKS)) \
-	checks-vt-placed checks-vt-final checks-clock-fast test-checks
+	checks-vt-placed checks-vt-final checks-clock-fast test-checks test-description handoff test-handoff
 
 .PHONY: signoff signoff-lane signoff-top checks-vt-placed checks-clock-fast
 

@@ -259,6 +259,11 @@ module vpu_lane_bench;
   logic        spill_half = 1'b0;
 
   task automatic check_export();
+    // The comparisons below take an unknown bit for a match, so a four-state run checks for them first.
+    if ($isunknown({exp_data, exp_bytes, exp_entry})) begin
+      fail($sformatf("in-order export %0d has unknown bits: %h bytes %b entry %h", exports_seen, exp_data, exp_bytes,
+                     exp_entry));
+    end
     if (export_queue.size() == 0) begin
       fail($sformatf("unexpected in-order export %h", exp_data));
     end else if (export_queue[0].by_hash) begin
@@ -286,6 +291,9 @@ module vpu_lane_bench;
   endtask
 
   task automatic check_spill_word();
+    if ($isunknown({exp_data, exp_entry})) begin
+      fail($sformatf("spill word has unknown bits: %h entry %h", exp_data, exp_entry));
+    end
     if (!spill_active) begin
       fail($sformatf("spill word for entry %0d outside a spill half", exp_entry));
     end else if (spill_seen[exp_entry]) begin
@@ -331,6 +339,10 @@ module vpu_lane_bench;
       raw_taken <= 1'b0;
     end else begin
       reset_edges = 0;
+      if ($isunknown({uop_ready, uop_retire, lane_busy, imp_ready, imp_pending, exp_valid, exp_valid && exp_spill,
+                      spl_ready, scl_valid})) begin
+        fail("a ready, valid or busy output is unknown");
+      end
       if (uop_retire || exp_valid || scl_valid || uop_valid || imp_valid || (spl_valid && spl_ready)) begin
         last_progress = cycle;
       end
@@ -383,6 +395,9 @@ module vpu_lane_bench;
 
       // scalar results
       if (scl_valid) begin
+        if ($isunknown(scl_data)) begin
+          fail($sformatf("scalar result has unknown bits: %h", scl_data));
+        end
         if (scalar_queue.size() == 0) begin
           fail($sformatf("unexpected scalar result %h", scl_data));
         end else begin
@@ -394,6 +409,9 @@ module vpu_lane_bench;
         end
       end
 
+      if ($isunknown({fflags_set, fma_issued})) begin
+        fail($sformatf("fflags_set %b or fma_issued %b has unknown bits", fflags_set, fma_issued));
+      end
       flags_seen = flags_seen | fflags_set;
       fmas_seen = fmas_seen + longint'(fma_issued);
       if (fma_issued != '0) begin
