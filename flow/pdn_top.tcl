@@ -81,6 +81,72 @@ proc extend_lane_straps_over_strip {} {
     if {$via eq ""} {
         error "no M6-M7 via for the strip"
     }
+    # The core grid's own M7 stubs over the strip, cut off by the halo, give way
+    # to the lanes' straps, with their vias.
+    foreach name {VDD VSS} {
+        set stubs {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box yMax] > $lane_bottom} continue
+                foreach lane $lanes {
+                    if {[$box xMax] > [$lane xMin] && [$box xMin] < [$lane xMax]} {
+                        lappend stubs $box
+                        break
+                    }
+                }
+            }
+        }
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via_def [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[$via_def getTopLayer] ne $m7 && [$via_def getBottomLayer] ne $m7} continue
+                lassign [$box getViaXY] x y
+                foreach stub $stubs {
+                    if {$x >= [$stub xMin] && $x <= [$stub xMax] && $y >= [$stub yMin] && $y <= [$stub yMax]} {
+                        odb::dbSBox_destroy $box
+                        break
+                    }
+                }
+            }
+        }
+        # their port shapes at the die's edge go too
+        foreach bterm [[$block findNet $name] getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set kept {}
+                set dropped 0
+                foreach box [$bpin getBoxes] {
+                    set inside 0
+                    foreach stub $stubs {
+                        if {[$box getTechLayer] eq $m7 && [$box xMin] >= [$stub xMin] && [$box xMax] <= [$stub xMax]
+                                && [$box yMin] >= [$stub yMin] && [$box yMax] <= [$stub yMax]} {
+                            set inside 1
+                            break
+                        }
+                    }
+                    if {$inside} {
+                        incr dropped
+                    } else {
+                        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+                if {!$dropped} continue
+                set status [$bpin getPlacementStatus]
+                odb::dbBPin_destroy $bpin
+                if {[llength $kept]} {
+                    set bpin [odb::dbBPin_create $bterm]
+                    foreach shape $kept {
+                        odb::dbBox_create $bpin {*}$shape
+                    }
+                    $bpin setPlacementStatus $status
+                }
+            }
+        }
+        foreach stub $stubs {
+            odb::dbSBox_destroy $stub
+        }
+    }
+
     set added 0
     foreach name {VDD VSS} {
         set net [$block findNet $name]
