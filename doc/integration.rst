@@ -244,7 +244,7 @@ Row y (um)    VDD bumps, x (um)                       VSS bumps, x (um)
 Grid
 ~~~~
 
-The top's grid as the flow builds it today:
+The top's grid (specification, section Power and drop budget, derives it):
 
 =======  ==================================================  ====================================
 Layer    Straps                                              Use
@@ -253,24 +253,20 @@ M1, M2   0.018 um rails on every row (0.27 um)               standard-cell rails
 M5       0.12 um, a VDD and VSS pair every 5.4 um            the band's cells, and every 2.7 um
                                                              over the staging buffers
 M6       0.288 um pairs every 10.8 um                        the band's cells
-M7       0.544 um, one VDD and one VSS every 10.8 um, over   the band, and the lanes' own M6
-         the whole die                                       straps, which are their supply pins
+M7       0.544 um, a VDD and VSS pair every 10.8 um over     the band; over each lane and the
+         the band, every 2.7 um over the lanes and the       strip under it, the lane's own M6
+         strip under them                                    straps, which are its supply pins
 M8       2 um, east to west, VDD and VSS alternating         spreads the bump current onto M7
-         every 5 um
-M9       2 um, north to south, each net one strap on its     from the bumps
-         bump column and one 5 um further out, every 25 um
+         every 3 um
+M9       2 um, north to south, VDD and VSS alternating       from the bumps
+         every 3 um, VDD straps on the VDD bump columns
 =======  ==================================================  ====================================
 
-.. The M7 row above and the figures of the top's drop and of the busiest bumps
-   below describe the grid of R14. The grid over the lanes is being changed to close
-   vpu_top:ir. Replace them with the new straps and the run that measures them.
-
 M8 and M9 carry supply only and run to the outline on every side, where the M9 straps
-end as the block's VDD and VSS pins. Inside a lane the grid is the lane's own, with
-rails on M1 and M2, M5 pairs every 2.7 um and M6 straps every 5.4 um. The grid over the lanes is
-being changed to close the top's drop, so the M7 straps there, the top's drop and the
-share of the busiest bumps will change. The bump pattern, M8, M9 and the total current
-will not.
+end as the block's VDD and VSS pins. Each bump is taken as a 16 x 16 um pad joined to
+every M9 strap of its net below it (two or three), and the drop analysis feeds it at
+points 2 um apart along those straps under the pad. Inside a lane the grid is the
+lane's own, with rails on M1 and M2, M5 pairs every 2.7 um and M6 straps every 5.4 um.
 
 Current and drop
 ~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ CI_LANE_STAGE ?= route-lane
 
 .PHONY: ci ci-parallel ci-function ci-function-lane ci-function-top ci-flow ci-early ci-equiv ci-floorplan ci-gate test-ci-gate
 
-# lock, design, bench and mutants of both levels; the lane is tested through the top bench
+# lock, design, bench, coverage and mutants of both levels, each with its own bench
 ci-function: ci-function-lane ci-function-top
 
 ci-function-lane:
