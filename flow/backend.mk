@@ -4,7 +4,7 @@
 
 FAST_VIEWS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_FF_nldm_*.lib*)
 TYPICAL_VIEWS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*)
-BACKEND_COMMON = flow/backend.tcl tools/layout_hooks.tcl constraints/common.sdc /opt/signoff/sdc.tcl \
+BACKEND_COMMON = flow/backend.tcl flow/scan_hops.tcl tools/layout_hooks.tcl constraints/common.sdc /opt/signoff/sdc.tcl \
 	$(PLATFORM_VIEWS) $(FAST_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

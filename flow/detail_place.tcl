@@ -30,6 +30,7 @@ detailed_placement
 puts "lockup latches added for long hops: [lock_long_scan_hops 25.0 $build/reports/chains_stitched.tsv $build/reports/chains.tsv]"
 detailed_placement
 lock_long_scan_hops 1e9 $build/reports/chains.tsv $build/reports/chains.tsv
+file copy -force $build/reports/chains.tsv $build/reports/chains_placed.tsv
 
 estimate_parasitics -placement
 

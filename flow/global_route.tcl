@@ -9,6 +9,17 @@ if {$level eq "vpu_top"} {
     read_stage 7_clock_tree
 }
 
+# scan hops after the moves of the tree and its repair
+# Hops that the moves since placement stretched past 25 um get a lockup latch
+# here, before the routes; the ECO's sizing moves cells by little after this.
+source flow/scan_hops.tcl
+set hop_latches [lock_long_scan_hops 25.0 $build/reports/chains_placed.tsv $build/reports/chains.tsv]
+puts "lockup latches added for long hops: $hop_latches"
+if {$hop_latches} {
+    detailed_placement
+    lock_long_scan_hops 1e9 $build/reports/chains.tsv $build/reports/chains.tsv
+}
+
 # supply straps opened over SRAM mask pins
 # One pin in eight on an SRAM's edge lines up with the SRAM's own M4 supply
 # bar, so it is reached only by a via from M5. Among the mask pins, each
