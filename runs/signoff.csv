@@ -1,21 +1,16 @@
 name,figure,value
-vpu_lane,bench_cross_group_issue_pct,99
-vpu_lane,bench_fma_issue_pct,98
-vpu_lane,bench_fma_per_cycle_x100,784
-vpu_lane,bench_spill_cycles,1271
-vpu_lane,bench_vsetvl_cycles,2
-vpu_lane,cell_area_um2,9617.41
+vpu_lane,cell_area_um2,9693.43
 vpu_lane,core_area_um2,14261.1
 vpu_lane,die_area_um2,14261.1
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,2
-vpu_lane,hold_slack_ns,0.008997
+vpu_lane,hold_slack_ns,0.010036
 vpu_lane,period_ns,0.9009
-vpu_lane,power_mw,95.5992
-vpu_lane,setup_slack_ns,0.026944
-vpu_lane,synth_cells,59656
-vpu_lane,timed_endpoints,89493
-vpu_lane,wire_length_um,416590
+vpu_lane,power_mw,92.4042
+vpu_lane,setup_slack_ns,0.030119
+vpu_lane,synth_cells,60502
+vpu_lane,timed_endpoints,90177
+vpu_lane,wire_length_um,412840
 vpu_top,bench_cross_group_issue_pct,99
 vpu_top,bench_fma_issue_pct,98
 vpu_top,bench_fma_per_cycle_x100,784
