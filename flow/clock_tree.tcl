@@ -491,9 +491,9 @@ if {$level eq "vpu_top"} {
 # into the cycle, and each selects the next state of several hundred registers
 # of its request port (its entries and their control) through a few gates and
 # a wide fanout. Those registers take their clock one buffer later, about
-# 25 ps, inside the sign-off's window for registers on port paths (45 ps
-# about the mean); what they launch, the port's own outputs and next states,
-# has that time to spare.
+# 25 ps, where that keeps them inside the sign-off's window for registers on
+# port paths (45 ps about the mean); what they launch, the port's own outputs
+# and next states, has that time to spare.
 if {$level eq "vpu_top"} {
     set steered {}
     foreach port {l2_st_req_ready l2_ld_req_ready res_ready} {
@@ -531,10 +531,34 @@ if {$level eq "vpu_top"} {
             }
         }
     }
+    # A register takes the buffer only where it then stays 20 ps inside the
+    # window about the mean of these port registers at the slow corner: sign-off
+    # extracts the wires again, and a register 56 ps after the mean failed its
+    # port skew in a trial that delayed every one of them.
+    set times {}
     dict for {leaf pins} $by_leaf {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name ready_clock -net_name ready_clock
+        foreach pin $pins {
+            set time [clock_arrival $pin SS]
+            if {$time ne ""} {
+                lappend times [list $leaf $pin $time]
+            }
+        }
     }
-    puts "registers steered by the ready pins: [dict size $steered], on [dict size $by_leaf] later leaves"
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $times {lindex $entry 2}]] / [llength $times]}]
+    set early {}
+    foreach entry $times {
+        lassign $entry leaf pin time
+        if {$time + 25.0 <= $mean + 20.0} {
+            dict lappend early $leaf $pin
+        }
+    }
+    set delayed 0
+    dict for {leaf pins} $early {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name ready_clock -net_name ready_clock
+        incr delayed [llength $pins]
+    }
+    puts [format "registers steered by the ready pins: %d on %d leaves, %d of them one buffer later (their mean %.1f ps)" \
+        [dict size $steered] [dict size $by_leaf] $delayed $mean]
     estimate_parasitics -placement
 }
 report_stage 7_clock_tree_before_repair

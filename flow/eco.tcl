@@ -14,7 +14,7 @@ extract_timing $build/10_eco_before_repair.spef
 report_stage 10_eco_before_repair
 
 proc violations {} {
-    expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+    expr {[worst_slack -max] < 20.0 || [worst_slack -min] < 0
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}
 }
 
@@ -29,14 +29,15 @@ for {set round 1} {$round <= 3 && [violations]} {incr round} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    # Setup is mended by sizing alone. A buffer that an ECO adds lands where
+    # Setup is mended by sizing alone, to 20 ps: sign-off's extraction read the
+    # ready pins' paths 14 ps worse than this stage's (R18). A buffer that an ECO adds lands where
     # the rows have room and can come back from the router on a long wire: one
     # trial with buffering ended 55 ps worse than it started.
     global_route -start_incremental
     if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
         repair_design
     }
-    repair_timing -setup -setup_margin 5 -skip_buffering
+    repair_timing -setup -setup_margin 20 -skip_buffering
     repair_timing -hold -hold_margin 5
 
     # Only new and resized cells move in legalization; the rest keep their
