@@ -18,7 +18,9 @@ LATCH = re.compile(r"^D[HL]Lx\d")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 LOGIC_LIBRARIES = ["asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz", "asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
                    "asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz", "asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"]
-PATH_DEPTH = 12
+# Cells between two scan elements. Repair buffers a long scan net in front of a
+# scan mux and behind it; one such hop took 14 cells at the top.
+PATH_DEPTH = 40
 
 
 class TraceError(Exception):

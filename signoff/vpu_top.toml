@@ -130,12 +130,14 @@ to = ["u_tap.*", "u_bist_ctrl.bist_status", "u_bist_ctrl.run_macro", "u_bist_ctr
 modes = ["func", "bist"]
 reason = "asynchronous assertion, synchronous release in the TAP domain: the TAP and the BIST control's tck registers are cleared by u_tap_reset_sync, and the pin reaches them only through the bypass mux's redundant consensus term"
 
-# In shift and capture the bypass takes the reset pins straight to every flop's clear.
+# A chain's top segment ends in a lockup latch at its lane's scan input, clocked
+# like the segment's last flop, which can be a ring or TAP flop.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n", "trst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode selects each synchronizer's bypass, so the reset pins clear the flops directly. The tester holds them inactive through shift and capture"
+from = ["scan_lockup_*"]
+to = ["u_lane*.scan_in*"]
+modes = ["func", "bist"]
+reason = "a lane reads its scan inputs only through its scan flops' test inputs, with scan_en at 1, in shift, where every flop and latch runs on scan_clk; in the functional modes scan_en holds 0 and the path carries nothing"
 
 # Registers that synthesis joins, which the RTL check cannot follow
 [[retimed]]
