@@ -27,4 +27,9 @@ R13    top, synchronizers chained, vias off    finish, checks  +26.3 ps  0      
        the lanes' strap breaks (CI 95f0ae1)
 R14    top, an M9 strap on each bump column    finish, checks  +26.3 ps  0          +9.7 ps   0                    0      80,345 cells
        (CI a7d9b3e)
+R15    top grid and test-mode clocks, trials   sign-off, only  -157 ps   -272 ps    -13.3 ps  0                    0      grid drop 1.38%
+       on the R14 netlist                      ir,slack,clocks                      (capture)                             (own estimate)
+R16    both levels on the RTL of S1, top       sign-off, only  -84.7 ps  -2,204 ps  +9.6 ps   0                    0      86,542 cells
+       functional setup                        slack,clocks
+R17    lane, whole sign-off (RTL of S1)        sign-off        +30.1 ps  0          +10.0 ps  0                    0      67,355 cells
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
