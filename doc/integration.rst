@@ -10,9 +10,10 @@ ring, the TAP and the scan ports are on the south edge. What the ports do is spe
 Kilim-VPU interface. This document gives what the core's floorplan, clock tree, power
 network and timing must know about the block.
 
-The block is not signed off. The open items are listed at the end, and every measured
-figure names the run in ``runs/`` that gave it (R11 is the lane's sign-off, R12 the top's,
-R14 the latest top layout).
+The block is not signed off: the lane passes its sign-off (R17) and the top does not
+(R18). The open items are listed at the end, and every measured figure names the run in
+``runs/`` that gave it (R17 is the lane's sign-off and R18 the top's, both on the layouts
+of release 1.0).
 
 Pins
 ----
@@ -115,11 +116,11 @@ Clock           Period      Domain                                           Tre
 The three functional clocks are asynchronous to each other and meet only at
 synchronizers and handshakes inside the block. The port budgets below count from the
 mean clock arrival at the north port registers, not from the ``clk`` pin. The core's
-tree should therefore treat ``clk`` as a sink with an insertion delay of 375.6 ps at SS
-and 233.6 ps at FF, so that the core's flops on these channels are clocked together
-with our port registers. Inside the block the lanes' clock pins are reached early (217.0
-ps mean at SS), so that the lanes' registers, behind the lane's own tree of 180.8 ps,
-come out 19.7 ps after the top's (R14).
+tree should therefore treat ``clk`` as a sink with an insertion delay of 419.1 ps at SS
+and 254.9 ps at FF, so that the core's flops on these channels are clocked together
+with our port registers. Inside the block the lanes' clock pins are reached early (223.3
+ps mean at SS), so that the lanes' registers, behind the lane's own tree, come out 7.0
+ps after the top's (R18, the flow's extracted report).
 
 With ``test_mode`` = 1 a clock mux at the root of each domain selects ``scan_clk``, so
 every flop, the lanes' included, runs on ``scan_clk``, and the reset synchronizers are
@@ -214,10 +215,10 @@ Input                      Levels  Registers  What it drives
 
 ``ctx_save_base`` and ``ctx_restore_base`` pass only the load-enable multiplexer of their
 flops, because the kit's flops have no enable, and ``l2_ld_rsp_data`` enters its flops
-directly. The five worst core-clock setup paths of the top start at these pins (R12,
-functional modes at SS): ``ctx_valid`` into the context engine at +34.0 ps,
-``l2_st_req_ready`` at +36.9 ps and ``l2_ld_req_ready`` at +38.0 ps. An input that
-arrives more than about 34 ps after its budget will therefore fail. On the south edge
+directly. The worst core-clock setup paths of the top start at the ready pins of the
+L2 channels (R18, functional modes at SS): ``l2_st_req_ready`` and ``l2_ld_req_ready``
+into their request ports miss by up to 38.9 ps, so the core must deliver them that much
+ahead of their 450 ps budget until the ports are redesigned (open, ``vpu_top:slack``). On the south edge
 ``ring_in_valid``, ``ring_out_ready`` and ``tms`` also pass a few cells, within budgets
 of 4 and 8 ns.
 
@@ -271,13 +272,11 @@ lane's own, with rails on M1 and M2, M5 pairs every 2.7 um and M6 straps every 5
 Current and drop
 ~~~~~~~~~~~~~~~~
 
-On the workload run the whole block draws 432 mW at TT (R12), of which each lane counts
-the 95.6 mW of its own run (R11) and each staging buffer 3 mW. At 0.7 V, the supply of
-the drop analysis, that is 617 mA a rail, 30.9 mA a bump on average, and 771 mA and
-38.6 mA a bump at 1.25 times that power. The bumps over the lanes carry more than those
-over the band. In the grid of R14 the busiest VDD bump (429.2, 24.2) carried 47.5 mA
-and the busiest VSS bump (419.2, 74.2) 45.1 mA at the workload's power, or 59.4 mA and
-56.4 mA at 1.25 times.
+On the workload run the whole block draws 420 mW at TT (R18), of which each lane counts
+the 92.4 mW of its own run (R17) and each staging buffer 3 mW. At 0.7 V, the supply of
+the drop analysis, that is 600 mA a rail, 30.0 mA a bump on average, and 750 mA and
+37.5 mA a bump at 1.25 times that power. The bumps over the lanes carry more than those
+over the band; the current of each bump was not read out of R18.
 
 The limit of 3% per rail at 1.25 times the workload's power is 2.4% at the workload's
 power, and since the drops of the two levels add, the block shares it out:
@@ -285,15 +284,14 @@ power, and since the drops of the two levels add, the block shares it out:
 ============  ======================  ==============  =========================================  ======
 Level         At workload power       At 1.25 times   Measured at workload power                 Run
 ============  ======================  ==============  =========================================  ======
-lane          0.6% (4.2 mV)           0.75%           0.219% VDD, 0.243% VSS                     R11
-top           1.8% (12.6 mV)          2.25%           6.07% VDD (42.5 mV), 4.56% VSS, open       R14
+lane          0.6% (4.2 mV)           0.75%           0.256% (1.79 mV)                           R17
+top           1.8% (12.6 mV)          2.25%           1.17% VDD (8.2 mV), 0.98% VSS (6.8 mV)     R18
 block         2.4% (16.8 mV)          3.0%
 ============  ======================  ==============  =========================================  ======
 
 The lane's drop is measured from its own M6 straps held ideal, and the top's from the
 bumps to the lanes' straps and the band's cells. The worst top drop lies in the middle of
-the lanes (u_lane0 at (61.1, 63.8) um for VDD), where the current comes down through the
-0.544 um M7 straps onto the lanes' M6.
+u_lane0 (61.1, 63.8 um) for VDD and in the band for VSS.
 
 Routing layers and keep-outs
 ----------------------------
@@ -318,11 +316,14 @@ front of the lanes' scan inputs.
 Views
 -----
 
-The final layout gives the merged GDS (lanes included), the DEF, the netlist, the SPEF
-and the SDC of the top, and the lane's abstract and timing views at SS, TT and FF. The
-top's own abstract and timing model are not built by the flow yet. The scan chains are
-40 chains of 1,345 to 1,346 flops (R14), chain c made of its top segment followed by
-lane c div 10's chain c mod 10.
+``make handoff`` builds, for both levels, the merged GDS (lanes included), the LEF
+abstract, Liberty at SS, TT and FF (each written in a session of its own, from an SDC
+without drivers), the netlist with scan, the SPEF and the SDC of each mode, and checks
+them as an integrator would use them: LEF against GDS, each Liberty against the routed
+block's port slacks within 2.5 ps, and the netlist, SPEF and SDC against the routed
+block. The flow extracts with one set of RC rules, so one SPEF serves every corner. The
+scan chains are 40 chains of 1,356 to 1,357 flops (R18), chain c made of its top segment
+followed by lane c div 10's chain c mod 10; ``doc/test.rst`` gives their order.
 
 Open items and deviations
 -------------------------
@@ -332,42 +333,36 @@ Each open item stands in ``signoff/pending`` under the key given.
 ===========================  =====================================================================
 Item                         Figure, and what it means for integration
 ===========================  =====================================================================
-``vpu_top:slack``,           Shift and capture fail hold to -286 ps at SS (R12) and -340 ps in flat
-``flat_timing``              timing (R14). ``scan_clk`` reaches the core clock mux as a data net,
-                             and the TAP and ring trees are about 250 ps shorter than the core's.
-                             Scan at 100 MHz is not timed clean until the test-mode trees are
-                             built. The functional modes pass at SS, TT and FF.
-``vpu_top:clocks``           Port skew in shift and capture is 0.887 ns at SS against 0.5 ns
-                             (R12), from the same trees. Every functional clock passes.
-``vpu_top:ir``               The top's drop is 6.07% against 1.8% (R14). The grid over the lanes
-                             is being changed.
-``vpu_top:drc``              180 markers of rule M4.W.3 inside the lanes (R12), from the two-cut
-                             M4-M5 vias of the lane grid onto the banks' supply bars. The fix is
-                             one cut row there and on the staging buffers' bars.
-``vpu_lane:mutants``,        The lane's mutants check catches 24 of 30 against a bar of 26 (R11),
-``vpu_top:levels``           which leaves both levels open. It has no effect on the layout.
-``clock_tree``               The top's registers spread over 59.6 ps in the project's own
-                             estimate against its own limit of 45 ps. The extracted tree gives
-                             27.1 ps (R14).
-``flat_utilization``         65.4% at placement against the 63% that sized the outline (R12).
-                             The outline itself is as planned.
-``review-s1-overlap``        An operation whose destination overlaps a source held at another
-                             element width, with kept elements, is reported as illegal, where
-                             RVV 1.0 allows it.
+``vpu_top:slack``,           The functional modes miss setup at SS by 38.9 ps (R18), 32.1 ps in
+``flat_timing``              flat timing, on the paths from ``l2_st_req_ready`` and
+                             ``l2_ld_req_ready`` into their request ports, which take 450 ps of
+                             the cycle before the pin: the core must deliver those two pins
+                             earlier than their budget until the ports are redesigned. Shift and
+                             capture pass at every corner.
+``clock_tree``               The registers of both levels spread over 55.1 ps at SS against the
+                             project's own 45 ps, since the registers behind the ready pins are
+                             clocked one buffer later on purpose. The sign-off's port skew
+                             check, 45 ps about the mean, is read in R18.
+``scan_shift``               Chain 35 shifts 1,358 stages where the test description counts
+                             1,357 (a lockup latch ahead of the falling-edge ``u_tap.tdo``
+                             holds a bit). A tester must shift chain 35 one cycle more.
+``lane_bench_fourstate``     The lane bench's float run fails in the four-state simulator from
+                             unknown values that no two-state value can produce (simulator
+                             pessimism, proved); no effect on silicon.
 ===========================  =====================================================================
 
 Two sizes differ from the plan. Four element slices made a lane of 96,000 cells (R01),
 so each lane has two, and the unit issues at most 8 FP32 FMAs a cycle instead of 16.
-The block holds 346,661 cells after placement and repair (lanes 66,579 each, top
-80,345, R14) against about 310,000 planned.
+The block holds 356,267 cells after routing (lanes 67,329 each, top 86,951, R18)
+against about 310,000 planned.
 
 Estimates
 ---------
 
 Neither SRAM has a timing view beyond typical, so every path into or out of a bank or a
 staging buffer is timed with a 10% derate and is an estimate. The SRAMs draw only the
-power given for them (2.5 mW a bank, 3 mW a staging buffer), so the 432 mW, the current
+power given for them (2.5 mW a bank, 3 mW a staging buffer), so the 420 mW, the current
 per bump and both drops are estimates. The top's timing, power and drop see each lane
-through its abstract and timing views, and the flat timing across the hierarchy (R14) is
+through its abstract and timing views, and the flat timing across the hierarchy (R18) is
 the one timing figure that does not. The sizes of both SRAMs, and with them the outline,
 come from the kit's stand-in memories, which exist only as abstracts.

@@ -32,23 +32,25 @@ Sizes
 =============  ========  ============  =================
 Level          Planned   Synthesized   Placed and routed
 =============  ========  ============  =================
-``vpu_lane``   70,000    59,656 (R11)  66,579 (R14)
-``vpu_top``    30,000    51,681 (R12)  80,345 (R14)
-whole unit     310,000   290,305       346,661
+``vpu_lane``   70,000    60,502 (R17)  67,329 (R17)
+``vpu_top``    30,000    53,050 (R18)  86,951 (R18)
+whole unit     310,000   295,058       356,267
 =============  ========  ============  =================
 
 The lane was planned at SLICES = 4. A slice alone synthesizes to about 13,400 cells
 (multiplier 5,350, FMA 4,770, ALU 1,640, conversions 1,170), so four slices take
 54,000 cells before any queue or control, and the first lane at SLICES = 4 gave 93,000
-to 96,000 (run R01). At SLICES = 2 the lane is 59,656 cells, 15% under the plan.
-Synthesized with its units kept as modules (61,336 cells, 3% more than flat), the two
+to 96,000 (run R01). At SLICES = 2 the lane is 60,502 cells, 14% under the plan
+(59,656 before the merge micro-operations of review S1).
+Synthesized before review S1 with its units kept as modules (61,336 cells, 3% more than flat), the two
 slices take 25,051, control and issue 11,750, the three operand fetches with their
 queues and the three mask fetches 10,056, import, export, mask and scalar logic and
 write-back 9,252, and the crossbar, bank arbiter, bank wrappers and BIST 3,801.
 
-The top was planned at 30,000 cells and synthesizes to 51,681, still well inside the
+The top was planned at 30,000 cells and synthesizes to 53,050 (51,681 before review
+S1), still well inside the
 110,000 that the sign-off can hold in one level. Synthesized with its units kept as
-modules (52,308 cells, 1% more than flat), it divides as follows:
+modules before review S1 (52,308 cells, 1% more than flat), it divides as follows:
 
 ==============================  ======  =========  ===============================================
 Unit                            Cells   Registers  Largest parts

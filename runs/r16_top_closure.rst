@@ -43,15 +43,16 @@ load/store unit. Three things added up:
   one trial (-52.1 against -25.1 ps), but more in another (-60.6 against -82.5 ps), so
   it stays in all three modes.
 
-========================================  =============  ==========  ==========
-Trial from the same placement             setup (flow)   TNS         hold
-========================================  =============  ==========  ==========
-first build, ECO with buffering, 3 rounds  -94.1 ps       -2,697 ps   +9.9 ps
-ECO sizing only                           -18.3 ps       -484 ps
-ECO one round, margin 20 ps               -33.6 ps       -1,655 ps
-ready registers one buffer later, ECO     +5.3 ps        0           +10.0 ps
+============================================  =============  ==========  =========
+Trial from the same placement                 setup (flow)   TNS         hold
+============================================  =============  ==========  =========
+first build, ECO with buffering, three        -94.1 ps       -2,697 ps   +9.9 ps
+rounds
+ECO by sizing only                            -18.3 ps       -484 ps
+ECO one round, margin 20 ps                   -33.6 ps       -1,655 ps
+ready registers one buffer later, ECO by      +5.3 ps        0           +10.0 ps
 sizing only
-========================================  =============  ==========  ==========
+============================================  =============  ==========  =========
 
 Strip under the lanes
 ---------------------

@@ -1,5 +1,5 @@
 R17: the lane's whole sign-off on the RTL of review S1
-=====================================================
+======================================================
 
 ``signoff run signoff/vpu_lane.toml -j 4 --record`` on the lane of commit 7d444c6 (the
 RTL of S1, the bank bar vias of 72 nm, the hop pass before global routing, the lane's own

@@ -19,7 +19,7 @@ R06    top, clean checkout (716c6ad)           placement       +29.4 ps  0      
 R07    lane, whole sign-off                    sign-off        -51 ps    -52.5 ps   +4.4 ps                        0      14,063 um2 die
 R08    lane, new power grid                    finish          +32.9 ps  0          +9.7 ps   0                    0      IR 0.22%
 R09    lane, CI from a clean checkout          finish          +32.9 ps  0          +9.7 ps   0                    0      83.6% placed
-R09    top, CI from a clean checkout           placement       +25.7 ps  0                                               66.4% placed
+R09    top, CI from a clean checkout           placement       +25.7 ps  0                                                66.4% placed
 R10    top, lane pin slots, pairs on channels  detailed route  +13.8 ps  0          +10.0 ps  8.3% of die > 100%   0      489.1 x 195.8
 R11    lane, whole sign-off (frozen RTL)       sign-off        +26.9 ps  0          +9.0 ps   0                    0      14,261 um2 die
 R12    top, routed, whole sign-off             sign-off        +26.7 ps  0          +7.2 ps   0                    0      78,802 cells
@@ -27,9 +27,9 @@ R13    top, synchronizers chained, vias off    finish, checks  +26.3 ps  0      
        the lanes' strap breaks (CI 95f0ae1)
 R14    top, an M9 strap on each bump column    finish, checks  +26.3 ps  0          +9.7 ps   0                    0      80,345 cells
        (CI a7d9b3e)
-R15    top grid and test-mode clocks, trials   sign-off, only  -157 ps   -272 ps    -13.3 ps  0                    0      grid drop 1.38%
-       on the R14 netlist                      ir,slack,clocks                      (capture)                             (own estimate)
-R16    both levels on the RTL of S1, top       sign-off, only  -84.7 ps  -2,204 ps  +9.6 ps   0                    0      86,542 cells
-       functional setup                        slack,clocks
+R15    top grid and test-mode clocks, trials   sign-off,       -157 ps   -272 ps    -13.3 ps  0                    0      grid drop 1.38%
+       on the R14 netlist                      some checks                          capture                               (own estimate)
+R16    both levels on the RTL of S1, top       sign-off,       -84.7 ps  -2,204 ps  +9.6 ps   0                    0      86,542 cells
+       functional setup                        some checks
 R17    lane, whole sign-off (RTL of S1)        sign-off        +30.1 ps  0          +10.0 ps  0                    0      67,355 cells
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
