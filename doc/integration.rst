@@ -342,7 +342,7 @@ Item                         Figure, and what it means for integration
 ``clock_tree``               The registers of both levels spread over 55.1 ps at SS against the
                              project's own 45 ps, since the registers behind the ready pins are
                              clocked one buffer later on purpose. The sign-off's port skew
-                             check, 45 ps about the mean, is read in R18.
+                             check, 45 ps about the mean, passes in every mode (R18).
 ``scan_shift``               Chain 35 shifts 1,358 stages where the test description counts
                              1,357 (a lockup latch ahead of the falling-edge ``u_tap.tdo``
                              holds a bit). A tester must shift chain 35 one cycle more.

@@ -31,5 +31,6 @@ R15    top grid and test-mode clocks, trials   sign-off,       -157 ps   -272 ps
        on the R14 netlist                      some checks                          capture                               (own estimate)
 R16    both levels on the RTL of S1, top       sign-off,       -84.7 ps  -2,204 ps  +9.6 ps   0                    0      86,542 cells
        functional setup                        some checks
-R17    lane, whole sign-off (RTL of S1)        sign-off        +30.1 ps  0          +10.0 ps  0                    0      67,355 cells
+R17    lane, whole sign-off (RTL of S1)        sign-off        +30.1 ps  0          +10.0 ps  0                    0      67,329 cells
+R18    top, whole sign-off, release 1.0        sign-off        -38.9 ps  -7,620 ps  +8.9 ps   0                    0      86,951 cells
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
