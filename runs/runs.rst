@@ -33,4 +33,7 @@ R16    both levels on the RTL of S1, top       sign-off,       -84.7 ps  -2,204 
        functional setup                        some checks
 R17    lane, whole sign-off (RTL of S1)        sign-off        +30.1 ps  0          +10.0 ps  0                    0      67,329 cells
 R18    top, whole sign-off, release 1.0        sign-off        -38.9 ps  -7,620 ps  +8.9 ps   0                    0      86,951 cells
+R19    lane, release run                       sign-off        +30.1 ps  0          +10.0 ps  0                    0      67,329 cells
+R20    top trials: strays, pin order, hold     finish, checks  -233 ps                        2,073 DR faults      0      82,099 cells
+       trim, chain 35 (none adopted)                           (S+E)                          (P)
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
