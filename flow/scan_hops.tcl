@@ -1,5 +1,48 @@
 # Lockup latches on scan hops that placement has stretched
 
+# Whether a register's clock is inverted on its way from the root: its CLK net
+# traced back through buffers, inverters and clock gates, counting the
+# inverters. Synthesis builds a falling-edge register as a rising-edge flop
+# behind an inverter where the kit has no falling-edge twin (the asynchronous
+# set and reset flop), and the tree builder buffers the net after it.
+proc clock_inverted {net} {
+    set inverted 0
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return $inverted
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG|CKINV|HB)} $cell]} {
+            return $inverted
+        }
+        if {[regexp {^(INV|CKINV)} $cell]} {
+            set inverted [expr {!$inverted}]
+        }
+        set input [[$driver getInst] findITerm [expr {[string match ICG* $cell] ? "CLK" : "A"}]]
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            return $inverted
+        }
+    }
+}
+
+# The edge a flop takes: H for rising, L for falling, from its cell and the
+# inverters on its clock.
+proc flop_edge {inst} {
+    set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? "L" : "H"}]
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [clock_inverted $clock]} {
+        set edge [expr {$edge eq "H" ? "L" : "H"}]
+    }
+    return $edge
+}
+
 # Walks the chains in the order of chains_in and puts a lockup latch in front of
 # each flop whose hop from the flop before it is longer than limit (um). The
 # latch is clocked like the flop that launches the hop and stands at the flop
@@ -39,7 +82,14 @@ proc lock_long_scan_hops {limit chains_in chains_out} {
             lassign [apply $center [lindex $previous 1] $units] x_before y_before
             set hop [expr {abs($x - $x_before) + abs($y - $y_before)}]
             set property [odb::dbStringProperty_find $inst scan_input]
-            if {$kind ne "port" && $kind ne "lockup" && $hop > $limit && $property ne "NULL"} {
+            # Hops to and from a falling-edge flop take no latch here. The stitch
+            # already puts one in front of each falling-edge flop that follows a
+            # rising one; behind a falling-edge flop, a latch clocked like it holds
+            # the bit of the cycle before, one stage more than the chain counts
+            # (R18, chain 35 after u_tap.tdo), and the rising flop there takes its
+            # bit half a period after the falling edge, which holds.
+            if {$kind ne "port" && $kind ne "lockup" && $hop > $limit && $property ne "NULL"
+                    && [flop_edge $inst] eq "H" && [flop_edge [lindex $previous 1]] eq "H"} {
                 lassign [$property getValue] owner pin
                 set owner [$block findInst $owner]
                 set kept [$owner isDoNotTouch]

@@ -1,6 +1,7 @@
 # Scan chains stitched in placement order, with lockup latches
 
 source flow/libraries.tcl
+source flow/scan_hops.tcl
 read_stage 4_global_place
 
 set db [ord::get_db]
@@ -68,14 +69,13 @@ foreach inst [$block getInsts] {
 set elements {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDF(H|L)x} $master -> edge]} {
+    if {[regexp {^SDF(H|L)x} $master]} {
         set input [$inst findITerm SI]
     } elseif {[string match DFFASRHQNx1* $master]} {
         # The scan swap names the mux in front of each asynchronous-reset flop,
         # since placement may have buffered the net between them. Its scan input
         # is the one input that is still open, whichever pin that is after pin
         # swaps.
-        set edge H
         set mux [odb::dbStringProperty_find $inst scan_mux]
         if {$mux eq "NULL"} {
             error "[$inst getName] has no scan mux"
@@ -92,6 +92,8 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
+    # A flop behind an inverter on its clock takes the falling edge.
+    set edge [flop_edge $inst]
     lassign [center $inst] x y
     odb::dbStringProperty_create $inst scan_input "[[$input getInst] getName] [[$input getMTerm] getName]"
     set clock [[$inst findITerm CLK] getNet]
@@ -267,11 +269,14 @@ proc join_cut_synchronizers {pieces} {
 }
 
 set latches 0
-proc lockup_latch {from_element to_net x y} {
+proc lockup_latch {from_element to_net x y {clock_element ""}} {
     global latches latch_master block units
+    if {$clock_element eq ""} {
+        set clock_element $from_element
+    }
     set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
     incr latches
-    [$latch findITerm CLK] connect [dict get $from_element clock]
+    [$latch findITerm CLK] connect [dict get $clock_element clock]
     [$latch findITerm D] connect [net_of [dict get $from_element output]]
     [$latch findITerm Q] connect $to_net
     $latch setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
@@ -294,9 +299,21 @@ proc stitch {chain piece first_net} {
             lappend chain_rows [list $chain $index port [dict get $element name] [format %.3f [dict get $element x]] [format %.3f [dict get $element y]] 0]
         } else {
             set hop [expr {abs([dict get $element x] - [dict get $previous x]) + abs([dict get $element y] - [dict get $previous y])}]
-            if {[dict get $element root] ne [dict get $previous root] || $hop > $longest_hop} {
+            # Around a falling-edge flop the edges decide. One that follows a
+            # rising flop always gets a latch clocked like that flop, so that it
+            # holds its bit for a whole cycle and counts as one stage like every
+            # flop. A rising flop behind a falling one needs no latch for its
+            # hold, since its edge comes half a period after the falling one; where
+            # the clock changes it gets one all the same, clocked like itself:
+            # open while its clock is low, the latch passes the falling flop's
+            # bit and holds it through the rising edge. Clocked like the falling
+            # flop, it would hold a bit of its own (R18, chain 35 after u_tap.tdo).
+            set edges [dict get $previous edge][dict get $element edge]
+            set changed [expr {[dict get $element root] ne [dict get $previous root]}]
+            if {$edges eq "HL" || $changed || ($edges ne "LH" && $hop > $longest_hop)} {
                 set net [odb::dbNet_create [ord::get_db_block] "scan_lockup_${::latches}_q"]
-                lockup_latch $previous $net [dict get $element x] [dict get $element y]
+                lockup_latch $previous $net [dict get $element x] [dict get $element y] \
+                    [expr {$edges eq "LH" ? $element : $previous}]
                 $input connect $net
                 set kind lockup
             } else {

@@ -112,6 +112,8 @@ def clock_of(tracer, inst):
 # chain sets
 
 def latch_note(previous, element):
+    if previous and previous["edge"] == "rise" and element["edge"] == "fall":
+        return "rising to falling edge"
     if previous and previous["clock"] != element["clock"]:
         return f"clock {previous['clock']} to {element['clock']}"
     if element["hop"] > LONG_HOP:
@@ -128,7 +130,7 @@ def element_rows(tracer, description, prefix, start_position, base_inversion, ch
         if element["kind"] == "partition":
             continue
         domain, edge = clock_of(tracer, element["element"])
-        current = {"clock": domain, "hop": element["hop"]}
+        current = {"clock": domain, "hop": element["hop"], "edge": edge}
         if element.get("latch"):
             latch_domain, latch_edge = clock_of(tracer, element["latch"])
             rows.append({"chain": chain, "position": "", "kind": "lockup", "instance": prefix + plain(element["latch"]),
