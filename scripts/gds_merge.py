@@ -92,7 +92,11 @@ def main():
         if cell.name != options.top and cell.parent_cells() == 0:
             print(f"error: orphan cell {cell.name}")
             errors += 1
-    result.write(options.out)
+    # Without timestamps the same layout gives the same bytes, so that a level's
+    # sign-off run and the top that holds it can name one file by its digest.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(options.out, save)
     print(f"wrote {options.out}: {result.cells()} cells")
     return 1 if errors else 0
 
