@@ -139,6 +139,16 @@ to = ["u_lane*.scan_in*"]
 modes = ["func", "bist"]
 reason = "a lane reads its scan inputs only through its scan flops' test inputs, with scan_en at 1, in shift, where every flop and latch runs on scan_clk; in the functional modes scan_en holds 0 and the path carries nothing"
 
+# Chain 35 runs through the TAP's falling-edge flop u_tap.tdo; the lockup latch
+# behind it is clocked like the core flop that follows, so that it passes tdo's bit
+# and holds it through that flop's rising edge.
+[[crossing]]
+scheme = "other"
+from = ["u_tap.tdo"]
+to = ["scan_lockup_*"]
+modes = ["func", "bist"]
+reason = "the lockup latch behind u_tap.tdo on chain 35 feeds only the scan input of the core flop after it, which reads it with scan_en at 1, in shift, where every flop and latch runs on scan_clk; in the functional modes scan_en holds 0 and the path carries nothing"
+
 # Registers that synthesis joins, which the RTL check cannot follow
 [[retimed]]
 registers = ["u_lsu.u_arbiter.*"]
