@@ -33,8 +33,8 @@ Sizes
 Level          Planned   Synthesized   Placed and routed
 =============  ========  ============  =================
 ``vpu_lane``   70,000    60,502 (R17)  67,329 (R17)
-``vpu_top``    30,000    53,050 (R18)  86,951 (R18)
-whole unit     310,000   295,058       356,267
+``vpu_top``    30,000    53,050 (R18)  84,299 (R21)
+whole unit     310,000   295,058       353,615
 =============  ========  ============  =================
 
 The lane was planned at SLICES = 4. A slice alone synthesizes to about 13,400 cells
@@ -592,7 +592,11 @@ the lane's flops divided by ten, and every top segment the top's flops divided b
 Chains are stitched in placement order after a first global placement, with a lockup
 latch (``DLLx1``) wherever adjacent flops change clock or partition tree. No hop is longer
 than 30 um except at a lockup latch or a partition boundary, and no chain ends on a
-synchroniser's first stage.
+synchroniser's first stage. The one falling-edge flop, ``u_tap.tdo``, heads its segment
+behind a latch clocked like the rising flop before it, so that it holds its bit for a
+whole cycle and counts one stage like every flop; the latch behind it, where the clock
+changes, is clocked like the flop after it. A flop's edge is read from its cell and the
+inverters on its clock.
 
 March C- BIST covers all 36 SRAMs at speed: one engine in each lane for its eight banks
 and one at the top for the four staging buffers, each selected, run and read per macro

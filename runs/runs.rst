@@ -36,4 +36,6 @@ R18    top, whole sign-off, release 1.0        sign-off        -38.9 ps  -7,620 
 R19    lane, release run                       sign-off        +30.1 ps  0          +10.0 ps  0                    0      67,329 cells
 R20    top trials: strays, pin order, hold     finish, checks  -233 ps                        2,073 DR faults      0      82,099 cells
        trim, chain 35 (none adopted)                           (S+E)                          (P)
+R21    top, strays and hold trim adopted,      sign-off        +21.7 ps  0          +9.7 ps   0                    0      84,299 cells
+       release run
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
