@@ -3,7 +3,8 @@ R20: the top's functional setup, a fourth round of trials, and chain 35
 
 Trials on scratch copies of the build, from the flow of release 1.0 (commit d10db40)
 with the changes below; none of them reached a layout better than release 1.0's, so
-none is in the flow and release 1.0 keeps the layouts of R18. The changes are kept in
+none is in the flow as tried here. R21 then adopted a narrower form of two of them (stray
+registers only, and the hold trim) with the chain 35 fix, and signed the top off. The changes are kept in
 ``runs/r20_flow_trials.diff`` (a record, applied nowhere; ``git apply`` takes it).
 
 Causes read off R18
