@@ -336,9 +336,10 @@ Item                         Figure, and what it means for integration
 ===========================  =====================================================================
 ``clock_tree``               The registers of both levels spread over 57.7 ps at SS against the
                              project's own 45 ps, and the insertion reaches 430.0 ps against its
-                             own 400 ps, since the registers behind the L2 ready pins are
-                             clocked one buffer later on purpose. The sign-off's clock and port
-                             skew checks pass in every mode (R21); at FF the own figures pass.
+                             own 400 ps. The lanes are clocked 7 to 27 ps before the top's
+                             registers, and the top's tree is 397 to 430 ps deep. The sign-off's
+                             clock and port skew checks pass in every mode (R21); at FF the own
+                             figures pass.
 ``lane_bench_fourstate``     The lane bench's float run fails in the four-state simulator from
                              unknown values that no two-state value can produce (simulator
                              pessimism, proved); no effect on silicon.

@@ -81,7 +81,8 @@ SLVT share, utilization         pass: 7.7% placed, 11.9% of the final cells; 63.
                                 insertion
 clock trees                     FF passes; SS fails the own limits: top registers 397.3 to 430.0
                                 ps, lane and top registers 57.7 ps apart (limits 400 ps and 45
-                                ps), from the ready registers clocked one buffer later
+                                ps); the cause given here first, the ready registers clocked
+                                one buffer later, was wrong (R22 reads the causes)
 test description, hand-off      pass; the top's Liberty at SS, TT and FF gives the routed top's
                                 2,199 port slacks within 1.06 ps (tolerance 2.5 ps); 4 of 4 bad
                                 views refused

@@ -38,4 +38,6 @@ R20    top trials: strays, pin order, hold     finish, checks  -233 ps          
        trim, chain 35 (none adopted)                           (S+E)                          (P)
 R21    top, strays and hold trim adopted,      sign-off        +21.7 ps  0          +9.7 ps   0                    0      84,299 cells
        release run
+R22    top clock tree trials A to E (none      detailed route  -7.7 ps   -7.7 ps    +10.3 ps  0                    0      81,771 cells
+       adopted); E meets the own clock limits  (E)
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
