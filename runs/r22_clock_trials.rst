@@ -58,10 +58,12 @@ E       D, and the top's tree cells in SLVT     clock tree: mean 347.9 ps; detai
         delays); the lane's tree stays LVT      ``checks-clock`` passes at SS and FF; the flow's
                                                 setup -7.7 ps and hold +10.3 ps at detailed route
                                                 (R21 -9.0 and +10.1 there); 81,771 top cells (R21
-                                                84,182), SLVT 22.4% of them (24.6%). The ECO's
-                                                second round routed 3,356 nets again and ended
-                                                with 55 router faults (at 3 and at 4 threads),
-                                                and extraction refused the layout
+                                                84,182), SLVT 22.4% of them (24.6%). On the
+                                                extracted layout the ECO inserted 180 hold
+                                                buffers (R21: 8); its second round routed 3,356
+                                                nets again and ended with 55 router faults (at 3
+                                                and at 4 threads), and extraction refused the
+                                                layout
 ======  ======================================  ======================================================
 
 Trial E is the fix: the SLVT tree takes 60 ps off the top's insertion. The lane pins
@@ -75,7 +77,8 @@ Not done
 
 * E's ECO round and a final layout: its reroute left 55 router faults (20 shorts, 28
   against the LEF's extended rules, 7 spacing faults, in the band at y = 143 to 196 um),
-  whose cause was not read.
+  whose cause was not read. The 180 hold buffers say that hold at FF moved with the
+  faster tree; which paths they sit on was not read either.
 * No sign-off run, flat timing or power figure on any trial. Adopting E changes the
   top's layout, so it needs the top's whole and release runs again (about three and a
   half hours with the own checks), which did not fit beside the clean-checkout
