@@ -10,10 +10,11 @@ ring, the TAP and the scan ports are on the south edge. What the ports do is spe
 Kilim-VPU interface. This document gives what the core's floorplan, clock tree, power
 network and timing must know about the block.
 
-Both levels pass the sign-off command's release run (the lane R19, the top R21). The
-open items are listed at the end, and every measured figure names the run in
-``runs/`` that gave it: R17 and R19 are the lane's sign-off and release run, R21 the
-top's, all on the layouts of release 1.0.
+Both levels pass the sign-off command's release run (R23, and before it the lane R19
+and the top R21). The open items are listed at the end, and every measured figure names
+the run in ``runs/`` that gave it: R17 and R19 are the lane's sign-off and release run,
+R21 the top's, all on the layouts of release 1.0, which R23 rebuilt from a clean
+checkout with the same figures.
 
 Pins
 ----

@@ -40,4 +40,6 @@ R21    top, strays and hold trim adopted,      sign-off        +21.7 ps  0      
        release run
 R22    top clock tree trials A to E (none      detailed route  -7.7 ps   -7.7 ps    +10.3 ps  0                    0      81,771 cells
        adopted); E meets the own clock limits  (E)
+R23    both levels, make signoff from a        sign-off        +21.7 ps  0          +9.7 ps   0                    0      84,299 cells
+       clean checkout, release runs                            (top)                                                      (top)
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
