@@ -9,7 +9,7 @@ BACKEND_COMMON = flow/backend.tcl flow/scan_hops.tcl tools/layout_hooks.tcl cons
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LANE_FINAL = $(LANE_DIR)/final
-ROUTED_VIEWS = $(LANE_DIR)/views/vpu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/views/vpu_lane_$(corner).lib)
+ROUTED_VIEWS = $(LANE_DIR)/views/vpu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/views/vpu_lane_$(corner).lib $(LANE_DIR)/views/vpu_lane_clock_$(corner).txt)
 
 # per level: environment and inputs of the stages, LEF and GDS of the macros.
 # The top's back end times the lanes by the routed lane's views, where its

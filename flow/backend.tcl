@@ -278,21 +278,32 @@ proc clock_arrival {pin corner} {
     return ""
 }
 
-# The routed lane's mean clock arrival at its registers, by corner, from its
-# final report
+# The routed lane's clock insertion delay by corner, as its view step timed it
+# from the lane's clk pin (flow/lane_views.tcl). Each figure is taken only with
+# the timing view it was written with: a missing file, a missing figure or a
+# view that changed since stops the step. Placement reads the placed lane's
+# views, which carry none, and gets an empty answer.
 proc lane_insertion {} {
     set insertion {}
-    if {[info exists ::env(LANE_VIEWS)]} {
-        set lane_report [file join [file dirname $::env(LANE_VIEWS)] reports 11_clock_groups.txt]
-        if {[file exists $lane_report]} {
-            set channel [open $lane_report]
-            foreach line [split [read $channel] \n] {
-                if {[regexp {^(\S+) registers\s+\d+\s+mean\s+([-\d.]+)} $line -> corner mean]} {
-                    dict set insertion $corner $mean
-                }
-            }
-            close $channel
+    if {![info exists ::env(LANE_VIEWS)] || [file tail $::env(LANE_VIEWS)] ne "views"} {
+        return $insertion
+    }
+    foreach corner {SS FF} {
+        set path [file join $::env(LANE_VIEWS) vpu_lane_clock_$corner.txt]
+        if {![file exists $path]} {
+            error "no lane clock insertion at $corner: $path is missing"
         }
+        set channel [open $path]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line {^mean ([-\d.]+)$} $text -> mean] || ![regexp -line {^view ([0-9a-f]{64})$} $text -> sum]} {
+            error "$path holds no mean or no view checksum"
+        }
+        set view [file join $::env(LANE_VIEWS) vpu_lane_$corner.lib]
+        if {[lindex [exec sha256sum $view] 0] ne $sum} {
+            error "$path is stale: $view changed since it was written"
+        }
+        dict set insertion $corner $mean
     }
     return $insertion
 }

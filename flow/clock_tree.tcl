@@ -7,6 +7,19 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Flavour of each level of the clock trees (specification, section Clocking).
+# The top's tree spans the die and sets the whole unit's insertion delay, so
+# every cell of it is SLVT: the clock muxes, the root, the trunk and the leaf
+# buffers. With LVT leaves the registers came 32 ps later at the tree step
+# (R24), which leaves no margin under the 400 ps limit. The lane's tree is LVT.
+set leaf_flavour SL
+proc clock_cell {name} {
+    return ${name}_ASAP7_75t_[expr {$::level eq "vpu_top" ? "SL" : "L"}]
+}
+proc leaf_cell {name} {
+    return ${name}_ASAP7_75t_[expr {$::level eq "vpu_top" ? $::leaf_flavour : "L"}]
+}
+
 # SRAM pins onto the tracks
 # An SRAM's pins are short M4 stubs on one edge, entered along an M4 track or
 # by a via from an M5 track. Where they miss those tracks, the router needs
@@ -289,7 +302,7 @@ if {$level eq "vpu_top"} {
         }
     }
     puts "north port registers: [dict size $registers], [llength $port_clock_pins] of them on the port clock branch"
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $port_clock_pins -buffer_name port_clock -net_name port_clock
+    insert_buffer -buffer_cell [clock_cell BUFx16f] -load_pins $port_clock_pins -buffer_name port_clock -net_name port_clock
 }
 
 # clock muxes
@@ -306,6 +319,10 @@ if {$level eq "vpu_top"} {
     if {[llength $muxes] != 3} {
         error "expected three clock muxes, found [llength $muxes]"
     }
+    # The muxes are one stage of every tree, so they take the fastest flavour.
+    foreach mux $muxes {
+        replace_cell [get_cells $mux] AO22x2_ASAP7_75t_SL
+    }
     set_dont_touch [get_cells $muxes]
 }
 
@@ -313,8 +330,16 @@ if {$level eq "vpu_top"} {
 # Buffers are LVT, which gives a shorter tree than RVT with a small share of
 # the cells. Skew is bounded well inside the sign-off's window for port
 # registers (5% of the period).
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}[clock_skew_bound 30]
+set clock_buffers [lmap size {4 6f 8 12f 16f} {clock_cell BUFx$size}]
+if {$level eq "vpu_top"} {
+    # The top's leaves take their own flavour, and its trunk the rule below in
+    # place of the builder's.
+    set leaf_buffers [lmap size {4 6f 8 12f 16f} {leaf_cell BUFx$size}]
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf [clock_cell BUFx24] -sink_clustering_buffer $leaf_buffers \
+        -apply_ndr none {*}[clock_skew_bound 30]
+} else {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf [clock_cell BUFx24] {*}[clock_skew_bound 30]
+}
 
 # Each SRAM gets a leaf buffer of its own beside its clock pins, driven by
 # the net one level above the leaf of its clock that stands nearest, so that
@@ -364,7 +389,7 @@ dict for {name iterms} $macro_pins {
         lappend loads [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
     }
     set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loads -location $location -buffer_name clock_macro -net_name clock_macro_net
+    insert_buffer -buffer_cell [clock_cell BUFx16f] -load_pins $loads -location $location -buffer_name clock_macro -net_name clock_macro_net
     puts [format "%s clock from %s, leaf %.1f um away" $name [$parent getName] [expr {$best_distance / double($units)}]]
 }
 
@@ -384,7 +409,7 @@ estimate_parasitics -placement
 if {$level eq "vpu_top"} {
     set insertion [lane_insertion]
     if {![dict exists $insertion SS]} {
-        error "no clock insertion delay of the routed lane (its 11_clock_groups.txt)"
+        error "no clock insertion delay of the routed lane (its views)"
     }
     set sampled {}
     set count 0
@@ -423,7 +448,7 @@ if {$level eq "vpu_top"} {
         if {$leaf eq "" || [llength [$clock_net getITerms]] != 2 || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
             error "[$inst getName] has no clock leaf of its own"
         }
-        replace_cell [get_cells [$leaf getName]] BUFx16f_ASAP7_75t_L
+        replace_cell [get_cells [$leaf getName]] [clock_cell BUFx16f]
         set candidates {}
         set net [[$leaf findITerm A] getNet]
         for {set depth 0} {$depth < 4} {incr depth} {
@@ -452,19 +477,70 @@ if {$level eq "vpu_top"} {
                 estimate_parasitics -placement
                 set mean [registers_mean $sampled]
                 set time [clock_arrival [$inst getName]/clk SS]
-                set error [expr {abs($time + [dict get $insertion SS] - $mean)}]
+                set error [expr {$time + [dict get $insertion SS] - $mean}]
                 if {$net ne [lindex $candidates 0] && abs($mean - $baseline) > 3.0} continue
-                if {$best eq "" || $error < $best_error} {
+                # A lane that comes early is brought to time by the delay
+                # buffers below, one that comes late is not: a net that leaves
+                # the lane early, or late by 2 ps at most, ranks before any
+                # that leaves it later.
+                set rank [list [expr {$error > 2.0}] [expr {abs($error)}]]
+                if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0]
+                        || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
                     set best $net
+                    set best_rank $rank
                     set best_error $error
                     set best_mean $mean
                 }
             }
             $leaf_input disconnect
             $leaf_input connect $best
-            puts [format "pass %d: %s clock leaf on %s, lane registers %.1f ps from the registers' mean %.1f ps" \
+            puts [format "pass %d: %s clock leaf on %s, lane registers %+.1f ps from the registers' mean %.1f ps" \
                 $pass [$inst getName] [$best getName] $best_error $best_mean]
         }
+    }
+
+    # A lane whose registers still come early is delayed by buffers ahead of its
+    # leaf, each sized to bring the pin nearest its target, as long as that helps.
+    set delay_cells [lmap size {2 3 4 6f 12f} {clock_cell BUFx$size}]
+    foreach chain $chains {
+        lassign $chain inst leaf
+        set load [get_full_name [get_pins [$leaf getName]/A]]
+        set pin "[$inst getName]/clk"
+        set error [expr {[clock_arrival $pin SS] + [dict get $insertion SS] - [registers_mean $sampled]}]
+        set added 0
+        while {$error < -3.0 && $added < 6} {
+            set leaf_input [sta::sta_to_db_pin [get_pins $load]]
+            set upstream [$leaf_input getNet]
+            set box [$leaf_input getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+            set buffer [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $load] \
+                -location $location -buffer_name lane_clock_delay -net_name lane_clock_delay]]
+            set best ""
+            foreach cell $delay_cells {
+                replace_cell [get_cells $buffer] $cell
+                estimate_parasitics -placement
+                set trial [expr {[clock_arrival $pin SS] + [dict get $insertion SS] - [registers_mean $sampled]}]
+                if {$best eq "" || abs($trial) < abs($best_error)} {
+                    set best $cell
+                    set best_error $trial
+                }
+            }
+            if {abs($best_error) >= abs($error)} {
+                set delay_inst [$block findInst $buffer]
+                set delay_net [$leaf_input getNet]
+                $leaf_input disconnect
+                odb::dbInst_destroy $delay_inst
+                odb::dbNet_destroy $delay_net
+                $leaf_input connect $upstream
+                estimate_parasitics -placement
+                break
+            }
+            replace_cell [get_cells $buffer] $best
+            estimate_parasitics -placement
+            set error $best_error
+            incr added
+        }
+        puts [format "%s clock pin: %d delay buffers, lane registers %.1f ps from the registers' mean" [$inst getName] $added $error]
     }
 
     # buffers left without loads
@@ -554,12 +630,49 @@ if {$level eq "vpu_top"} {
     }
     set delayed 0
     dict for {leaf pins} $early {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name ready_clock -net_name ready_clock
+        insert_buffer -buffer_cell [clock_cell BUFx4] -load_pins $pins -buffer_name ready_clock -net_name ready_clock
         incr delayed [llength $pins]
     }
     puts [format "registers steered by the ready pins: %d on %d leaves, %d of them one buffer later (their mean %.1f ps)" \
         [dict size $steered] [dict size $by_leaf] $delayed $mean]
     estimate_parasitics -placement
+}
+# trunk wires
+# The top's trunk, every net of its tree that reaches no register or SRAM clock
+# pin (from the pin's buffer and the muxes down to the nets into the leaf
+# buffers, and the nets into the lanes' clock pins), takes twice the width and
+# twice the spacing on M4 to M7: its wires run up to 250 um, where half the
+# resistance and a wider gap to switching neighbours keep its edges sharp and
+# its delay steady. The nets at the registers keep the default rule, which their
+# pin access needs.
+if {$level eq "vpu_top"} {
+    create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+    set trunk_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(clkbuf_|clock_macro|port_clock|ready_clock|lane_clock)} $name] && ![string match *_clock_mux.u_mux $name]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set trunk 1
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set master [[$load getInst] getMaster]
+                if {[$master getName] eq "vpu_lane"} continue
+                if {[$master isBlock] || [$master isSequential] || [$load isClocked]} {
+                    set trunk 0
+                    break
+                }
+            }
+            if {$trunk} {
+                dict set trunk_nets [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $trunk_nets] {
+        assign_ndr -ndr clock_trunk -net $name
+    }
+    puts "trunk nets with the double rule: [dict size $trunk_nets]"
 }
 report_stage 7_clock_tree_before_repair
 
@@ -571,7 +684,7 @@ report_stage 7_clock_tree_before_repair
 if {$level eq "vpu_top"} {
     set tree_cells {}
     foreach inst [$block getInsts] {
-        if {[regexp {^(clkbuf_|clock_macro|port_clock|ready_clock)} [$inst getName]]} {
+        if {[regexp {^(clkbuf_|clock_macro|port_clock|ready_clock|lane_clock)} [$inst getName]]} {
             lappend tree_cells [$inst getName]
         }
     }

@@ -60,6 +60,50 @@ proc trim_hold_buffers {setup_target hold_keep buffer_delay} {
     return [lsort -unique $nets]
 }
 
+# Slew and load limits at the top are mended first by a stronger driver of the
+# same kind and flavour, in its place, which keeps every wire. Buffering a routed
+# net brought new cells onto a detour: in R24, one round's repair_design split a
+# net over the lanes with two RVT buffers and the path to l2_st_req_addr[2] lost
+# 80 ps. What a stronger driver does not mend goes to repair_design after it.
+proc stronger_drivers {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin]} continue
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set block [ord::get_db_block]
+    set sized 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind size flavour]} continue
+        set best ""
+        foreach cell [lsort -unique [lmap lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavour] {get_name $lib_cell}]] {
+            if {![regexp "^${kind}x(\\d+)f?_ASAP7_75t_$flavour\$" $cell -> other] || $other <= $size} continue
+            if {$best eq "" || $other < $best_size} {
+                set best $cell
+                set best_size $other
+            }
+        }
+        if {$best ne ""} {
+            replace_cell [get_cells $name] $best
+            incr sized
+            puts "stronger driver: $name $master -> $best"
+        }
+    }
+    puts "drivers made stronger for slew and load limits: $sized of [dict size $drivers]"
+}
+
+# Two masters of the kit that differ only in threshold voltage
+proc same_footprint {a b} {
+    set pattern {^(.*)_ASAP7_75t_(R|L|SL)$}
+    expr {[regexp $pattern $a -> base_a] && [regexp $pattern $b -> base_b] && $base_a eq $base_b}
+}
+
 # The top aims 30 ps, the lane 20 ps as when it was signed off (R17, +30.1 ps).
 set setup_aim [expr {$level eq "vpu_top" ? 30.0 : 20.0}]
 
@@ -89,6 +133,9 @@ for {set round 1} {$round <= 3 && [violations]} {incr round} {
     if {$round == 1 && $level eq "vpu_top"} {
         set trimmed_nets [trim_hold_buffers 30.0 10.0 30.0]
     }
+    if {$level eq "vpu_top" && ([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count])} {
+        stronger_drivers
+    }
     if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
         repair_design
     }
@@ -111,11 +158,20 @@ for {set round 1} {$round <= 3 && [violations]} {incr round} {
         $inst setPlacementStatus PLACED
     }
 
-    # Every net on a new, resized or moved cell is routed again.
+    # Every net on a new, resized or moved cell is routed again. At the top a
+    # cell that only changed its threshold voltage keeps its wires: the three
+    # flavours of a cell share one layout but for the implant, so its pins and
+    # blockages stand where they stood (R24: a round that swapped 504 cells
+    # routed 3,356 nets again and left 55 router faults). The lane keeps the
+    # rule it was signed off with.
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        if {$level eq "vpu_top" && [dict exists $before $name]} {
+            lassign [dict get $before $name] master location
+            if {$location eq [$inst getLocation] && [same_footprint $master [[$inst getMaster] getName]]} continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
