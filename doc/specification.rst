@@ -453,6 +453,63 @@ early-late spread of 5% on every path that its domains do not share, so hold in
 ``capture`` and ``shift`` is repaired with the functional modes loaded beside them, and
 the functional setup is kept.
 
+The core clock's tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree of ``clk`` at the top is held to an insertion delay of 400 ps at SS, 44% of the
+period, because every picosecond of it is derated by 5% early and late on the paths it
+clocks, and an integrator balances the core against it; and, with the lanes, to the 45 ps
+spread above. Both are taken from the extracted final layouts without derates. The plan,
+level by level, with the delays that the tree step gave at SS (R24):
+
+=====================  =========================================  ===========  ==========
+Level                  Cells                                      Delay each   Running
+=====================  =========================================  ===========  ==========
+pin                    ``BUFx24`` beside ``clk`` (north edge,     25 to 30 ps  about 30 ps
+                       x = 153.8 um)
+clock mux              ``AO22x2`` of ``vpu_clock_mux``            35 to 42 ps  about 72 ps
+root                   ``BUFx24``                                 30 to 35 ps  about 107 ps
+trunk                  5 to 8 levels of ``BUFx6f`` to             15 to 40 ps  270 to 320 ps
+                       ``BUFx16f``, fanout 2 to 5, up to 250 um
+                       a wire
+leaf                   ``BUFx8`` to ``BUFx16f``, up to 48         30 to 50 ps  315 to 370 ps
+                       registers each
+=====================  =========================================  ===========  ==========
+
+* **Leaves.** 11,100 registers of ``clk`` at the top (the north port registers on their
+  own branch among them) at up to 48 to a leaf give about 290 leaf buffers. The leaf size
+  follows its load, so that the slew at a register stays under 40 ps at SS (37.5 ps at the
+  tree step); a smaller cluster gave more leaves and a deeper tree (R22, trial C).
+* **Trunk.** The tree builder joins the leaves level by level under a 30 ps bound on its
+  own skew, with buffers of the trunk's flavour on runs that would break the slew aim.
+  290 leaves at a fanout of 2 to 5 take 4 to 8 levels; the root stands at the clock pin,
+  335 um from the die's east end, and the long runs east take repeaters, so paths have 5
+  to 12 levels in all (the builder's report at the tree step). The trunk's nets (every
+  net of the tree that reaches no register or SRAM clock pin, about 120) take a
+  non-default rule of twice the width and twice the spacing on M4 to M7, where they run;
+  that halves their resistance per micron and keeps switching neighbours a track further
+  off. The nets at the registers keep the default rule, which their pin access needs.
+* **Flavour.** Every cell of the top's tree is SLVT: the three clock muxes, the root, the
+  trunk, the leaves, the SRAM leaves, the port branch and the lanes' leaves and delay
+  buffers. The lanes' trees stay LVT. An LVT tree with an RVT mux (release 1.0) reached
+  430 ps; SLVT muxes alone took 5 ps off (R22, trial D); with an SLVT trunk and LVT leaves
+  the registers came 32 ps later than with SLVT leaves at the tree step and 410.8 ps at
+  most on the final layout, with the top's setup 8.6 ps short (R24, trial L). The SLVT
+  tree costs leakage, given in the power figures of the run record; it also halves the
+  cells that timing repair makes SLVT elsewhere in the top, because the faster tree
+  leaves more of the cycle to the data paths.
+* **Lanes.** Each lane's ``clk`` pin has a ``BUFx16f`` leaf of its own beside it. The lane
+  registers must come with the top's, so the pin's target is the top registers' mean
+  less the lane's own insertion delay, which the lane's view step times from such a leaf
+  (164.7 ps at SS, 103.9 ps at FF) and writes beside the lane's timing views; the tree
+  step stops if that figure is missing or was written with another view. The leaf hangs
+  on the net one to three levels up the trunk that brings the lane nearest its target
+  without leaving it late, as long as the top registers' mean moves by 3 ps at most, and
+  delay buffers ahead of the leaf bring an early lane to time. The east lane, whose pin
+  lies 260 um east of the clock pin, still comes some ps late; the clock pin keeps its
+  place in the north pin order.
+
+
 Floorplan
 ---------
 
