@@ -16,17 +16,17 @@ vpu_top,bench_fma_issue_pct,98
 vpu_top,bench_fma_per_cycle_x100,784
 vpu_top,bench_spill_cycles,1271
 vpu_top,bench_vsetvl_cycles,2
-vpu_top,cell_area_um2,11529.8
+vpu_top,cell_area_um2,10885.4
 vpu_top,core_area_um2,95747.6
 vpu_top,die_area_um2,95747.6
 vpu_top,die_aspect,2.49876
 vpu_top,excepted_endpoints,844
 vpu_top,exceptions,15
-vpu_top,hold_slack_ns,0.009703
+vpu_top,hold_slack_ns,0.010115
 vpu_top,max_delays_ns,14.7027
 vpu_top,period_ns,0.9009
-vpu_top,power_mw,420.159
+vpu_top,power_mw,420.051
 vpu_top,setup_slack_ns,0
 vpu_top,synth_cells,53042
 vpu_top,timed_endpoints,103502
-vpu_top,wire_length_um,1.02432e+06
+vpu_top,wire_length_um,1.0145e+06
