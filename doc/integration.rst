@@ -10,11 +10,12 @@ ring, the TAP and the scan ports are on the south edge. What the ports do is spe
 Kilim-VPU interface. This document gives what the core's floorplan, clock tree, power
 network and timing must know about the block.
 
-Both levels pass the sign-off command's release run (R23, and before it the lane R19
-and the top R21). The open items are listed at the end, and every measured figure names
-the run in ``runs/`` that gave it: R17 and R19 are the lane's sign-off and release run,
-R21 the top's, all on the layouts of release 1.0, which R23 rebuilt from a clean
-checkout with the same figures.
+Release 1.1. The top passes the sign-off command's whole and release runs of R25, on
+the layout with the clock tree of R24; the lane's layout is that of release 1.0, which
+passed its release runs (R19, R23) and passes its whole run of R25. The open items are
+listed at the end, and every measured figure names the run in ``runs/`` that gave it:
+R17 and R19 are the lane's sign-off and release run, R25 the clean-checkout sign-off of
+release 1.1; R21 and R23 gave release 1.0's figures.
 
 Pins
 ----
@@ -106,9 +107,10 @@ Clocks
 ==============  ==========  ===============================================  ==============================
 Clock           Period      Domain                                           Tree at SS (FF), final layout
 ==============  ==========  ===============================================  ==============================
-``clk``         0.9009 ns   everything but the ring node and the TAP,        port registers 375.6 ps
-                            lanes included                                   (233.6 ps), all registers
-                                                                             365.0 to 392.1 ps
+``clk``         0.9009 ns   everything but the ring node and the TAP,        port registers 345.0 ps
+                            lanes included                                   (226.6 ps); registers of
+                                                                             both levels 332.9 to
+                                                                             371.9 ps (212.9 to 248.3)
 ``ring_clk``    10 ns       ring node and the ring copy of ``CONFIG``        own tree, not balanced to clk
 ``tck``         20 ns       TAP controller and its data registers            own tree, not balanced to clk
 ``scan_clk``    10 ns       every flop in scan shift and capture             through the three clock muxes
@@ -117,11 +119,16 @@ Clock           Period      Domain                                           Tre
 The three functional clocks are asynchronous to each other and meet only at
 synchronizers and handshakes inside the block. The port budgets below count from the
 mean clock arrival at the north port registers, not from the ``clk`` pin. The core's
-tree should therefore treat ``clk`` as a sink with an insertion delay of 404.1 ps at SS
-and 244.1 ps at FF, so that the core's flops on these channels are clocked together
-with our port registers. Inside the block the lanes' clock pins are reached early (218.2
-ps mean at SS), so that the lanes' registers, behind the lane's own tree, come out 6.4
-ps after the top's (R21, the flow's extracted report).
+tree should therefore treat ``clk`` as a sink with an insertion delay of 345.0 ps at SS
+and 226.6 ps at FF (release 1.1, R25: the sign-off's mean arrival at the port registers,
+with derates; release 1.0 had 405.2 ps and 245.1 ps), so that the core's flops on these
+channels are clocked together with our port registers. The registers of both levels
+come within 39.1 ps of each other at SS and 35.4 ps at FF, between 332.9 and 371.9 ps
+at SS (extracted, without derates). Inside the block the lanes' clock pins are reached
+early (175.2 to 190.9 ps at SS), by the lane's own insertion delay (164.7 ps at SS,
+103.9 ps at FF), so that the lanes' registers come out with the top's; the east lane,
+farthest from the clock pin, comes 10 ps after the top registers' mean. The clock pin
+keeps its place.
 
 With ``test_mode`` = 1 a clock mux at the root of each domain selects ``scan_clk``, so
 every flop, the lanes' included, runs on ``scan_clk``, and the reset synchronizers are
@@ -216,10 +223,10 @@ Input                      Levels  Registers  What it drives
 
 ``ctx_save_base`` and ``ctx_restore_base`` pass only the load-enable multiplexer of their
 flops, because the kit's flops have no enable, and ``l2_ld_rsp_data`` enters its flops
-directly. The worst core-clock setup paths of the top start at the L2 channels' load
-data and ready pins and meet their 450 ps budget with 21.7 ps to spare at SS (R21: from
-``l2_ld_rsp_data`` into ``rsp_data``, then 22.3 ps from ``l2_ld_req_ready`` and 23.3 ps
-from ``l2_st_req_ready`` into the request ports). On the south edge
+directly. The worst core-clock setup paths of the top start at the L2 channels' store
+ready pins and meet their 450 ps budget with 39.6 ps to spare at SS (R25: from
+``l2_st_req_ready`` into the load and store ports' registers, then 41.8 ps from
+``ctx_valid`` into ``ctx_save_base``'s register; release 1.0 had 21.7 ps). On the south edge
 ``ring_in_valid``, ``ring_out_ready`` and ``tms`` also pass a few cells, within budgets
 of 4 and 8 ns.
 
@@ -273,11 +280,11 @@ lane's own, with rails on M1 and M2, M5 pairs every 2.7 um and M6 straps every 5
 Current and drop
 ~~~~~~~~~~~~~~~~
 
-On the workload run the whole block draws 420.2 mW at TT (R21), of which each lane counts
+On the workload run the whole block draws 420.1 mW at TT (R25), of which each lane counts
 the 92.4 mW of its own run (R17) and each staging buffer 3 mW. At 0.7 V, the supply of
 the drop analysis, that is 600 mA a rail, 30.0 mA a bump on average, and 750 mA and
 37.5 mA a bump at 1.25 times that power. The bumps over the lanes carry more than those
-over the band; the current of each bump was not read out of R21.
+over the band; the current of each bump was not read out of R25.
 
 The limit of 3% per rail at 1.25 times the workload's power is 2.4% at the workload's
 power, and since the drops of the two levels add, the block shares it out:
@@ -286,14 +293,15 @@ power, and since the drops of the two levels add, the block shares it out:
 Level         At workload power       At 1.25 times   Measured at workload power                 Run
 ============  ======================  ==============  =========================================  ======
 lane          0.6% (4.2 mV)           0.75%           0.256% (1.79 mV)                           R17
-top           1.8% (12.6 mV)          2.25%           1.17% VDD (8.2 mV), 1.28% VSS (9.0 mV)     R21
+top           1.8% (12.6 mV)          2.25%           1.27% VDD (8.9 mV), 1.03% VSS (7.2 mV)     R25
 block         2.4% (16.8 mV)          3.0%
 ============  ======================  ==============  =========================================  ======
 
 The lane's drop is measured from its own M6 straps held ideal, and the top's from the
-bumps to the lanes' straps and the band's cells. The worst top drop lies in the middle of
-u_lane0 (61.1, 63.8 um) for VDD and in the band for VSS, at a clock buffer at (266.2,
-186.3 um), R21.
+bumps to the lanes' straps and the band's cells. The worst top drop lies in the band at
+two clock buffers: for VDD at the clock leaf of a staging buffer at the north edge
+(213.1, 193.6 um), for VSS at (229.1, 162.0 um), R25. Release 1.0 had 1.17% on VDD, in the
+middle of u_lane0, and 1.28% on VSS (R21).
 
 Routing layers and keep-outs
 ----------------------------
@@ -324,7 +332,7 @@ without drivers), the netlist with scan, the SPEF and the SDC of each mode, and 
 them as an integrator would use them: LEF against GDS, each Liberty against the routed
 block's port slacks within 2.5 ps, and the netlist, SPEF and SDC against the routed
 block. The flow extracts with one set of RC rules, so one SPEF serves every corner. The
-scan chains are 40 chains of 1,356 to 1,357 flops (R21), chain c made of its top segment
+scan chains are 40 chains of 1,356 to 1,357 flops (R25), chain c made of its top segment
 followed by lane c div 10's chain c mod 10; ``doc/test.rst`` gives their order.
 
 Open items and deviations
@@ -335,12 +343,6 @@ Each open item stands in ``signoff/pending`` under the key given.
 ===========================  =====================================================================
 Item                         Figure, and what it means for integration
 ===========================  =====================================================================
-``clock_tree``               The registers of both levels spread over 57.7 ps at SS against the
-                             project's own 45 ps, and the insertion reaches 430.0 ps against its
-                             own 400 ps. The lanes are clocked 7 to 27 ps before the top's
-                             registers, and the top's tree is 397 to 430 ps deep. The sign-off's
-                             clock and port skew checks pass in every mode (R21); at FF the own
-                             figures pass.
 ``lane_bench_fourstate``     The lane bench's float run fails in the four-state simulator from
                              unknown values that no two-state value can produce (simulator
                              pessimism, proved); no effect on silicon.
@@ -348,7 +350,7 @@ Item                         Figure, and what it means for integration
 
 Two sizes differ from the plan. Four element slices made a lane of 96,000 cells (R01),
 so each lane has two, and the unit issues at most 8 FP32 FMAs a cycle instead of 16.
-The block holds 353,615 cells after routing (lanes 67,329 each, top 84,299, R21)
+The block holds 349,700 cells after routing (lanes 67,329 each, top 80,384, R25)
 against about 310,000 planned.
 
 Estimates
@@ -358,6 +360,6 @@ Neither SRAM has a timing view beyond typical, so every path into or out of a ba
 staging buffer is timed with a 10% derate and is an estimate. The SRAMs draw only the
 power given for them (2.5 mW a bank, 3 mW a staging buffer), so the 420 mW, the current
 per bump and both drops are estimates. The top's timing, power and drop see each lane
-through its abstract and timing views, and the flat timing across the hierarchy (R21) is
+through its abstract and timing views, and the flat timing across the hierarchy (R25) is
 the one timing figure that does not. The sizes of both SRAMs, and with them the outline,
 come from the kit's stand-in memories, which exist only as abstracts.

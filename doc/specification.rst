@@ -33,8 +33,8 @@ Sizes
 Level          Planned   Synthesized   Placed and routed
 =============  ========  ============  =================
 ``vpu_lane``   70,000    60,502 (R17)  67,329 (R17)
-``vpu_top``    30,000    53,050 (R18)  84,299 (R21)
-whole unit     310,000   295,058       353,615
+``vpu_top``    30,000    53,050 (R18)  80,384 (R25)
+whole unit     310,000   295,058       349,700
 =============  ========  ============  =================
 
 The lane was planned at SLICES = 4. A slice alone synthesizes to about 13,400 cells
@@ -465,7 +465,7 @@ level by level, with the delays that the tree step gave at SS (R24):
 =====================  =========================================  ===========  ==========
 Level                  Cells                                      Delay each   Running
 =====================  =========================================  ===========  ==========
-pin                    ``BUFx24`` beside ``clk`` (north edge,     25 to 30 ps  about 30 ps
+pin                    ``BUFx24`` beside ``clk`` (north edge,     22 to 30 ps  about 30 ps
                        x = 153.8 um)
 clock mux              ``AO22x2`` of ``vpu_clock_mux``            35 to 42 ps  about 72 ps
 root                   ``BUFx24``                                 30 to 35 ps  about 107 ps

@@ -83,3 +83,10 @@ Not done
   top's layout, so it needs the top's whole and release runs again (about three and a
   half hours with the own checks), which did not fit beside the clean-checkout
   ``make signoff`` of release 1.0.
+
+Corrected in R24
+----------------
+
+The comparison of E's 180 hold buffers with R21's 8 was wrong: 8 was R21's second ECO
+round, and its first inserted 120. R24 gives where E's buffers end and what stopped its
+ECO round.

@@ -42,4 +42,10 @@ R22    top clock tree trials A to E (none      detailed route  -7.7 ps   -7.7 ps
        adopted); E meets the own clock limits  (E)
 R23    both levels, make signoff from a        sign-off        +21.7 ps  0          +9.7 ps   0                    0      84,299 cells
        clean checkout, release runs                            (top)                                                      (top)
+R24    top clock tree: lane insertion from     finish (F)      +30.2 ps  0          +10.5 ps  0                    0      80,384 cells
+       the lane's views, SLVT tree, trunk
+       rule, ECO fixes; trials SL, L, a to c,
+       F (adopted), F2
+R25    release 1.1: make signoff from a        sign-off        +39.6 ps  0          +10.1 ps  0                    0      80,384 cells
+       clean checkout, the top's release run                   (top)                                                      (top)
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
