@@ -131,6 +131,11 @@ top power at TT, no activity   leakage 0.696 mW, of which the Clock       0.821 
 (``scripts/tree_power.tcl``)   group 18.4 uW                              2.0 uW
 =============================  =========================================  ==============================
 
+The tree step's reading of the lane's figure (``lane_insertion`` in ``flow/backend.tcl``)
+was run on three view folders: R25's took 164.7 ps at SS and 103.9 ps at FF; a copy whose
+FF timing view had one line added since the figure was written stopped with "is stale",
+and a copy without the FF figure stopped with "is missing".
+
 The SLVT tree leaks 16 uW more than the LVT one. The faster tree leaves more of the cycle
 to the data paths, so timing repair made 8,700 fewer cells SLVT, and the top leaks 125 uW
 (15%) less in all. A cheaper tree does not do: with LVT leaves (trial L) the registers
