@@ -4,7 +4,7 @@
 
 FAST_VIEWS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_FF_nldm_*.lib*)
 TYPICAL_VIEWS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*)
-BACKEND_COMMON = flow/backend.tcl flow/scan_hops.tcl tools/layout_hooks.tcl constraints/common.sdc /opt/signoff/sdc.tcl \
+BACKEND_COMMON = flow/backend.tcl flow/scan_hops.tcl flow/spares.tcl tools/layout_hooks.tcl constraints/common.sdc /opt/signoff/sdc.tcl \
 	$(PLATFORM_VIEWS) $(FAST_VIEWS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -46,7 +46,7 @@ define finish_stage
 $(1)-finish: $(1)-eco
 	@mkdir -p $($(1)_dir)/final
 	@$(STAMP) $($(1)_dir)/stamps/finish --inputs flow/finish.tcl $($(1)_dir)/10_eco.odb $(BACKEND_COMMON) constraints/$($(1)_name).sdc $($(1)_backend_extra) \
-		--outputs $(foreach kind,odb def v sdc spef,$($(1)_dir)/final/$($(1)_name).$(kind)) -- \
+		--outputs $(foreach kind,odb def v sdc spef,$($(1)_dir)/final/$($(1)_name).$(kind)) $($(1)_dir)/final/$($(1)_name)_spares.tsv -- \
 		sh -c '$($(1)_backend_env) $(PNR) flow/finish.tcl > $($(1)_dir)/logs/11_finish.log 2>&1 || { tail -30 $($(1)_dir)/logs/11_finish.log; exit 1; }'
 
 # The SRAMs ship no layout, so they stay empty cells in the GDS.

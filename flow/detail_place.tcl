@@ -2,6 +2,7 @@
 
 source flow/libraries.tcl
 source flow/scan_hops.tcl
+source flow/spares.tcl
 read_stage 5_scan_stitch
 
 if {$level eq "vpu_lane"} {
@@ -11,11 +12,17 @@ if {$level eq "vpu_lane"} {
 }
 estimate_parasitics -placement
 
+# spare cells
+# They come after the scan chains are stitched and before any repair, so that
+# neither takes them, and are fixed once legalized.
+insert_spares
+
 # scan_en and its inverted copy reach every scan flop; the fanout limit gives
 # them a buffer tree, placed by the loads.
 set_max_fanout 24 [current_design]
 repair_design
 detailed_placement
+fix_spares
 
 # The late paths as the netlist has them, before repair changes their logic.
 estimate_parasitics -placement

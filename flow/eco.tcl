@@ -104,11 +104,17 @@ proc same_footprint {a b} {
     expr {[regexp $pattern $a -> base_a] && [regexp $pattern $b -> base_b] && $base_a eq $base_b}
 }
 
-# The top aims 30 ps, the lane 20 ps as when it was signed off (R17, +30.1 ps).
-set setup_aim [expr {$level eq "vpu_top" ? 30.0 : 20.0}]
+# The lane aims 30 ps of setup, the top 40 ps, and both 10.5 ps of hold.
+# Sign-off read the top's worst setup path, from l2_st_req_ready to the store
+# port's entries, 3 ps under this stage's 30 ps (R26), and 22 ps under it in
+# R18. The routes leave hold up to a picosecond under the route stage's 11 ps
+# (R26: the lane's worst hold fell to 8.0 ps after routing, with no round to
+# mend it).
+set setup_aim [expr {$level eq "vpu_top" ? 40.0 : 30.0}]
+set hold_aim 10.5
 
 proc violations {} {
-    expr {[worst_slack -max] < $::setup_aim || [worst_slack -min] < 0
+    expr {[worst_slack -max] < $::setup_aim || [worst_slack -min] < $::hold_aim
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}
 }
 
@@ -140,7 +146,7 @@ for {set round 1} {$round <= 3 && [violations]} {incr round} {
         repair_design
     }
     repair_timing -setup -setup_margin $setup_aim -skip_buffering
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 11
 
     # Only new and resized cells move in legalization; the rest keep their
     # places and their wires.
@@ -195,6 +201,56 @@ for {set round 1} {$round <= 3 && [violations]} {incr round} {
     global_route -end_incremental
     detailed_route -output_drc $build/reports/10_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
     extract_timing $build/10_eco.spef
+}
+
+# Leakage recovery at the top
+# The repairs on the routes leave SLVT cells on paths that later sizing and
+# routing gave slack back to (R26: 17.8% of the top's cells against 14.9% in
+# release 1.1). Each one whose worst path keeps 100 ps of setup slack as LVT
+# goes back to LVT, the widest slack first, and one that falls short returns to
+# SLVT. The 100 ps leave room for one spare gate of a metal-only change: the
+# slowest, NAND2x1, takes about 90 ps at SS into 12 fF. The clock trees keep
+# their SLVT, and only the implant changes, so every wire stays. The lane keeps
+# its slack: it holds the one metal-only change known, and its SLVT share is
+# under release 1.1's without this step.
+proc recover_slvt {keep} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} continue
+        set clock 0
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {$clock || ![llength $outputs]} continue
+        set slack [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+        if {$slack > $keep + 5.0} {
+            lappend candidates [list [$inst getName] $base $slack $outputs]
+        }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+        lassign $candidate name base slack outputs
+        set cell [get_cells $name]
+        replace_cell $cell ${base}_ASAP7_75t_L
+        if {[tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]] < $keep} {
+            replace_cell $cell ${base}_ASAP7_75t_SL
+        } else {
+            incr swapped
+        }
+    }
+    puts "SLVT cells back to LVT: $swapped of [llength $candidates] with over [expr {$keep + 5.0}] ps of setup slack"
+}
+if {$level eq "vpu_top"} {
+    recover_slvt 100.0
 }
 
 report_stage 10_eco

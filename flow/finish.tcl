@@ -1,6 +1,7 @@
 # Fillers, checks, and the final database, DEF, netlist and parasitics
 
 source flow/backend.tcl
+source flow/spares.tcl
 set clock_tree_built 1
 read_stage 10_eco
 set final $build/final
@@ -9,7 +10,7 @@ file mkdir $final
 # fillers
 # Plain fillers only, in each threshold flavour so that every gap takes the
 # implant of its neighbours. Decap cells placed after routing can break
-# spacing to the wires above them.
+# spacing to the wires above them, so the decap went in before the routes.
 set fillers {}
 foreach flavour {R L SL} {
     lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
@@ -32,7 +33,8 @@ foreach net {VDD VSS} {
 # router's patches.
 write_db $final/$level.odb
 write_def $final/$level.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $final/$level.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers [lmap cell $decap_cells { string cat ${cell}_ASAP7_75t_$decap_flavour }]] $final/$level.v
+write_spares $final/${level}_spares.tsv
 write_sdc $final/$level.sdc
 
 extract_timing $final/$level.spef

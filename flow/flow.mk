@@ -64,13 +64,13 @@ $(eval $(call layout_stage,lane,pdn,floorplan,$(LANE_DIR)/1_floorplan.odb,flow/p
 $(eval $(call layout_stage,lane,scan-swap,pdn,$(LANE_DIR)/2_pdn.odb,flow/scan_swap.tcl,3_scan_swap))
 $(eval $(call layout_stage,lane,global-place,scan-swap,$(LANE_DIR)/3_scan_swap.odb,flow/global_place.tcl,4_global_place))
 $(eval $(call layout_stage,lane,scan-stitch,global-place,$(LANE_DIR)/4_global_place.odb,flow/scan_stitch.tcl,5_scan_stitch))
-$(eval $(call layout_stage,lane,detail-place,scan-stitch,$(LANE_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,6_detail_place))
+$(eval $(call layout_stage,lane,detail-place,scan-stitch,$(LANE_DIR)/5_scan_stitch.odb flow/spares.tcl,flow/detail_place.tcl,6_detail_place))
 $(eval $(call layout_stage,top,floorplan,synth,$(TOP_DIR)/synth/vpu_top.v,flow/floorplan_top.tcl,1_floorplan))
 $(eval $(call layout_stage,top,pdn,floorplan,$(TOP_DIR)/1_floorplan.odb,flow/pdn_top.tcl,2_pdn))
 $(eval $(call layout_stage,top,scan-swap,pdn,$(TOP_DIR)/2_pdn.odb,flow/scan_swap.tcl,3_scan_swap))
 $(eval $(call layout_stage,top,global-place,scan-swap,$(TOP_DIR)/3_scan_swap.odb,flow/global_place.tcl,4_global_place))
 $(eval $(call layout_stage,top,scan-stitch,global-place,$(TOP_DIR)/4_global_place.odb,flow/scan_stitch.tcl,5_scan_stitch))
-$(eval $(call layout_stage,top,detail-place,scan-stitch,$(TOP_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,6_detail_place))
+$(eval $(call layout_stage,top,detail-place,scan-stitch,$(TOP_DIR)/5_scan_stitch.odb flow/spares.tcl,flow/detail_place.tcl,6_detail_place))
 
 # The top's floorplan needs the lane's views, written from its placed database
 # into placed_views/; the routed lane's views go to views/.

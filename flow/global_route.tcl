@@ -20,6 +20,10 @@ if {$hop_latches} {
     lock_long_scan_hops 1e9 $build/reports/chains.tsv $build/reports/chains.tsv
 }
 
+# decap beside the clock's drivers
+source flow/spares.tcl
+insert_decap
+
 # supply straps opened over SRAM mask pins
 # One pin in eight on an SRAM's edge lines up with the SRAM's own M4 supply
 # bar, so it is reached only by a via from M5. Among the mask pins, each
@@ -72,12 +76,13 @@ report_stage 8_global_route_before_repair
 
 # repair on the routes
 # The hold buffers and the nets routed again can cost setup slack, so a
-# second round follows where the first leaves a miss.
+# second round follows where the first leaves a miss. Hold aims 11 ps: the
+# routes take up to a picosecond of it back, and 10 ps is kept at FF.
 for {set round 0} {$round < 2} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 11
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/8_congestion_repaired.rpt
     estimate_parasitics -global_routing

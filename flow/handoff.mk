@@ -44,14 +44,16 @@ handoff_env = LEVEL=$($(1)_name) BUILD_DIR=$(HANDOFF_WORK)/$($(1)_name) FINAL_DI
 
 handoff: test-description $(foreach level,lane top,$(addprefix handoff-$(level)-,files views sdc check-layout check-timing check-constraints))
 
-# GDS, netlist and parasitics as the flow wrote them. ASAP7 has one set of
-# extraction rules, so the one SPEF serves every corner.
+# GDS, netlist, parasitics and the spare cells' listing as the flow wrote
+# them. ASAP7 has one set of extraction rules, so the one SPEF serves every
+# corner.
+handoff_file_kinds = .gds .v .spef _spares.tsv
 define handoff_files
 handoff-$(1)-files: $(HANDOFF_AFTER)
 	@mkdir -p $(handoff_$(1)) $(HANDOFF_DIR)/stamps
-	@$(STAMP) $(HANDOFF_DIR)/stamps/$(1)-files --inputs $(foreach kind,gds v spef,$($(1)_dir)/final/$($(1)_name).$(kind)) \
-		--outputs $(foreach kind,gds v spef,$(handoff_$(1))/$($(1)_name).$(kind)) -- \
-		cp $(foreach kind,gds v spef,$($(1)_dir)/final/$($(1)_name).$(kind)) $(handoff_$(1))/
+	@$(STAMP) $(HANDOFF_DIR)/stamps/$(1)-files --inputs $(foreach kind,$(handoff_file_kinds),$($(1)_dir)/final/$($(1)_name)$(kind)) \
+		--outputs $(foreach kind,$(handoff_file_kinds),$(handoff_$(1))/$($(1)_name)$(kind)) -- \
+		cp $(foreach kind,$(handoff_file_kinds),$($(1)_dir)/final/$($(1)_name)$(kind)) $(handoff_$(1))/
 endef
 $(eval $(call handoff_files,lane))
 $(eval $(call handoff_files,top))

@@ -45,11 +45,13 @@ proc clock_sinks {net} {
 
 # scan_clk branch
 # Outside test mode scan_clk is no clock, so placement buffered its long wire
-# from the south pin to the three muxes as a data net, with small buffers.
-# Every buffer between the pin and the muxes becomes a strong LVT one and stays
-# as it is from here on, which takes the muxes' test input from about 500 ps
-# to about half of that and keeps the early-late spread of the common path
-# small.
+# from the south pin to the three muxes as a data net, with small buffers and
+# inverters. Every buffer and inverter between the pin and the muxes becomes a
+# strong LVT one and stays as it is from here on, which takes the muxes' test
+# input from about 500 ps to about half of that and keeps the early-late spread
+# of the common path small. An RVT inverter pair left weak on the core's branch
+# had the ring port's registers clocked 112 to 129 ps after the core's at SS
+# in the test modes (R26).
 set branch_cells {}
 set front [list [[$block findBTerm scan_clk] getNet]]
 while {[llength $front]} {
@@ -58,7 +60,7 @@ while {[llength $front]} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
             lappend branch_cells [$inst getName]
             lappend next [[$inst findITerm Y] getNet]
         }
@@ -67,12 +69,16 @@ while {[llength $front]} {
 }
 unset_dont_touch [get_cells $branch_cells]
 foreach name $branch_cells {
-    replace_cell [get_cells $name] BUFx16f_ASAP7_75t_L
+    if {[string match INV* [[[$block findInst $name] getMaster] getName]]} {
+        replace_cell [get_cells $name] INVx8_ASAP7_75t_L
+    } else {
+        replace_cell [get_cells $name] BUFx16f_ASAP7_75t_L
+    }
 }
 set_dont_touch [get_cells $branch_cells]
 detailed_placement
 estimate_parasitics -placement
-puts "scan_clk branch: [llength $branch_cells] buffers made BUFx16f"
+puts "scan_clk branch: [llength $branch_cells] buffers and inverters made strong"
 
 # Mean clock arrival at SS of a domain's registers; a lane counts with its
 # own insertion delay behind its clock pin
@@ -99,8 +105,9 @@ proc domain_mean {sinks} {
 # In test mode scan_clk enters each domain at its mux's B1 input. The core
 # domain, with the lanes, has the deepest tree and sets the time; the ring and
 # TAP domains get a chain of buffers on their scan_clk input, which no
-# functional clock passes, until their registers' mean arrival meets the
-# core's.
+# functional clock passes, until their registers' mean arrival comes within
+# half a buffer's delay (about 12 ps) of the core's. A closer stop made the
+# last buffer overshoot by up to 17 ps (R26).
 set domains {}
 foreach inst [$block getInsts] {
     if {![regexp {^u_(core|ring|tap)_clock_mux\.u_mux$} [$inst getName] -> domain]} continue
@@ -122,7 +129,7 @@ foreach domain {tap ring} {
     set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
     set added 0
     unset_dont_touch [get_cells [$mux getName]]
-    while {$core_mean - $mean > 6.0 && $added < 40} {
+    while {$core_mean - $mean > 12.0 && $added < 40} {
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$mux getName]/B1] -location $location \
             -buffer_name scan_clk_${domain}_delay -net_name scan_clk_${domain}_delay
         estimate_parasitics -placement
