@@ -56,7 +56,7 @@ test-description: $(TEST_DESCRIPTION_STAMP)
 		|| { echo "FAIL test description: the final layouts are missing"; exit 1; }
 	cp $(addprefix $(TEST_DESCRIPTION_DIR)/,$(TEST_DESCRIPTION_TABLES)) doc/test/
 
-CHECKS = checks-scan-chains checks-scan-shift checks-xcheck checks-vt checks-clock checks-bist checks-flat-timing
+CHECKS = checks-scan-chains checks-scan-shift checks-xcheck checks-vt checks-clock checks-bist checks-flat-timing checks-spares
 .PHONY: checks test-checks checks-bist-synth checks-vt-final checks-flat-timing-early $(CHECKS)
 
 checks:
@@ -130,3 +130,22 @@ checks-flat-timing-early:
 test-checks: $(BUILD)/rtl.f
 	@python3 scripts/test_checks.py --simulator $(CHECK_NETLIST_SIM) --fourstate $(CHECK_FOURSTATE_SIM) --timer "$(CHECK_TIMER)" \
 		--rtl $(RTL_SOURCES) --bench-cells $(wildcard tb/cells/*.sv) --work $(CHECK_DIR)/tests
+
+# Spare cells: the farthest any cell stands from a spare of each kind, at
+# most one and a half tile pitches of the spare grid, and spares within reach
+# of each gate of the vfmul zero addend in the lane, whose form is derived
+# again from the lane's layout
+SPARE_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+LANE_SPARE_REACH_UM = 30.7
+TOP_SPARE_REACH_UM = 61.4
+LANE_SPARES ?= $(LANE_DIR)/final/vpu_lane_spares.tsv
+TOP_SPARES ?= $(TOP_DIR)/final/vpu_top_spares.tsv
+checks-spares:
+	@mkdir -p $(CHECK_DIR)/spares
+	python3 scripts/spare_reach.py --level vpu_lane --def $(LANE_CHECK_DEF) --lef $(SPARE_LEFS) --spares $(LANE_SPARES) \
+		--limit $(LANE_SPARE_REACH_UM) --json $(CHECK_DIR)/spares/vpu_lane.json
+	python3 scripts/spare_reach.py --level vpu_top --def $(TOP_CHECK_DEF) --lef $(SPARE_LEFS) $(LANE_LEF_VIEW) --spares $(TOP_SPARES) \
+		--limit $(TOP_SPARE_REACH_UM) --json $(CHECK_DIR)/spares/vpu_top.json
+	python3 scripts/spare_fix_reach.py form --def $(LANE_CHECK_DEF) --spef $(LANE_CLOCK_SPEF) \
+		--out $(CHECK_DIR)/spares/vfmul_zero_addend.tsv --work $(CHECK_DIR)/spares/form
+	python3 scripts/spare_fix_reach.py check --def $(LANE_CHECK_DEF) --spares $(LANE_SPARES) --form $(CHECK_DIR)/spares/vfmul_zero_addend.tsv
