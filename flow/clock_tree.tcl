@@ -333,10 +333,14 @@ if {$level eq "vpu_top"} {
 set clock_buffers [lmap size {4 6f 8 12f 16f} {clock_cell BUFx$size}]
 if {$level eq "vpu_top"} {
     # The top's leaves take their own flavour, and its trunk the rule below in
-    # place of the builder's.
+    # place of the builder's. A leaf's registers lie within 25 um of each other:
+    # with wider clusters the leaves at the ends of long branch nets in the
+    # band came up to 22 ps later on the routes than this step saw, and the
+    # registers spread 54.8 ps at SS on the routed layout against 45 ps (R26);
+    # with 25 um they spread 21 ps here and 36.2 ps routed (R26, trial D).
     set leaf_buffers [lmap size {4 6f 8 12f 16f} {leaf_cell BUFx$size}]
     clock_tree_synthesis -buf_list $clock_buffers -root_buf [clock_cell BUFx24] -sink_clustering_buffer $leaf_buffers \
-        -apply_ndr none {*}[clock_skew_bound 30]
+        -apply_ndr none -sink_clustering_max_diameter 25 {*}[clock_skew_bound 30]
 } else {
     clock_tree_synthesis -buf_list $clock_buffers -root_buf [clock_cell BUFx24] {*}[clock_skew_bound 30]
 }
