@@ -15,7 +15,10 @@ the layout with the clock tree of R24; the lane's layout is that of release 1.0,
 passed its release runs (R19, R23) and passes its whole run of R25. The open items are
 listed at the end, and every measured figure names the run in ``runs/`` that gave it:
 R17 and R19 are the lane's sign-off and release run, R25 the clean-checkout sign-off of
-release 1.1; R21 and R23 gave release 1.0's figures.
+release 1.1; R21 and R23 gave release 1.0's figures. The candidate for release 1.2
+(R26) adds spare cells and decap to both layouts (section Spare cells and metal-only
+changes) and keeps the lane's pins and outline, byte for byte in its abstract; it is
+not declared, and the figures here stay those of release 1.1.
 
 Pins
 ----
@@ -334,6 +337,34 @@ block's port slacks within 2.5 ps, and the netlist, SPEF and SDC against the rou
 block. The flow extracts with one set of RC rules, so one SPEF serves every corner. The
 scan chains are 40 chains of 1,356 to 1,357 flops (R25), chain c made of its top segment
 followed by lane c div 10's chain c mod 10; ``doc/test.rst`` gives their order.
+
+Spare cells and metal-only changes
+----------------------------------
+
+In the release 1.2 candidate (R26) both levels carry groups of spare cells, so that a
+logic fix after the base layers are on masks can be made in metal and vias alone. Each
+group holds, in SLVT, three ``INVx2``, two ``BUFx2``, three ``NAND2x1``, three
+``NOR2x1``, two ``AND2x2``, two ``OR2x2``, one ``AOI22x1``, one ``OAI22x1``, one
+``AO22x1`` (a 2:1 mux with one of the inverters on its select) and one scan flop
+``SDFHx1``, with every input on one of two ``TIELOx1`` and every output open. Each lane
+holds 36 groups on a 20.44 um grid and the top 36 groups on a 40.90 um grid, over the
+rows of each level; no standard cell stands more than 23.1 um (lane) or 42.5 um (top)
+from a spare of every kind (R26).
+
+Instances are named ``spare_g<group>_<kind>_<index>`` and their tie nets
+``spare_g<group>_low_<index>``. The hand-off ships a listing of each level's spares
+(``vpu_lane_spares.tsv``, ``vpu_top_spares.tsv``: instance, cell, kind and centre in um)
+beside its netlist. The spares are fixed in place and marked do-not-touch, and they are
+part of the netlist, the GDS and the lane's abstract, which is the same as release 1.1's.
+
+A metal-only change takes the spares nearest to the logic that it changes: it
+disconnects the chosen spare's inputs from the tie net, connects them and its output to
+the nets of the fix, and cuts the nets it replaces, all on M1 to M6 in a lane and M1 to
+M7 at the top. A spare flop's ``CLK`` goes to the nearest leaf net of its clock. Every
+change to a lane changes all four lanes, since the top places one layout four times. The
+decap cells and fillers stay where they are, so the base layers do not change. The
+frozen-layout check of the sign-off then compares the changed layout with the released
+one: the spares' reconnection is named in its exceptions with ``spare*``.
 
 Open items and deviations
 -------------------------

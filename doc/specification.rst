@@ -479,7 +479,12 @@ leaf                   ``BUFx8`` to ``BUFx16f``, up to 48         30 to 50 ps  3
 * **Leaves.** 11,100 registers of ``clk`` at the top (the north port registers on their
   own branch among them) at up to 48 to a leaf give about 290 leaf buffers. The leaf size
   follows its load, so that the slew at a register stays under 40 ps at SS (37.5 ps at the
-  tree step); a smaller cluster gave more leaves and a deeper tree (R22, trial C).
+  tree step); a smaller cluster gave more leaves and a deeper tree (R22, trial C). A
+  leaf's registers also lie within 25 um of each other (from commit f112671): with
+  wider clusters, leaves at the ends of long branch nets in the band came up to 22 ps
+  later on the routes than at the tree step, and the registers spread 54.8 ps at SS;
+  with the bound they spread 36.2 ps, for 738 buffers in the tree against 674 and paths
+  of 6 to 15 levels (R26, trial D), though the top then read 9 ps less setup at SS.
 * **Trunk.** The tree builder joins the leaves level by level under a 30 ps bound on its
   own skew, with buffers of the trunk's flavour on runs that would break the slew aim.
   290 leaves at a fanout of 2 to 5 take 4 to 8 levels; the root stands at the clock pin,
@@ -613,6 +618,144 @@ lane's drop is 0.219% on VDD and 0.243% on VSS (R11). The top's is 6.07% on VDD 
 4.56% on VSS (R14), well over its share, and stays open. These power and drop figures
 are estimates, because the SRAMs draw only the power counted for them above and the top
 sees each lane through its abstract, with the lane's own power.
+
+Spare cells
+-----------
+
+Once the base layers are on masks, a logic fix should change only metal and via
+masks. Each level therefore carries groups of unconnected gates spread over its rows,
+which a metal-only change wires into the logic. A group holds 19 gates and two tie
+cells:
+
+======  ==============  =====  ===========================================================
+Kind    Cell            Count  Use
+======  ==============  =====  ===========================================================
+inv     ``INVx2``       3      inversion, the select's complement for a mux
+buf     ``BUFx2``       2      a repeater, or a buffer for a fanout
+nand2   ``NAND2x1``     3      gating, with an inverter an AND
+nor2    ``NOR2x1``      3      gating of a low-active term, with an inverter an OR
+and2    ``AND2x2``      2      gating of an active-high term in one cell
+or2     ``OR2x2``       2      forcing a low-active term
+aoi22   ``AOI22x1``     1      a two-way select or a complex gate
+oai22   ``OAI22x1``     1      the same in the other polarity
+ao22    ``AO22x1``      1      a 2:1 mux, with one of the inverters on its select
+flop    ``SDFHx1``      1      a register, scan-capable
+tie     ``TIELOx1``     2      holds every input of the group low
+======  ==============  =====  ===========================================================
+
+Every spare is SLVT. The paths that a fix lands on often have little slack, and the
+implant cannot change in a metal-only change, so the fastest flavour is chosen once. At
+SS an ``OR2x2`` driving 12 fF takes 59 ps in SLVT and 70 ps in LVT, and the known fix
+below needs that margin (run R26). The 756 spares of a level leak little beside its
+logic, but they add about a point to each level's SLVT share. The kit has no mux cell, so the 2:1 mux is an ``AO22x1`` with one of the group's inverters on
+its select. The flop is the scan flop that the design uses everywhere. Its ``D``,
+``SI``, ``SE`` and ``CLK`` are tied low, so it draws no clock power, loads no clock tree
+and is not a sink of the tree builder. A fix that uses it connects ``CLK`` to the nearest
+leaf net of its clock, ``D`` to its logic, and either leaves ``SE`` and ``SI`` tied (a
+register outside scan) or puts it on the nearest chain by rewiring ``SI`` and ``SE``,
+which lengthens that chain by one and needs the test description again.
+
+The inputs of a group alternate between its two tie cells, so each tie cell holds 17
+or 18 pins within the group's few microns. Outputs stay open. Instances are named
+``spare_g<group>_<kind>_<index>`` and the tie nets ``spare_g<group>_low_<index>``, so a
+script, the sign-off's frozen-layout exceptions and an integrator can name them all with
+``spare*``.
+
+Each level takes 1.25% of its standard cells at detailed placement in spare cells, in
+whole groups. The metal-only changes expected for a unit of this kind are corrections of
+a few to a few dozen gates each, confined to one unit. The only one known today, the
+zero addend for ``vfmul`` (see Open items in the integration notes), takes three gates
+in each lane (two ``NOR2x1`` and one ``OR2x2`` on the select nets of the
+operand mux ahead of ``in_c``). A lane's 36 groups hold 684 gates, enough for several such changes in
+every part of the lane at once, at 74.5 um2 (0.5% of its area).
+
+The groups stand on a grid of square tiles over the level's core. The tile's side starts
+from the rows' area divided by the groups wanted and widens by 1% at a time until the
+tiles that hold rows are no more than that count. A group stands at its tile's centre,
+or at the point of the rows nearest to it where the centre lies over an SRAM, a lane or a
+blockage, and a tile whose rows lie wholly outside it takes none. The group's cells are
+set down in three rows about that point. Nothing else steers the grid, so no group is
+placed for one known change.
+
+============================  ===============  ===============
+Figure                        Lane             Top
+============================  ===============  ===============
+standard cells at placement   64,406           63,346
+groups wanted (1.25%)         38               38
+tile pitch                    20.44 um         40.90 um
+groups placed                 36 (756 cells)   36 (756 cells)
+share of cells                1.17%            1.19%
+reach limit (1.5 pitches)     30.7 um          61.4 um
+============================  ===============  ===============
+
+A group takes 2.07 um2, so the spares of the four lanes and the top take 372.7 um2.
+The starting utilization counts the content at scan insertion, before the spares exist,
+and stays 63.6%. With the spares it would be 64.0%. The project's own utilization check
+counts the first figure, the one that sized the outline.
+
+The groups are created in the detailed placement step, after the scan chains are
+stitched and before the first repair. After global placement the density of the rows is
+known, and the chains are already stitched without the spares. Coming before any
+repair, the spares are there when repair, the clock tree and hold fixing look for room,
+so none of them has to move for them later. They are legalized with the other cells
+and then fixed (``FIXED`` in the DEF), so that the tree step, the repairs on the routes
+and the ECO never move them. Cells and tie nets are marked do-not-touch, which keeps
+them out of buffering, resizing, hold fixing and the ECO's moves.
+
+The flow writes a listing of every spare (instance, cell, kind and centre in um) from
+the final layout, ``build/<level>/final/<level>_spares.tsv``, and the hand-off ships it
+beside the netlist. ``scripts/spare_reach.py`` reads a level's final DEF and listing and
+gives, for each kind, the greatest Manhattan distance from any placed standard cell to
+the nearest spare of that kind. It fails if that distance exceeds the reach limit in the
+table above: a cell in a tile is at most one pitch from the tile's centre, and half a
+pitch more where its own tile holds no group.
+
+The fix's gate-level form is derived from the lane's layout by
+``scripts/spare_fix_reach.py`` (written to ``flow/vfmul_zero_addend.tsv``). The reach
+of each of its cells is the distance at which the path through its cut net still meets
+setup at SS with 5 ps to spare, counting the spare's delay into the moved loads and a
+detour of twice that distance on M3. The same script takes the nearest free spare of
+each kind from the lane's listing and fails if one lies beyond its reach.
+
+The sign-off takes the spares as ordinary cells of the netlist. Their outputs are open,
+so the structure check sees no constant output net, and equivalence, the RTL
+comparison, gate simulation, power and LVS passed on both levels with no setting for
+them (R26).
+
+Decap
+-----
+
+Decap cells (``DECAPx10`` down to ``DECAPx1``, RVT) are placed after the clock tree and
+the test clocks and before global routing, in the gaps that placement left. Every gap
+that comes within 5 um along its row, and two rows up or down, of a driver of a clock
+net or of an SRAM's clock pin is filled with the widest decap cells that fit, because
+those drivers draw the largest current at each edge. The 4 um beside an SRAM's pin edge
+stay free, since the cells there keep a free site on each side so that the router
+reaches the SRAM's pins. The other gaps stay free for the repairs on the routes and the
+ECO and take plain fillers after routing.
+
+Each cell's capacitance was measured by ``scripts/decap_cap.py`` in a short ngspice run
+of the kit's extracted transistor netlist at TT, 0.7 V (``flow/decap_cells.tsv``).
+``DECAPx10`` gives 5.36 fF (16.7 fF/um2), ``DECAPx1`` 0.56 fF. ``scripts/decap_budget.py``
+sets a level's decap against the charge that it switches in a cycle, Q = P / (V f):
+
+=====================================  ==============  ==============
+Figure                                 Lane            Top
+=====================================  ==============  ==============
+decap cells                            2,678           26,070
+decap capacitance                      4.30 pF         87.5 pF
+power at the workload (R26)            92.5 mW         420.5 mW
+charge of a cycle, P / (V f)           119 pC          541 pC
+switched capacitance, P / (V^2 f)      170 pF          773 pF
+=====================================  ==============  ==============
+
+As a first-order estimate, if the cycle's charge is drawn at the edge from the local
+capacitance (the decap and the non-switching circuit, taken as nine times the switched
+capacitance at an activity of 0.1) before the grid replenishes it, the decap lowers the
+droop by 0.2 mV in a lane and 1.0 mV at the top, about 1% of it. This is an estimate, not
+an analysis: the sign-off's drop figures are static. The decap's leakage, from the same
+ngspice runs, is 0.27 uW at the top and 13 nW in a lane, and the sign-off's power
+figures do not include it, since the kit gives decap cells no Liberty view.
 
 Port timing
 -----------

@@ -48,4 +48,8 @@ R24    top clock tree: lane insertion from     finish (F)      +30.2 ps  0      
        F (adopted), F2
 R25    release 1.1: make signoff from a        sign-off        +39.6 ps  0          +10.1 ps  0                    0      80,384 cells
        clean checkout, the top's release run                   (top)                                                      (top)
+R26    release 1.2 candidate: spares and       sign-off        +39.7 ps  0          +13.4 ps  0                    0      82,543 cells
+       decap, make signoff from a clean                        (top)                                                      (top)
+       checkout (own clock check at SS
+       fails); clock trials A to D
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
