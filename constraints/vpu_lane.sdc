@@ -29,8 +29,12 @@ if {$hold_test_pins} {
 }
 
 # register banks
+# Their only timing view is typical. The early check derate scales the hold
+# requirement, so it is above 1 for hold to carry the same 10% as setup.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # port groups
 set test_inputs [get_ports {test_mode scan_en}]

@@ -45,8 +45,12 @@ if {$hold_test_pins} {
 }
 
 # staging buffers
+# Their only timing view is typical. The early check derate scales the hold
+# requirement, so it is above 1 for hold to carry the same 10% as setup.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 set_port_electrical [all_inputs] [all_outputs]
 

@@ -187,6 +187,8 @@ step constraints {
     # corners; the top's name only the staging buffers.
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
     set_operating_conditions -analysis_type on_chip_variation
     set ::sta_recovery_removal_checks_enabled 1
     set ::sta_gated_clock_checks_enabled 1
