@@ -64,8 +64,8 @@ column. Each counterexample is also a directed case for the top-level testbench.
      - A beat and a switch offered together: the beat issues first, in the outgoing
        context (``MARK_OPS_AFTER_SWITCH``).
    * - P4
-     - An operation issues only when every group that it reads, writes or reshuffles is
-       restored. A reshuffle marks its group dirty when it issues.
+     - Each micro-operation issues only when every group that it reads, writes or
+       reshuffles is restored. A reshuffle marks its group dirty when it issues.
      - A reshuffle of a clean group changes the tag in the next header but not the
        saved data, so the context later reads its group in the wrong layout
        (``RESHUFFLE_MARKS_DIRTY``).

@@ -96,7 +96,8 @@ First review
      - A single-port staging half cannot drain while it fills, so a full spill takes
        about 1,100 cycles and the margin is 16%, not 21%.
      - lesser
-     - The plan states that L2 must accept at least about 84% of spill beats.
+     - The plan states that the 1,300-cycle target holds when L2 accepts every spill
+       beat. With L2 taking 85% of stores the spill takes about 1,420 cycles.
      - spill_stall (``spill_cycles`` under L2 store back-pressure)
    * - R10
      - The lanes fill the south edge, so south port flops cannot stand at their pins.

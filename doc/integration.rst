@@ -146,19 +146,23 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 its own domain. The core domain leaves reset one cycle after its synchronizer, because
 the top's logic and each lane have one more reset flop placed next to them. While a
 domain is in reset its ports accept nothing and its valid and ready outputs are low, and
-the first transfer may come in the first cycle after release. The full rules are in
-Kilim-VPU interface, section Resets. For integration, a reset of one domain alone does
-this:
+the first transfer may come in the first cycle after release. ``trst_n`` must be
+asserted at power-up, because the TAP has no power-on reset of its own. The full rules
+are in Kilim-VPU interface, section Resets. For integration, a reset of one domain alone
+does this:
 
 ===============  ====  ==========================================================================
 Reset            Edge  Effect of this reset alone
 ===============  ====  ==========================================================================
-``rst_n``        N     Clears the operations in flight, vtype, vl, the register tags, the core
-                       copy of ``CONFIG`` and the counters, and leaves every group restored and
-                       dirty, so the first switch after it spills all eight groups. The L2 must
-                       reset this unit's port with the same reset and drop every load response
-                       still owed, because the load channel has no tag. A ring request in
-                       progress is answered with the error bit.
+``rst_n``        N     Clears the operations in flight, vtype, vl, the register tags, the FP
+                       flags not yet reported, the core copy of ``CONFIG`` and the counters,
+                       and leaves every group restored and dirty, so the first switch after it
+                       spills all eight groups. The L2 must reset this unit's port with the
+                       same reset and drop every load response still owed, because the load
+                       channel has no tag. A ring request in progress is answered with the
+                       error bit. A BIST run in progress stops, ``BIST_STATUS`` reads ``000``,
+                       and the macro's contents are undefined. The reset itself starts no BIST
+                       run.
 ``ring_rst_n``   S     Clears the ring node and the ring copy of ``CONFIG`` and drops any message
                        in the node. ``ring_in_ready`` is low during the reset. The core domain,
                        its copy of ``CONFIG`` included, runs on unchanged.

@@ -85,7 +85,9 @@ First beat      Contents
 ``[0]``         always 1
 ``[1]``         1: a second beat follows
 ``[31:2]``      instruction bits 31:2
-``[95:32]``     value of rs1; for an FP scalar, the FP32 value of fs1 in ``[63:32]``
+``[95:32]``     value of rs1; for an FP scalar, the value that RVV takes from fs1 after its
+                NaN-boxing check, which the core makes: FP32 in ``[63:32]``, or for
+                ``vfwmaccbf16.vf`` BF16 in ``[47:32]`` with ``[63:48]`` ignored
 ``[127:96]``    bits 31:0 of the value of rs2
 ==============  ===========================================================================
 
@@ -100,11 +102,11 @@ Second beat     Contents
 
 The core sends a second beat whenever rs2 is not the sign extension of its low half,
 whenever ``frm`` has changed since the last second beat, or whenever ``vstart`` is not
-zero. Without a second beat, rs2 is taken as the sign extension of ``op_data[127:96]``,
-``vstart`` as zero, and ``frm`` keeps the value of the last second beat (round to
-nearest, ties to even, after reset). For example, ``vsetvl`` with rs2 =
-``0x8000_0000_0000_0000`` is sent with ``op_data[1]`` = 1 and a second beat holding
-``0x8000_0000`` in bits 31:0, so the unit sets ``vill``.
+zero. It may also send one when none is needed. Without a second beat, rs2 is taken as
+the sign extension of ``op_data[127:96]``, ``vstart`` as zero, and ``frm`` keeps the
+value of the last second beat (round to nearest, ties to even, after reset). For
+example, ``vsetvl`` with rs2 = ``0x8000_0000_0000_0000`` is sent with ``op_data[1]`` = 1
+and a second beat holding ``0x8000_0000`` in bits 31:0, so the unit sets ``vill``.
 
 Operations are executed in the order received.
 
@@ -147,17 +149,20 @@ Where the widths differ, the unit follows the overlap rule of RVV 1.0 (The RISC-
 Vector Extension 1.0, section Vector Operands) and executes the three shapes that it
 allows, masked or not, at every LMUL the operation supports:
 
-=======================================  ========================================  ===================================
-Shape                                    Operations                                Example
-=======================================  ========================================  ===================================
-mask destination in the lowest register  integer and FP compares                   ``vmseq.vv v8, v8, v9`` at e32, m1
+=======================================  ==============================================  ===================================
+Shape                                    Operations                                      Example
+=======================================  ==============================================  ===================================
+mask destination in the lowest register  integer and FP compares                         ``vmseq.vv v8, v8, v9`` at e32, m1
 of a source group
-narrow destination in the lowest part    ``vfncvtbf16.f.f.w``                      ``vfncvtbf16.f.f.w v8, v8`` at e16,
-of its source group                                                                m2 (source v8 to v11)
-narrow source group (EMUL of 1 or more)  ``vwadd(u)`` and ``vwsub(u)`` (``.vv``,   ``vwadd.vv v4, v5, v6`` at e16, m1
+narrow destination in the lowest part    ``vfncvtbf16.f.f.w``                            ``vfncvtbf16.f.f.w v8, v8`` at e16,
+of its source group                                                                      m2 (source v8 to v11)
+narrow source group (EMUL of 1 or more)  ``vwadd(u)`` and ``vwsub(u)`` (``.vv``,         ``vwadd.vv v4, v5, v6`` at e16, m1
 in the highest part of a wide            ``.vx``, and the narrow vs1 of ``.wv``),
-destination group                        ``vwmul(u,su)``, ``vfwcvtbf16.f.f.v``
-=======================================  ========================================  ===================================
+destination group                        ``vwmul(u,su)``, ``vfwcvtbf16.f.f.v``, and
+                                         also ``vwmacc(u,su,us)`` and ``vfwmaccbf16``
+                                         while the shared register holds no
+                                         destination element below vl (see below)
+=======================================  ==============================================  ===================================
 
 The result is that of RVV: every source element is read as it was before the operation,
 and tail, prestart and masked-off destination elements keep their old values, as they
@@ -177,8 +182,9 @@ changes no register and no tag in these cases:
   register, a data source in v0 under a mask, a widening multiply-add (``vwmacc*``,
   ``vfwmaccbf16``) whose narrow source lies in its destination group, and a ``.wv``
   form whose narrow vs1 lies in its wide vs2 group. RVV allows these, for example
-  ``vwmacc.vv v4, v5, v6`` at e16, m1, so this is a known deviation. The unit refuses
-  them because the shared register would be needed in two layouts within one step.
+  ``vwmacc.vv v4, v5, v6`` at e16, m1 and vl above 256, so this is a known deviation.
+  The unit refuses them because the shared register would be needed in two layouts
+  within one step.
 
 Results
 ~~~~~~~
@@ -186,7 +192,7 @@ Results
 =======================================  =============================================
 Operation                                Result beat
 =======================================  =============================================
-``vsetvli``, ``vsetivli``, ``vsetvl``    ``res_data`` = new vl
+``vsetvli``, ``vsetivli``, ``vsetvl``    ``res_data`` = new vl, min(AVL, VLMAX), or 0 where ``vill`` is set
 ``vmv.x.s``                              element 0 of vs2, sign-extended to 64 bits
 ``vfmv.f.s``                             element 0 of vs2 in bits 31:0, bits 63:32 all ones
 ``vcpop.m``                              count of set active mask bits
@@ -196,8 +202,12 @@ an illegal operation                     ``res_data`` = 0, ``res_status[5]`` = 1
 
 Other operations return no beat. Result beats come in operation order. ``res_status[4:0]``
 holds the FP exception flags raised since the previous result beat, and is then
-cleared. A vector-length setting is answered with ``res_valid`` at most 4 cycles after
-its beat was taken, when no earlier operation is still waiting for the result channel.
+cleared. Flags go with the next result beat in time, not in operation order, so a beat
+need not carry the flags of every earlier operation. A switch waits for every earlier
+operation, so by the first result beat offered after it, the flags of all of them have
+been reported. A vector-length setting is answered with ``res_valid`` at most 4 cycles
+after its beat was taken, when no earlier operation is still waiting to issue or for the
+result channel. Behind operations that wait to issue, it waits for them.
 
 Element layout
 ~~~~~~~~~~~~~~
@@ -213,14 +223,19 @@ mask written into a register held at a data width. A register that is both a sou
 a destination at another width, as in the overlaps above, is reshuffled or exported and
 imported while the operation runs, so that each of its bytes is read before it is
 overwritten. An operation with vl = 0, or with vstart at or above vl, changes no register
-and no tag. Reshuffles are invisible at the ports apart from their time.
+and no tag, apart from whole-register accesses, which ignore vl, and the source of
+``vmv.x.s`` and ``vfmv.f.s``, which is reshuffled to SEW if it is held at another width.
+These two read element 0 whatever vl and vstart are. A ``vmv.s.x`` or ``vfmv.s.f`` with
+vstart above zero writes nothing and keeps its destination's tag. Reshuffles are
+invisible at the ports apart from their time.
 
 After an operation, every destination register that holds an element below vl carries
 the destination width, every other source register that holds an element below vl the
 width it was read at, and v0 read as a mask the mask tag. Other registers keep their
-tags. The tags are seen in the header beat of a switch (below). A switch waits for every
-earlier operation to complete, so the header always shows the tags after whole
-operations.
+tags. A whole-register store reads its registers in their own layouts and keeps their
+tags. ``vsm.v`` reads its register as a mask, which then holds the mask tag. The tags are
+seen in the header beat of a switch (below). A switch waits for every earlier operation
+to complete, so the header always shows the tags after whole operations.
 
 Context switch
 --------------
@@ -245,10 +260,12 @@ registers, has been issued, and once it has been restored in a fresh context. A 
    with vtype ``vill`` = 1, vl = 0 and every tag at 8 bits.
 3. Every restored bit is cleared, and every dirty group is spilled in the background to
    ``save_base``. Its dirty bit is cleared once it has been read out of the registers.
-4. An operation that touches a group waits until the group is restored. A group is
-   restored after its spill has read every word (if it was dirty), and after all its
-   128 beats have been read from ``restore_base`` and written into the registers (unless
-   the context is fresh, where its contents are left as they were).
+4. An operation waits at each group that it touches until that group is restored, so an
+   operation over two groups may begin, L2 requests included, on the first before the
+   second is restored. A group is restored after its spill has read every word (if it
+   was dirty), and after all its 128 beats have been read from ``restore_base`` and
+   written into the registers (unless the context is fresh, where its contents are left
+   as they were).
 
 In a fresh context a group becomes restored when an operation first touches it, without
 any load, and it becomes dirty at the same time. Whatever the context reads there is
@@ -258,9 +275,10 @@ v4 spills group 1 and no other group at its next switch.
 
 ``ctx_spill_busy`` is high from the taken switch until the last spill beat and the header
 have been accepted by L2. It falls, and ``ctx_spill_done`` pulses for one cycle, at most
-three cycles after that acceptance (the store path has its own port registers). The save
-area of a context must be the same area it was restored from, because groups that the
-context did not write are not written again.
+three cycles after that acceptance (the store path has its own port registers).
+``ctx_save_base`` and ``ctx_restore_base`` must be 32-byte aligned. The save area of a
+context must be the same area it was restored from, because groups that the context did
+not write are not written again.
 
 ===========================  ===========================================================
 Save area offset (bytes)     Contents
@@ -283,12 +301,15 @@ must also reset this unit's port in L2, which then drops every response still ow
 the load channel has no tag, and a response to a request made before the reset would
 otherwise be taken by the first load after it.
 
-Unit-stride and whole-register accesses use one request per 32-byte line. Strided
-accesses use one request per element (two where an element crosses a line), with
-``l2_st_mask`` selecting the element's bytes. A request is offered on either channel only
-after every older request on the other channel has been accepted, so L2 sees the
-unit's loads and stores in program order. Accesses need not be aligned to 32 bytes. The unit never issues a store to a
-line that has only disabled elements.
+Unit-stride and whole-register accesses use one request per 32-byte line of each
+register, so a line that holds the end of one register of a group and the start of the
+next comes in two requests. Strided accesses use one request per element (two where an
+element crosses a line), with ``l2_st_mask`` selecting the element's bytes. A request is
+offered on either channel only after every older request on the other channel has been
+accepted, so L2 sees the unit's loads and stores in program order. Accesses need not be
+aligned to 32 bytes. The unit never issues a store to a line that has only disabled
+elements. A load may also request lines that hold only elements below vstart or
+masked-off elements.
 
 Configuration ring
 ------------------
@@ -310,7 +331,8 @@ Bits    Field
 A request with a hop count other than zero leaves, unchanged apart from the hop count
 less one, on ``ring_out``. A response passes unchanged. A request with hop count zero is
 executed and answered by one response on ``ring_out``, with the read data, or the data
-written.
+written. A response carries hop count 0 and the request's write bit and index. With the
+error bit set its data is 0.
 
 =====  ============  ======  ==============================================================
 Index  Name          Access  Contents
@@ -318,19 +340,25 @@ Index  Name          Access  Contents
 0      ``ID``        R       ``0x4B56_0001``
 1      ``CONFIG``    RW      bits 2:0 export patience (cycles without a bank before the
                              export reader takes priority, reset 4, 0 means 1); bit 8
-                             counters enabled (reset 1)
-2      ``STATUS``    R       bit 0 spill busy, bit 1 restore busy, bit 2 core copy valid
+                             counters enabled (reset 1); other bits are ignored and read
+                             as 0
+2      ``STATUS``    R       bit 0 spill busy, bit 1 restore busy, bit 2 set once a
+                             ``CONFIG`` write has been applied to the core copy since
+                             ``rst_n``
 16     ``CYCLES``    R       core cycles with an operation in flight, counted in the core
-17     ``FMAS``      R       FMA element operations issued, counted in the core
-18     ``SPILLS``    R       spill beats accepted by L2, counted in the core
+17     ``FMAS``      R       active elements of the eight FP32 fused multiply-adds and of
+                             ``vfwmaccbf16``, counted in the core
+18     ``SPILLS``    R       spill beats accepted by L2, not counting the header, counted
+                             in the core
 19     ``RESTORES``  R       restore beats written into the registers, counted in the core
 =====  ============  ======  ==============================================================
 
-A read or write to any other index is answered with the error bit set. ``CONFIG`` lives
-in the ring domain. A write to it updates the ring copy and then the core-domain copy,
-through a request and acknowledge handshake; the core applies it only between
-operations, with ``op_ready`` held low for that cycle. The response leaves only after the
-core has acknowledged. Reads of core-domain counters use the same handshake.
+A read or write to any other index is answered with the error bit set. A write to
+``ID``, ``STATUS`` or a counter is answered with the error bit and changes nothing.
+``CONFIG`` lives in the ring domain. A write to it updates the ring copy and then the
+core-domain copy, through a request and acknowledge handshake; the core applies it only
+between operations, with ``op_ready`` held low for that cycle. The response leaves only
+after the core has acknowledged. Reads of core-domain counters use the same handshake.
 ``STATUS`` is read the same way.
 
 Resets
@@ -341,18 +369,21 @@ through a two-flop synchroniser in its own domain. The core domain leaves reset 
 later, since each lane and the top's own logic have one more reset flop behind the
 synchroniser, placed next to them, and all of them are released in the same cycle. While
 a domain is in reset, no port of that domain accepts a transfer and every valid output of
-that domain is low.
+that domain is low. ``trst_n`` must be asserted at power-up, because the TAP has no
+power-on reset of its own.
 
 ===============  ==========================================================================
 Reset alone      Effect
 ===============  ==========================================================================
-``rst_n``        Clears operations in flight, vtype (``vill`` = 1), vl, tags, the core copy
-                 of ``CONFIG`` (reset values) and the counters, and leaves all groups
-                 restored and dirty, so the first switch after it spills all eight groups.
-                 Register contents are kept but undefined. L2 drops its outstanding
-                 responses. A ring request in progress is answered with the error bit, and
-                 the ring side's copy of ``CONFIG`` is kept; it is not applied to the core
-                 until it is written again.
+``rst_n``        Clears operations in flight, vtype (``vill`` = 1), vl, tags, the FP flags
+                 not yet reported, the core copy of ``CONFIG`` (reset values) and the
+                 counters, and leaves all groups restored and dirty, so the first switch
+                 after it spills all eight groups. Register contents are kept but
+                 undefined. L2 drops its outstanding responses. A ring request in progress
+                 is answered with the error bit, and the ring side's copy of ``CONFIG`` is
+                 kept; it is not applied to the core until it is written again. A BIST run
+                 in progress stops, ``BIST_STATUS`` reads ``000``, and the macro's contents
+                 are undefined. The reset itself starts no BIST run.
 ``ring_rst_n``   Clears the ring node: ``CONFIG``'s ring copy takes its reset value, any
                  message in the node is dropped, ``ring_in_ready`` is low. The core copy of
                  ``CONFIG`` and everything in the core domain are kept.
@@ -365,7 +396,10 @@ Reset alone      Effect
 After any reset the first transfer may come in the first cycle after the reset's
 synchroniser has released. A ring request for a core-domain register that arrives in
 the first ring cycles after ``ring_rst_n`` waits until the link to the core domain is up
-again, a few ring cycles, and is then served.
+again, a few ring cycles, and is then served. A ring request for a core-domain register,
+a ``CONFIG`` write included, that the node takes while ``rst_n`` is asserted or within
+three ring cycles after the core domain leaves reset may be answered with the error bit,
+and then changes nothing. A later one is served.
 
 Core-domain accesses cross the ring node through a request toggle and an acknowledge
 toggle. After its own reset or a drop of the link, and until it sees the link up again,
@@ -393,8 +427,8 @@ others      ``BYPASS``       1
 Staging buffers 0 and 1 are the spill pair and 2 and 3 the restore pair. A BIST run takes
 the macro away from its function, so it is started only while the unit is idle (no
 operation, switch, spill or restore in flight); the run destroys the macro's contents.
-``done`` stays set until the next run starts, and ``fail`` holds the result of the last
-run.
+``done`` stays set, and ``fail`` holds the result of the last run, until the next run
+starts or ``rst_n`` is asserted.
 
 Test ports
 ----------

@@ -95,8 +95,9 @@ Figure                     Meaning                                              
 
 A full spill is 8 x 128 = 1,024 beats and a header. A single-port staging half cannot
 drain while it fills, so the last half drains after the last lane read: start + 1,024 +
-64 + header, about 1,100 cycles without back-pressure. The 1,300-cycle target therefore
-needs L2 to accept at least about 84% of spill beats.
+64 + header, about 1,100 cycles without back-pressure. The 1,300-cycle target holds when
+L2 accepts every spill beat. With L2 taking 85% of stores the spill takes about 1,420
+cycles.
 
 Lane interface
 --------------
@@ -367,7 +368,9 @@ v8 around step 0 and reshuffles v9 before step 2.
 Some cases need a word more:
 
 * An operation with vl = 0, or with vstart at or above vl, sends no micro-operation and
-  changes no tag.
+  changes no tag. Whole-register accesses ignore vl, and ``vmv.x.s`` and ``vfmv.f.s``
+  read element 0 whatever vl and vstart are, after a reshuffle of their source to SEW
+  if it is held at another width.
 * Elements below vstart are kept like any other inactive element, by the merge-in and by
   the plain reshuffles.
 * A masked operation keeps its masked-off elements whatever ``vma`` says, and the
