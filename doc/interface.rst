@@ -349,8 +349,10 @@ Index  Name          Access  Contents
 17     ``FMAS``      R       active elements of the eight FP32 fused multiply-adds and of
                              ``vfwmaccbf16``, counted in the core
 18     ``SPILLS``    R       spill beats accepted by L2, not counting the header, counted
-                             in the core
-19     ``RESTORES``  R       restore beats written into the registers, counted in the core
+                             in the core as the unit's store port takes them, so up to
+                             two beats early while a spill runs
+19     ``RESTORES``  R       restore beats, counted in the core as they are sent to the
+                             lanes
 =====  ============  ======  ==============================================================
 
 A read or write to any other index is answered with the error bit set. A write to
