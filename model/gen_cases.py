@@ -1047,6 +1047,7 @@ def memory_run():
     late_start_stores(p, out)
     masked_group_accesses(p, out)
     misaligned_elements(p, out)
+    late_start_whole_and_mask(p, out)
     p.vset(32, 1, 256, timed=True)
     return p
 
@@ -1104,6 +1105,43 @@ def misaligned_elements(p, out):
         p.op(asm.vle(eew, 9), rs1=DATA + 0x120000 + 64 * rng.randrange(0x400) + offset, cycles=80)
         store_group(p, out, eew, 9, 8192 // eew - 3)
         p.op(asm.vse(eew, 9, masked=offset == 3), rs1=out.take(8192 // 8 + 64) + offset, cycles=80)
+    p.drain()
+
+
+def late_start_whole_and_mask(p, out):
+    """Mask and whole-register accesses with vstart above zero. Mask accesses count vstart in
+    bytes of evl = ceil(vl / 8); whole-register accesses count it in elements of the encoded
+    width, so vstart 3 of vl1re32.v starts at byte 12. Registers are read back whole, and a
+    vstart at or above evl leaves memory and the register as they were."""
+    source = DATA + 0x130000
+    p.vset(8, 1, None)
+    p.op(asm.vlre(8, 8, 0), rs1=source, cycles=320)
+    p.op(asm.vlre(4, 32, 12), rs1=source + 0x2000, cycles=160)
+    p.op(asm.vle(32, 8), rs1=source + 0x3000, cycles=60)
+
+    # mask forms at vl 71, so evl is 9 bytes
+    p.vset(8, 1, 71)
+    p.op(asm.vsm(4), rs1=out.take(64) + 8, vstart=5)
+    p.op(asm.vsm(4), rs1=out.take(64) + 8, vstart=63)
+    p.op(asm.vsm(4), rs1=out.take(64), vstart=9)
+    p.op(asm.vsm(4), rs1=out.take(64) + 30, vstart=8)
+    p.op(asm.vlm(5), rs1=source + 0x4000 + 3, vstart=5)
+    p.op(asm.vlm(6), rs1=source + 0x4040, vstart=9)
+
+    # whole-register forms, vl ignored
+    p.op(asm.vsr(1, 7), rs1=out.take(1024), vstart=100, cycles=40)
+    p.op(asm.vlre(1, 8, 8), rs1=source + 0x5000, vstart=100, cycles=40)
+    p.op(asm.vsr(4, 12), rs1=out.take(4096), vstart=1433, cycles=160)
+    p.op(asm.vlre(1, 32, 9), rs1=source + 0x5400, vstart=3, cycles=40)
+    p.op(asm.vlre(1, 32, 10), rs1=source + 0x5800, vstart=255, cycles=40)
+    p.op(asm.vlre(1, 32, 11), rs1=source + 0x5C00, vstart=256, cycles=40)
+    p.op(asm.vlre(2, 16, 2), rs1=source + 0x6000, vstart=700, cycles=80)
+    p.op(asm.vsr(2, 2), rs1=out.take(2048) + 17, vstart=2047, cycles=80)
+    p.op(asm.vsr(2, 2), rs1=out.take(2048), vstart=2048, cycles=80)
+
+    # read-backs
+    for vd in (2, 3, 5, 6, 8, 9, 10, 11):
+        p.op(asm.vsr(1, vd), rs1=out.take(1024), cycles=40)
     p.drain()
 
 

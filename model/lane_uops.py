@@ -267,12 +267,18 @@ class Plan:
         self.keep_all = (self.masked and not self.merge) or vstart != 0 or self.mv_s_x or self.mask_dest
         self.full_vd = 0 if self.keep_all else min(registers_full(self.vl, self.vd.eew), 1 << self.vd.count_log2)
         if self.whole:
-            self.full_vd = self.vd.active
+            self.full_vd = 0 if vstart else self.vd.active
 
+        # mask accesses count vstart in bytes, whole-register accesses in elements of their width
         empty = self.vl == 0 or vstart >= self.vl
         if self.mv_s_x:
             empty = self.vl == 0 or vstart != 0
-        if self.mv_x_s or self.whole:
+        if self.mask_memory:
+            empty = vstart >= self.vl // 8
+            self.vstart = vstart * 8
+        if self.whole:
+            empty = vstart >= (1 << (self.vd.count_log2 + elements_log2(self.vd.eew)))
+        if self.mv_x_s:
             empty = False
         self.issue = not empty
 
@@ -300,7 +306,8 @@ class Plan:
             self.steps = 1
         if self.whole:
             self.vl = VLEN
-            self.vstart = 0
+            if self.is_store:
+                self.vstart = 0
 
     def group(self, operand):
         return set(range(operand.base, operand.base + (1 << operand.count_log2)))
@@ -365,7 +372,7 @@ class Plan:
             if self.whole and self.is_store:
                 fields["src_eew"] = tags[(self.vs2.base + step) & 31]
             result.append(fields)
-            if not self.whole:
+            if not (self.whole and self.is_store):
                 base += 1 << self.base_log2
         return result
 

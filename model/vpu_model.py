@@ -610,28 +610,34 @@ class Vpu:
         return None
 
     def _whole_register(self, vd, count, eew_bits, base, store):
+        """vstart counts elements of the encoded width, and evl is count * VLEN / eew_bits."""
+        if self.vstart >= count * VLEN // eew_bits:
+            return None
+        first = self.vstart * eew_bits // 8
         registers = self._group(vd, 8, count)
         self.touch(registers)
         for k, r in enumerate(registers):
+            skip = min(max(first - k * VLENB, 0), VLENB)
             if store:
                 bits, known = self.arch_bits(r)
                 data = np.packbits(bits, bitorder="little")
                 known_bytes = known.reshape(-1, 8).all(axis=1)
-                for b in range(VLENB):
+                for b in range(skip, VLENB):
                     self.memory.write_byte(base + k * VLENB + b, int(data[b]), bool(known_bytes[b]))
                 if self.tag[r] != EEW8:
                     self.tag_sure[r] = False
                     self._mark_dirty(r // 4, False)
                 continue
             tag = TAG_OF_BITS[eew_bits]
-            self.tag[r] = tag
-            self.tag_sure[r] = False
-            arch = np.zeros(VLEN, dtype=np.uint8)
-            arch_known = np.zeros(VLEN, dtype=bool)
-            for b in range(VLENB):
+            old, old_known = self.arch_bits(r)
+            arch = old.copy()
+            arch_known = old_known.copy()
+            for b in range(skip, VLENB):
                 value, known = self.memory.read(base + k * VLENB + b, 1)
                 arch[8 * b:8 * b + 8] = np.unpackbits(np.array([value], dtype=np.uint8), bitorder="little")
                 arch_known[8 * b:8 * b + 8] = known
+            self.tag[r] = tag
+            self.tag_sure[r] = False
             self.phys[r] = np.zeros(VLEN, dtype=np.uint8)
             self.known[r] = np.zeros(VLEN, dtype=bool)
             self.phys[r][PERMUTATION[tag]] = arch
@@ -640,13 +646,14 @@ class Vpu:
         return None
 
     def _mask_access(self, vd, base, store):
+        """evl is ceil(vl / 8) bytes, and vstart counts bytes."""
         count = (self.vl + 7) // 8
+        if self.vstart >= count:
+            return None
         if store:
             self._prepare_source([vd], EEWMASK, self.vl)
             bits, known = self.arch_bits(vd)
-            for b in range(count):
-                if b * 8 < self.vstart:
-                    continue
+            for b in range(self.vstart, count):
                 value = int(np.packbits(bits[8 * b:8 * b + 8], bitorder="little")[0])
                 self.memory.write_byte(base + b, value, bool(known[8 * b:8 * b + 8].all()))
             return None
@@ -656,9 +663,7 @@ class Vpu:
             self._prepare_destination_mask_load(vd, count)
         finally:
             self.vl = saved_vl
-        for b in range(count):
-            if b * 8 < self.vstart:
-                continue
+        for b in range(self.vstart, count):
             value, known = self.memory.read(base + b, 1)
             arch_bits = np.unpackbits(np.array([value], dtype=np.uint8), bitorder="little")
             positions = PERMUTATION[EEWMASK][8 * b:8 * b + 8]

@@ -18,6 +18,7 @@ module vpu_lsu
   input  logic [ADDR_BITS-1:0]   mem_addr,
   input  logic [ADDR_BITS-1:0]   mem_stride,
   input  logic [VL_BITS-1:0]     mem_elems,
+  input  logic [10:0]            mem_skip,
   output logic                   lsu_busy,
 
   input  logic                   cx_st_valid,
@@ -77,6 +78,7 @@ module vpu_lsu
   logic [ADDR_BITS-1:0] desc_addr;
   logic [ADDR_BITS-1:0] desc_stride;
   logic [VL_BITS-1:0]   desc_elems;
+  logic [10:0]          desc_skip;
   logic                 desc_prepared;
   logic [VL_BITS+2:0]   desc_bytes_full;
   logic [10:0]          desc_bytes;
@@ -159,6 +161,7 @@ module vpu_lsu
       desc_addr <= mem_addr;
       desc_stride <= mem_stride;
       desc_elems <= mem_elems;
+      desc_skip <= mem_skip;
     end
     prepared_bytes <= desc_bytes;
   end
@@ -240,6 +243,7 @@ module vpu_lsu
     .start_addr(desc_addr),
     .start_stride(desc_stride),
     .start_bytes(prepared_bytes),
+    .start_skip(desc_skip),
     .idle(store_idle),
     .req_valid(vec_st_valid),
     .req_ready(vec_st_ready),

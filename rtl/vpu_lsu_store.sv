@@ -1,8 +1,9 @@
 // Vector stores and reshuffles. In-order export words from the lanes wait in a small
 // queue, and each one is turned back into byte order, with byte enables limited to the
-// elements below vl, into the current beat. A unit-stride store then writes one line
-// per step, made of the tail of the previous beat and the head of the current one at
-// the register's byte offset; a strided store writes one request per active element.
+// elements below vl and to the bytes from the descriptor's first active one, into the
+// current beat. A unit-stride store then writes one line per step, made of the tail of
+// the previous beat and the head of the current one at the register's byte offset; a
+// strided store writes one request per active element.
 // A reshuffle hands the byte-order beat back for import at the new element width.
 module vpu_lsu_store
   import vpu_pkg::*;
@@ -28,6 +29,7 @@ module vpu_lsu_store
   input  logic [ADDR_BITS-1:0]   start_addr,
   input  logic [ADDR_BITS-1:0]   start_stride,
   input  logic [10:0]            start_bytes,
+  input  logic [10:0]            start_skip,
   output logic                   idle,
 
   output logic                   req_valid,
@@ -99,6 +101,7 @@ module vpu_lsu_store
   logic [1:0]             eew;
   logic [4:0]             offset;
   logic [10:0]            bytes_bound;
+  logic [10:0]            skip_bound;
   logic [ADDR_BITS-1:0]   stride;
   logic [ADDR_BITS-1:0]   beat_stride;
   logic [5:0]             last_beat;
@@ -125,6 +128,7 @@ module vpu_lsu_store
       shuf_eew <= start_to_eew;
       offset <= start_addr[4:0];
       bytes_bound <= start_bytes;
+      skip_bound <= start_skip;
       stride <= start_stride;
       case (start_eew)
         EEW_16: beat_stride <= {start_stride[ADDR_BITS-5:0], 4'd0};
@@ -155,6 +159,7 @@ module vpu_lsu_store
   logic [31:0]            head_lane_bytes;
   logic [31:0]            head_bytes;
   logic [31:0]            bound;
+  logic [31:0]            floor;
   logic [31:0]            fill_mask;
   logic [31:0]            low_part;
 
@@ -187,9 +192,23 @@ module vpu_lsu_store
     end
   end
 
+  // Bytes of this beat at or above the skipped byte count. Mask and whole-register stores
+  // count vstart in bytes, which the lanes cannot mark: their byte enables follow whole
+  // elements of the layout that the register is held in, and in the mask layout one lane
+  // byte stands for four bytes of memory.
+  always_comb begin
+    if (fill_beat[4:0] < skip_bound[9:5] || skip_bound[10]) begin
+      floor = 32'd0;
+    end else if (fill_beat[4:0] == skip_bound[9:5]) begin
+      floor = 32'hffff_ffff << skip_bound[4:0];
+    end else begin
+      floor = 32'hffff_ffff;
+    end
+  end
+
   assign head_bytes = (eew == EEW_MASK) ? 32'hffff_ffff : head_lane_bytes;
   assign fill_blank = fill_beat[5];
-  assign fill_mask = fill_blank ? 32'd0 : head_bytes & bound;
+  assign fill_mask = fill_blank ? 32'd0 : head_bytes & bound & floor;
   assign low_part = 32'hffff_ffff >> offset;
   assign cur_load = active & ~fill_done & (~cur_valid | cur_take) & (fill_blank | (fifo_count != '0));
   assign fifo_pop = cur_load & ~fill_blank;

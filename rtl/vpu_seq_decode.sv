@@ -41,8 +41,10 @@ module vpu_seq_decode
   // A mask load or store moves ceil(vl / 8) whole bytes, so its bit count is vl rounded
   // up to a byte. vl is at most 8192, which the rounding keeps.
   logic [VL_BITS-1:0] vl_bytes_bits;
+  logic [VL_BITS-4:0] vl_bytes;
 
-  assign vl_bytes_bits = {vl[VL_BITS-1:3] + (VL_BITS-3)'(|vl[2:0]), 3'b000};
+  assign vl_bytes = vl[VL_BITS-1:3] + (VL_BITS-3)'(|vl[2:0]);
+  assign vl_bytes_bits = {vl_bytes, 3'b000};
 
   function automatic logic [3:0] capped(input logic [5:0] n, input logic [1:0] count_log2);
     logic [3:0] cap;
@@ -429,6 +431,7 @@ module vpu_seq_decode
   logic       masked_op;
   logic       keep_all;
   logic       empty;
+  logic [3:0] whole_evl_log2;
   logic [1:0] vd_eew;
 
   always_comb begin
@@ -559,15 +562,24 @@ module vpu_seq_decode
     keep_all = masked_op | (op.vstart != '0) | mv_s_x | mask_dest;
     dec.full_vd = keep_all ? 4'd0 : capped(full[dec.vd.eew], dec.vd.count_log2);
     if (whole) begin
-      dec.full_vd = dec.vd.active;
+      dec.full_vd = (op.vstart != '0) ? 4'd0 : dec.vd.active;
     end
 
     // Nothing below vl, or nothing at or above vstart, leaves every register as it is.
+    // A mask access counts vstart in bytes of ceil(vl / 8), and a whole-register access
+    // in elements of its encoded width, up to NFIELDS * VLEN / EEW, a power of two.
+    whole_evl_log2 = log2_elems(mem_eew) + {2'b00, whole_log2};
     empty = (vl == '0) | (op.vstart >= vl);
     if (mv_s_x) begin
       empty = (vl == '0) | (op.vstart != '0);
     end
-    if (mv_x_s | whole) begin
+    if (mask_mem) begin
+      empty = op.vstart >= VL_BITS'(vl_bytes);
+    end
+    if (whole) begin
+      empty = (op.vstart >> whole_evl_log2) != '0;
+    end
+    if (mv_x_s) begin
       empty = 1'b0;
     end
 
@@ -655,11 +667,21 @@ module vpu_seq_decode
     if (mask_logic | mv_x_s | mv_s_x | cpop | first) begin
       dec.steps = 4'd1;
     end
-    if (whole) begin
-      dec.base_log2 = 4'd0;
-      dec.vl = VL_BITS'(VLEN);
-      dec.vstart = '0;
+    // The lanes see vstart of a mask access in bits. A whole-register load gives each
+    // register its own first element, so the lanes find the elements below vstart; a
+    // whole-register store exports every register whole in the layout it is held in, and
+    // the load/store unit drops the bytes below mem_start.
+    if (mask_mem) begin
+      dec.vstart = {op.vstart[VL_BITS-4:0], 3'b000};
     end
+    if (whole) begin
+      dec.vl = VL_BITS'(VLEN);
+      if (is_store) begin
+        dec.base_log2 = 4'd0;
+        dec.vstart = '0;
+      end
+    end
+    dec.mem_start = (is_store & (whole | mask_mem)) ? op.vstart : '0;
 
     // memory descriptors
     dec.mem_eew = dec.vd.eew;

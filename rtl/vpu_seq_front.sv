@@ -293,7 +293,7 @@ module vpu_seq_front
     plan.vd_half_en = d2.vd_half_en;
     plan.vs1_half_en = d2.vs1_half_en;
     plan.vs2_half_en = d2.vs2_half_en;
-    plan.base_zero = d2.whole;
+    plan.base_zero = d2.whole & (d2.op_class == CLS_STORE);
     plan.base_log2 = d2.base_log2;
     plan.vl = d2.vl;
     plan.vstart = d2.vstart;
@@ -304,6 +304,7 @@ module vpu_seq_front
     plan.mem_addr = d2.mem_addr;
     plan.mem_step = d2.mem_step;
     plan.mem_stride = d2.mem_stride;
+    plan.mem_start = d2.mem_start;
     plan.reshuffle = reshuffle;
     plan.tags_before = tags;
     plan.tags_after = tags_mid;

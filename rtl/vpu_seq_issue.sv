@@ -32,6 +32,7 @@ module vpu_seq_issue
   output logic [ADDR_BITS-1:0] mem_addr,
   output logic [ADDR_BITS-1:0] mem_stride,
   output logic [VL_BITS-1:0]   mem_elems,
+  output logic [10:0]          mem_skip,
 
   output logic [GROUPS-1:0]    grp_need,
   input  logic [GROUPS-1:0]    grp_restored,
@@ -88,6 +89,7 @@ module vpu_seq_issue
   logic [ADDR_BITS-1:0] addr;
   logic [VL_BITS-1:0]   base;
   logic [VL_BITS-1:0]   remain;
+  logic [VL_BITS-1:0]   skip;
 
   // candidate
   logic                 cand_valid;
@@ -99,6 +101,7 @@ module vpu_seq_issue
   logic [ADDR_BITS-1:0] cand_mem_addr;
   logic [ADDR_BITS-1:0] cand_mem_stride;
   logic [VL_BITS-1:0]   cand_mem_elems;
+  logic [10:0]          cand_mem_skip;
   track_t               cand_track;
   logic [GROUPS-1:0]    cand_groups;
   logic [GROUPS-1:0]    cand_writes;
@@ -123,6 +126,7 @@ module vpu_seq_issue
   logic [1:0]           gen_mem_eew;
   logic [1:0]           gen_mem_to_eew;
   logic [VL_BITS-1:0]   gen_mem_elems;
+  logic [10:0]          gen_mem_skip;
   track_t               gen_track;
   logic [GROUPS-1:0]    gen_groups;
   logic [GROUPS-1:0]    gen_writes;
@@ -174,6 +178,7 @@ module vpu_seq_issue
     gen_mem_eew = cur.mem_eew;
     gen_mem_to_eew = cur.mem_eew;
     gen_mem_elems = '0;
+    gen_mem_skip = '0;
     gen_track = '0;
     gen_last = step == (cur.steps - 4'd1);
 
@@ -249,6 +254,7 @@ module vpu_seq_issue
         end else begin
           gen_mem_elems = (remain > per_reg) ? per_reg : remain;
         end
+        gen_mem_skip = (skip > VL_BITS'(1024)) ? 11'd1024 : skip[10:0];
       end
       gen_track.ordered = cur.uop_kind != UOP_ARITH;
       gen_track.write_en = cur.vd_used;
@@ -335,6 +341,7 @@ module vpu_seq_issue
   assign mem_addr = cand_mem_addr;
   assign mem_stride = cand_mem_stride;
   assign mem_elems = cand_mem_elems;
+  assign mem_skip = cand_mem_skip;
 
   assign grp_need = cand_valid ? cand_groups : '0;
   assign grp_write = fire ? cand_writes : '0;
@@ -349,6 +356,7 @@ module vpu_seq_issue
       cand_mem_addr <= gen_step ? addr : '0;
       cand_mem_stride <= cur.mem_stride;
       cand_mem_elems <= gen_mem_elems;
+      cand_mem_skip <= gen_mem_skip;
       cand_track <= gen_track;
       cand_groups <= gen_groups;
       cand_writes <= gen_writes;
@@ -360,10 +368,12 @@ module vpu_seq_issue
       addr <= cur.mem_addr;
       base <= '0;
       remain <= cur.vl;
+      skip <= cur.mem_start;
     end else if (load & gen_step) begin
       addr <= addr + cur.mem_step;
       base <= base + base_step;
       remain <= (remain > per_reg) ? (remain - per_reg) : '0;
+      skip <= (skip > VL_BITS'(1024)) ? (skip - VL_BITS'(1024)) : '0;
     end
     if (load & gen_step & (merge_state == MERGE_OUT_SENT)) begin
       merge_base <= base;

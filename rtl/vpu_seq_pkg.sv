@@ -73,6 +73,7 @@ package vpu_seq_pkg;
     logic [ADDR_BITS-1:0] mem_addr;
     logic [ADDR_BITS-1:0] mem_step;
     logic [ADDR_BITS-1:0] mem_stride;
+    logic [VL_BITS-1:0] mem_start;
   } dec_t;
 
   // Operation handed to the issue stage: how to cut it, its reshuffle list, and the
@@ -114,6 +115,7 @@ package vpu_seq_pkg;
     logic [ADDR_BITS-1:0] mem_addr;
     logic [ADDR_BITS-1:0] mem_step;
     logic [ADDR_BITS-1:0] mem_stride;
+    logic [VL_BITS-1:0] mem_start;
     logic [31:0] reshuffle;
     logic [63:0] tags_before;
     logic [63:0] tags_after;

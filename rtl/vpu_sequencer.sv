@@ -41,6 +41,7 @@ module vpu_sequencer
   output logic [ADDR_BITS-1:0] mem_addr,
   output logic [ADDR_BITS-1:0] mem_stride,
   output logic [VL_BITS-1:0]   mem_elems,
+  output logic [10:0]          mem_skip,
   input  logic                 lsu_busy,
 
   // result return
@@ -121,6 +122,7 @@ module vpu_sequencer
     .mem_addr        (mem_addr),
     .mem_stride      (mem_stride),
     .mem_elems       (mem_elems),
+    .mem_skip        (mem_skip),
     .grp_need        (grp_need),
     .grp_restored    (grp_restored),
     .grp_write       (grp_write),

@@ -91,6 +91,7 @@ module vpu_top
   logic [ADDR_BITS-1:0] mem_addr;
   logic [ADDR_BITS-1:0] mem_stride;
   logic [VL_BITS-1:0]   mem_elems;
+  logic [10:0]          mem_skip;
   logic                 lsu_busy;
 
   // sequencer and result unit
@@ -282,6 +283,7 @@ module vpu_top
     .mem_addr        (mem_addr),
     .mem_stride      (mem_stride),
     .mem_elems       (mem_elems),
+    .mem_skip        (mem_skip),
     .lsu_busy        (lsu_busy),
     .rq_valid        (rq_valid),
     .rq_ready        (rq_ready),
@@ -361,6 +363,7 @@ module vpu_top
     .mem_addr        (mem_addr),
     .mem_stride      (mem_stride),
     .mem_elems       (mem_elems),
+    .mem_skip        (mem_skip),
     .lsu_busy        (lsu_busy),
     .cx_st_valid     (cx_st_valid),
     .cx_st_ready     (cx_st_ready),

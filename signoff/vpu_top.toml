@@ -393,7 +393,7 @@ reason = "vpu_lsu drives start_kind with 0, 1 or 2 only (unit, strided, reshuffl
 [[coverage.exclude]]
 module = "vpu_lane_control"
 text = ["(step_count == '0) ? LOCAL_EMPTY"]
-reason = "step_count is zero only for a vector micro-operation whose register holds no element below vl. The sequencer sends a register only when it holds an element below vl, drops operations with vl = 0 or vstart >= vl, gives whole-register accesses and reshuffles vl = VLEN, and gives every scalar micro-operation one step, so no such micro-operation reaches the lane"
+reason = "step_count is zero only for a vector micro-operation whose register holds no element below vl. The sequencer sends a register only when it holds an element below vl, drops operations with vl = 0 or vstart >= vl (mask and whole-register accesses with vstart at or above their evl), gives whole-register accesses and reshuffles vl = VLEN with every register's first element below it, and gives every scalar micro-operation one step, so no such micro-operation reaches the lane"
 
 [[coverage.exclude]]
 module = "vpu_lane_decode"
