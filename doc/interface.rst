@@ -223,9 +223,11 @@ mask written into a register held at a data width. A register that is both a sou
 a destination at another width, as in the overlaps above, is reshuffled or exported and
 imported while the operation runs, so that each of its bytes is read before it is
 overwritten. An operation with vl = 0, or with vstart at or above vl, changes no register
-and no tag, apart from whole-register accesses, which ignore vl, and the source of
-``vmv.x.s`` and ``vfmv.f.s``, which is reshuffled to SEW if it is held at another width.
-These two read element 0 whatever vl and vstart are. A ``vmv.s.x`` or ``vfmv.s.f`` with
+and no tag, apart from the source of ``vmv.x.s`` and ``vfmv.f.s``, which is reshuffled to
+SEW if it is held at another width. These two read element 0 whatever vl and vstart are.
+For whole-register accesses and for ``vlm.v`` and ``vsm.v``, vl in this rule is the
+effective length that RVV 1.0 gives them: NFIELDS x VLEN / EEW elements whatever vl is,
+or ceil(vl/8) bytes with vstart counted in bytes. A ``vmv.s.x`` or ``vfmv.s.f`` with
 vstart above zero writes nothing and keeps its destination's tag. Reshuffles are
 invisible at the ports apart from their time.
 

@@ -368,9 +368,10 @@ v8 around step 0 and reshuffles v9 before step 2.
 Some cases need a word more:
 
 * An operation with vl = 0, or with vstart at or above vl, sends no micro-operation and
-  changes no tag. Whole-register accesses ignore vl, and ``vmv.x.s`` and ``vfmv.f.s``
-  read element 0 whatever vl and vstart are, after a reshuffle of their source to SEW
-  if it is held at another width.
+  changes no tag. For whole-register accesses and for ``vlm.v`` and ``vsm.v``, vl here
+  is their effective length (NFIELDS x VLEN / EEW elements, or ceil(vl/8) bytes with
+  vstart in bytes). ``vmv.x.s`` and ``vfmv.f.s`` read element 0 whatever vl and vstart
+  are, after a reshuffle of their source to SEW if it is held at another width.
 * Elements below vstart are kept like any other inactive element, by the merge-in and by
   the plain reshuffles.
 * A masked operation keeps its masked-off elements whatever ``vma`` says, and the
