@@ -1222,8 +1222,65 @@ def context_run():
     p.switch(AREA_B, AREA_D, fresh=False, with_beat=True)
     incoming_beat(p, 0x5555, force_second=True)
     p.switch(AREA_D, AREA_C, fresh=False)
+    held_beat_section(p)
     p.vset(32, 1, 256, timed=True)
     return p
+
+
+HELD_AREAS = (0x0068_0000, 0x0069_0000, 0x006A_0000, 0x006B_0000, 0x006C_0000)
+
+
+def vmv_v_x(vd):
+    return asm.opv(INT["vmerge"], OPIVX, vd, 0, 0)
+
+
+def vmv_x_s(vs2):
+    return asm.opv(MUL["unary"], OPMVV, 0, vs2, 0)
+
+
+def held_beat_section(p):
+    """A beat taken with a switch request waits for that switch's header, also when the next
+    request comes before the switch has let go of the sequencer."""
+    area_a, area_b, area_c, area_d, area_e = HELD_AREAS
+    p.drain()
+    p.knob(KNOB_LD_LATENCY_MIN, 4)
+    p.knob(KNOB_LD_LATENCY_MAX, 4)
+    p.vset(32, 1, 40)
+    p.op(vmv_v_x(4), rs1=0x1111)
+
+    # fresh B with a vector-length setting, and the way back to A requested in the next cycle
+    p.switch(area_a, area_b, fresh=True, with_beat=True)
+    p.vset(16, 2, 77)
+    p.switch(area_b, area_a, fresh=False)
+    assert (p.vpu.spilled_areas[area_b]["header"] >> 64) & 0x7FFFFF == 0x009A09
+    p.op(vmv_x_s(4))
+
+    # the same with a move that is illegal in B, whose vill is set
+    p.switch(area_a, area_c, fresh=True, with_beat=True)
+    p.op(vmv_v_x(4), rs1=0x2222)
+    p.switch(area_c, area_a, fresh=False)
+    p.op(vmv_x_s(4))
+
+    # the way back requested one cycle after the switch to a fresh context was taken
+    p.switch(area_a, area_d, fresh=True, with_beat=True)
+    p.vset(8, 4, 200)
+    p.switch(area_d, area_a, fresh=False, request_delay=1)
+    assert (p.vpu.spilled_areas[area_d]["header"] >> 64) & 0x7FFFFF == (200 << 9) | asm.vtype(8, 4)
+    p.op(vmv_x_s(4))
+
+    # B restored with a slow L2, and the way back requested before B's header is in; A has
+    # nothing to spill, so only the held move keeps the second switch waiting
+    p.knob(KNOB_LD_LATENCY_MIN, 60)
+    p.knob(KNOB_LD_LATENCY_MAX, 60)
+    p.switch(area_a, area_b, fresh=False, with_beat=True)
+    p.op(vmv_v_x(8), rs1=0x4444)
+    p.switch(area_e, area_a, fresh=False, request_delay=19)
+    p.op(vmv_x_s(4))
+    p.op(vmv_x_s(8))
+    p.switch(area_a, area_e, fresh=False)
+    p.op(vmv_x_s(8))
+    p.knob(KNOB_LD_LATENCY_MIN, 2)
+    p.knob(KNOB_LD_LATENCY_MAX, 2)
 
 
 def incoming_beat(p, value, force_second=False):

@@ -182,15 +182,19 @@ class Program:
                          flags=BEAT_TIMED if timed else 0)
         return result[0]
 
-    def switch(self, save_base, restore_base, fresh, measure=False, with_beat=False, beat_delay=0):
-        """A switch; with_beat offers the next operation's first beat beat_delay cycles after the
-        request, so that it belongs to the incoming context whenever it is taken."""
+    def switch(self, save_base, restore_base, fresh, measure=False, with_beat=False, beat_delay=0,
+               request_delay=0):
+        """A switch, requested request_delay cycles after the previous transfer; with_beat offers
+        the next operation's first beat beat_delay cycles after the request, so that it belongs
+        to the incoming context whenever it is taken."""
         self.areas.add(save_base)
         self.vpu.switch(save_base, restore_base, fresh)
         sure_groups, possible_groups = self.vpu.last_spill_groups
         payload = ((save_base & ((1 << 40) - 1)) | ((restore_base & ((1 << 40) - 1)) << 40)
                    | ((1 if fresh else 0) << 80) | (sure_groups << 84) | (possible_groups << 88))
-        arg = (SWITCH_MEASURE if measure else 0) | (SWITCH_WITH_BEAT if with_beat else 0) | (beat_delay << 8)
+        assert beat_delay < 256 and request_delay < 256
+        arg = ((SWITCH_MEASURE if measure else 0) | (SWITCH_WITH_BEAT if with_beat else 0) | (beat_delay << 8)
+               | (request_delay << 16))
         self.command(CMD_SWITCH, arg, payload)
         self.pending_cycles += 1200
 

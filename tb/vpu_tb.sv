@@ -1103,8 +1103,8 @@ module vpu_tb;
           end
           offered_groups_min = int'(payload[87:84]);
           offered_groups_max = int'(payload[91:88]);
-          u_op.switch_context(payload[39:0], payload[79:40], payload[80], with_beat, int'(argument[15:8]),
-                              program_words[pc][127:0], taken, beat_cycle);
+          u_op.switch_context(payload[39:0], payload[79:40], payload[80], int'(argument[23:16]), with_beat,
+                              int'(argument[15:8]), program_words[pc][127:0], taken, beat_cycle);
           if (with_beat) begin
             pc++;
           end

@@ -72,18 +72,20 @@ module vpu_tb_op (
     op_valid = 1'b0;
   endtask
 
-  // a switch, with the next operation's beat offered in the same cycle or beat_delay cycles later;
-  // such a beat belongs to the incoming context, so it may be taken before the switch
+  // a switch, raised request_delay cycles after the last transfer, with the next operation's beat
+  // offered in the same cycle or beat_delay cycles later; such a beat belongs to the incoming
+  // context, so it may be taken before the switch
   task automatic switch_context(input logic [39:0] save_base, input logic [39:0] restore_base,
-                                input logic fresh, input bit with_beat, input int beat_delay,
-                                input logic [127:0] beat, output longint switch_cycle,
-                                output longint beat_cycle);
+                                input logic fresh, input int request_delay, input bit with_beat,
+                                input int beat_delay, input logic [127:0] beat,
+                                output longint switch_cycle, output longint beat_cycle);
     bit switch_taken;
     bit beat_taken;
     bit switch_now;
     bit beat_now;
     int waited;
     align();
+    repeat (request_delay) after_edge();
     ctx_valid = 1'b1;
     ctx_save_base = save_base;
     ctx_restore_base = restore_base;
