@@ -59,8 +59,8 @@ column. Each counterexample is also a directed case for the top-level testbench.
        the switch is taken (``IDLE_COUNTS_TAKEN_BEAT``).
    * - P3
      - A beat taken in a cycle where ``ctx_valid`` is high belongs to the incoming
-       context. It is not counted in ``seq_idle`` and is not issued before the switch
-       has been taken and the header loaded.
+       context. It is marked, and it is not counted in ``seq_idle`` and not issued before
+       the switch has been taken and has loaded the incoming header.
      - A beat and a switch offered together: the beat issues first, in the outgoing
        context (``MARK_OPS_AFTER_SWITCH``).
    * - P4
@@ -99,6 +99,17 @@ column. Each counterexample is also a directed case for the top-level testbench.
      - The engine requests an L2 load only when the staging half for its response is
        free, because the context port takes every response.
      - Checked in every model run as an unexpected response, and never seen.
+   * - P10
+     - The mark of rule P3 ends in the cycle in which the switch loads the incoming
+       header (for a fresh context the cycle after the switch is taken), and not when
+       ``ctx_hold`` falls, which it does not do while the next request is up. From that
+       cycle on, that cycle included, the operation counts in ``seq_idle``.
+     - A switch to a fresh context with a beat held behind it, and the way back requested
+       in the next cycle: ``ctx_hold`` never falls, the way back is taken past the held
+       operation, and it runs in the old context (``MARK_ENDS_AT_HEADER``). Counted only
+       from the next cycle, the operation lets ``ctx_ready`` rise two cycles after the
+       header load, and the way back is taken while it issues
+       (``IDLE_COUNTS_HEADER_CYCLE``).
 
 The spill clears a group's dirty bit in the cycle its last word is read, and the
 sequencer's ``grp_write`` for a group always comes while the group is restored. A group
@@ -179,8 +190,8 @@ These points were open in the plan and were settled while writing the models.
   fewer spills; we kept the simpler reset state and pay one full spill at the first
   switch after a reset.
 * No response carries a tag. The engine sends the header load before any restore load,
-  because ``ctx_hold`` keeps every operation from issuing, and so every restore from
-  starting, until the header is back.
+  because the marks of rule P3 keep every operation from issuing, and so every restore
+  from starting, until the header is back.
 * In the configuration handshake a reset of each side may come at any time relative to
   the other, including both within a few cycles. The handshake needs the core clock to
   be at least as fast as the ring clock (it is 11 times faster). With no bound, a core

@@ -24,6 +24,8 @@ const
   -- protocol rules under check
   IDLE_COUNTS_TAKEN_BEAT: true;
   MARK_OPS_AFTER_SWITCH: true;
+  MARK_ENDS_AT_HEADER: true;
+  IDLE_COUNTS_HEADER_CYCLE: true;
   RESTORED_WAITS_FOR_LANE_WRITES: true;
 
 type
@@ -124,9 +126,10 @@ begin
   return forall i: slot_t do !imports[i].valid endforall;
 end;
 
+-- a marked operation is held by its mark alone, as in the sequencer's input queue
 function can_issue(): boolean;
 begin
-  return queue.valid & !queue.after_switch & !hold
+  return queue.valid & !queue.after_switch
     & (forall g: group_t do queue.need[g] -> restored[g] endforall);
 end;
 
@@ -197,7 +200,8 @@ begin
   op_take := offer.valid & op_ready;
   switch_take := switch_valid & ctx_ready;
   issue := can_issue();
-  idle_now := seq_idle() & !(IDLE_COUNTS_TAKEN_BEAT & op_take & !switch_valid & !hold);
+  idle_now := seq_idle() & !(IDLE_COUNTS_TAKEN_BEAT & op_take & !switch_valid & !hold)
+    & !(IDLE_COUNTS_HEADER_CYCLE & header_back & queue.valid & queue.after_switch);
 
   -- checks at issue and in the lanes
   if issue then
@@ -260,9 +264,16 @@ begin
   if op_take then
     assert !next_queue.valid "operation taken into a full queue";
     next_queue := offer;
-    next_queue.after_switch := MARK_OPS_AFTER_SWITCH & switch_valid;
+    next_queue.after_switch := MARK_OPS_AFTER_SWITCH & (switch_valid | hold);
   endif;
-  if switch_take & next_queue.valid then
+
+  -- The mark ends when the switch has loaded the incoming header. Ending it only once
+  -- ctx_hold (switch_valid or hold) is low fails when the next request follows at once.
+  if MARK_ENDS_AT_HEADER then
+    if header_back & next_queue.valid then
+      next_queue.after_switch := false;
+    endif;
+  elsif !switch_valid & !hold & next_queue.valid then
     next_queue.after_switch := false;
   endif;
 

@@ -20,6 +20,8 @@ MODEL_RULES = \
   context_messages:RESTORE_WAITS_FOR_SPILL_STORE \
   context_pipeline:IDLE_COUNTS_TAKEN_BEAT \
   context_pipeline:MARK_OPS_AFTER_SWITCH \
+  context_pipeline:MARK_ENDS_AT_HEADER \
+  context_pipeline:IDLE_COUNTS_HEADER_CYCLE \
   context_pipeline:RESTORED_WAITS_FOR_LANE_WRITES \
   config_handshake:CORE_REALIGNS \
   config_handshake:CORE_REALIGNS_UNTIL_LINKED \

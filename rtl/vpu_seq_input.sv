@@ -2,7 +2,8 @@
 // and holds up to two operations for the decoder, the oldest always in the head
 // register so that the decoder reads it without a multiplexer. An operation whose
 // first beat is taken while a context switch is pending is marked, and it waits
-// behind the switch.
+// behind the switch until that switch loads the incoming header. From that cycle on
+// it counts as busy, even if the next switch request is already up.
 module vpu_seq_input
   import vpu_pkg::*;
   import vpu_seq_pkg::*;
@@ -15,6 +16,7 @@ module vpu_seq_input
   input  logic [127:0]   op_data,
 
   input  logic           ctx_hold,
+  input  logic           hdr_load_valid,
   input  logic           cfg_hold,
   output logic           core_idle,
 
@@ -41,7 +43,9 @@ module vpu_seq_input
   logic        skid_full;
   logic        head_after;
   logic        skid_after;
-  logic        hold_seen;
+  logic        head_held;
+  logic        skid_held;
+  logic        half_held;
   logic        to_head;
   logic        to_skid;
   logic        move;
@@ -51,9 +55,16 @@ module vpu_seq_input
 
   assign take = op_valid & op_ready;
 
+  // Marks still standing after this cycle. Every mark waits for the same switch, because a
+  // first beat is taken under ctx_hold only in the cycle that ctx_valid rises on an idle
+  // engine, so the next header load ends all of them.
+  assign head_held = head_after & ~hdr_load_valid;
+  assign skid_held = skid_after & ~hdr_load_valid;
+  assign half_held = half_after & ~hdr_load_valid;
+
   // an operation completes with a single beat or with its second beat
   assign done = take & (half | ~op_data[1]);
-  assign done_after = half ? half_after : ctx_hold;
+  assign done_after = half ? half_held : ctx_hold;
   assign half_next = take ? (~half & op_data[1]) : half;
 
   always_comb begin
@@ -106,23 +117,23 @@ module vpu_seq_input
       skid_full <= 1'b0;
       head_after <= 1'b0;
       skid_after <= 1'b0;
-      hold_seen <= 1'b0;
       op_ready <= 1'b0;
     end else begin
       half <= half_next;
       if (take & ~half) begin
         half_after <= ctx_hold;
+      end else begin
+        half_after <= half_held;
       end
       if (take & half) begin
         frm <= op_data[34:32];
       end
-      hold_seen <= ctx_hold;
       head_full <= head_full_next;
       skid_full <= skid_full_next;
-      head_after <= head_after & hold_seen;
-      skid_after <= skid_after & hold_seen;
+      head_after <= head_held;
+      skid_after <= skid_held;
       if (move) begin
-        head_after <= skid_after & hold_seen;
+        head_after <= skid_held;
       end else if (to_head & done) begin
         head_after <= done_after;
       end
@@ -134,13 +145,15 @@ module vpu_seq_input
   end
 
   // A marked head waits until the switch has loaded the incoming header.
-  assign head_valid = head_full & ~(head_after & hold_seen);
+  assign head_valid = head_full & ~head_after;
 
   // Configuration is applied only in a cycle that can take no beat.
   assign core_idle = ~half & ~op_ready;
 
-  // operations ahead of a pending switch
-  assign busy = (head_full & ~head_after) | (skid_full & ~skid_after) | (half & ~half_after)
+  // Operations ahead of a pending switch, and held ones from the cycle their header is
+  // loaded. seq_idle and ctx_ready are flops, so a held operation left out of busy in that
+  // cycle would let the next switch be taken while it is in the front stages.
+  assign busy = (head_full & ~head_held) | (skid_full & ~skid_held) | (half & ~half_held)
               | (take & ~ctx_hold);
 
 endmodule

@@ -74,6 +74,7 @@ module vpu_sequencer
     .op_ready   (op_ready),
     .op_data    (op_data),
     .ctx_hold   (ctx_hold),
+    .hdr_load_valid (hdr_load_valid),
     .cfg_hold   (cfg_hold),
     .core_idle  (core_idle),
     .head_valid (head_valid),
