@@ -34,6 +34,9 @@ SCRIPT_RING_RESET_SWEEP = 18
 SCRIPT_COUNTER_READS = 19
 SCRIPT_TAP_BIST = 20
 SCRIPT_TAP_RESET = 21
+SCRIPT_BIST_BANK_RUN = 22
+SCRIPT_BIST_QUIET = 23
+SCRIPT_BIST_CORE_RESET_DURING_RUN = 24
 
 AREA_A = 0x0010_0000
 AREA_B = 0x0020_0000
@@ -1395,9 +1398,36 @@ def ring_run():
     return p
 
 
+def bist_core_reset(p, out):
+    """A core reset alone after one run since the power-up trst_n, then all 32 registers loaded
+    and stored again while the TAP is watched for a run that nobody asked for; then a core
+    reset in the middle of a run, after an odd number of runs again."""
+    p.script(SCRIPT_BIST_BANK_RUN)
+    p.vpu.forget_registers()
+    p.preload(DATA + 0x40000, bytes(p.rng.getrandbits(8) for _ in range(32 * 1024)))
+    p.preload(DATA + 0x50000, bytes(p.rng.getrandbits(8) for _ in range(32 * 1024)))
+    p.vset(8, 8, 8192)
+    for vd in (0, 8, 16, 24):
+        load_group(p, 8, vd, DATA + 0x40000 + 1024 * vd, 8192)
+    p.op(asm.opv(INT["vadd"], OPIVV, 8, 0, 16), cycles=300)
+    p.drain()
+    p.reset(RESET_CORE)
+    p.command(CMD_SCRIPT, SCRIPT_BIST_QUIET | 0x100, 3000)
+    p.vset(8, 8, 8192)
+    for vd in (0, 8, 16, 24):
+        load_group(p, 8, vd, DATA + 0x50000 + 1024 * vd, 8192)
+    for vd in (0, 8, 16, 24):
+        p.op(asm.vsr(8, vd), rs1=out.take(8192), cycles=300)
+    p.join()
+    p.drain()
+    p.command(CMD_SCRIPT, SCRIPT_BIST_CORE_RESET_DURING_RUN, len(p.results))
+    model_core_reset(p)
+
+
 def bist_run():
     p = Program("bist", seed=81)
     out = Output(OUT)
+    bist_core_reset(p, out)
     p.vset(32, 1, 256)
     load_group(p, 32, 8, DATA, 256)
     p.drain()

@@ -3,9 +3,10 @@
 // beside it; the clk side starts the lane engine of a register bank, or the top engine on
 // a staging buffer. The status of the last run ({fail, done, busy}) returns to tck through
 // synchronisers and is taken only when two samples in a row agree, so a capture never
-// mixes the bits of two states. A request while a run is busy is ignored. The engines'
-// status is registered on entry, and a run counts as started only once that copy shows
-// the engine busy.
+// mixes the bits of two states. A request while a run is busy is ignored. After a reset of
+// either side the clk side takes the TAP's toggle as it stands, so only a later flip starts
+// a run. The engines' status is registered on entry, and a run counts as started only once
+// that copy shows the engine busy.
 module vpu_bist_ctrl (
   // tck side
   input  logic          tck,
@@ -48,6 +49,7 @@ module vpu_bist_ctrl (
   logic       toggle_meta;
   logic       toggle_sync;
   logic       toggle_seen;
+  logic       toggle_aligned;
   logic       request;
   logic       request_lane;
   logic       request_stage;
@@ -99,17 +101,23 @@ module vpu_bist_ctrl (
     .q     ({alive_sync, toggle_meta})
   );
 
+  // The clk side's reset clears its copies but not the TAP's toggle, which keeps the parity
+  // of every run since trst_n (or a random value from power-up). Until a fresh sample of a
+  // live TAP has passed the synchroniser, toggle_seen loads the synchronised toggle itself,
+  // so the toggle's standing value never counts as a request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      toggle_aligned <= 1'b0;
       toggle_sync <= 1'b0;
       toggle_seen <= 1'b0;
     end else begin
+      toggle_aligned <= alive_sync;
       toggle_sync <= toggle_meta;
-      toggle_seen <= toggle_sync;
+      toggle_seen <= toggle_aligned ? toggle_sync : toggle_meta;
     end
   end
 
-  assign request = alive_sync && (toggle_sync != toggle_seen) && !run_busy;
+  assign request = toggle_aligned && alive_sync && (toggle_sync != toggle_seen) && !run_busy;
 
   // macro under test, held from the request to the next one; the bank and buffer
   // selects have flops of their own, since they fan out across the band

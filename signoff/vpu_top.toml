@@ -70,7 +70,7 @@ reason = "the BIST status {fail, done, busy} into tck; each bit changes at most 
 scheme = "reset"
 from = ["u_bist_ctrl.tap_alive"]
 modes = ["func", "bist"]
-reason = "the TAP side's reset state, which clears the clk side's run bookkeeping through its synchronizer"
+reason = "the TAP side's reset state, beside the request toggle in one two-flop synchronizer. After trst_n it is seen low no later than the cleared toggle, and after rst_n the clk side's copy starts low; in both cases the clk side copies the toggle as it stands, without taking a request, until it has seen the TAP live for a cycle, so a reset of either side alone starts no BIST run"
 
 [[crossing]]
 scheme = "qualified"

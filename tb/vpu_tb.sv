@@ -1014,6 +1014,65 @@ module vpu_tb;
     end
   endtask
 
+  // BIST_STATUS polled after a core reset alone, for longer than a run takes: with no new
+  // Update-DR of BIST_RUN it must read 000 throughout
+  task automatic script_bist_quiet(input int cycles);
+    logic [63:0] captured;
+    logic [2:0] first_wrong;
+    longint released;
+    longint first_wrong_cycle;
+    int polls;
+    int wrong_polls;
+    int busy_polls;
+    released = cycle;
+    polls = 0;
+    wrong_polls = 0;
+    busy_polls = 0;
+    ir(IR_BIST_STATUS);
+    while (cycle < released + longint'(cycles)) begin
+      dr(3, 64'd0, captured);
+      polls++;
+      if (captured[2:0] != 3'b000) begin
+        if (wrong_polls == 0) begin
+          first_wrong = captured[2:0];
+          first_wrong_cycle = cycle - released;
+        end
+        wrong_polls++;
+      end
+      if (captured[0]) begin
+        busy_polls++;
+      end
+    end
+    if (busy_polls > 0) begin
+      report($sformatf("a BIST run started after a core reset with no BIST_RUN since: busy in %0d of %0d polls",
+                       busy_polls, polls));
+    end
+    if (wrong_polls > 0) begin
+      report($sformatf("BIST_STATUS read %b %0d cycles after a core reset, and other than 000 in %0d of %0d polls",
+                       first_wrong, first_wrong_cycle, wrong_polls, polls));
+    end
+    ir(IR_IDCODE);
+  endtask
+
+  // rst_n alone while lane 1's bank 5 is under test, with an odd number of runs since trst_n:
+  // the run stops and is not started again
+  task automatic script_bist_core_reset_during_run(input int next_result);
+    logic [63:0] captured;
+    bist_macro(34);
+    ir(IR_BIST_SELECT);
+    dr(6, 64'd13, captured);
+    ir(IR_BIST_RUN);
+    dr(1, 64'd1, captured);
+    ir(IR_BIST_STATUS);
+    dr(3, 64'd0, captured);
+    if (!captured[0]) begin
+      report($sformatf("BIST of macro 13 not busy after its start (status %b)", captured[2:0]));
+    end
+    ir(IR_IDCODE);
+    core_reset(8, next_result);
+    script_bist_quiet(int'(BIST_LIMIT) + 400);
+  endtask
+
   // CONFIG from a program, for the runs that change the export patience
   task automatic script_config_write(input logic [31:0] value);
     u_ring.write_expect(REG_CONFIG, value);
@@ -1042,6 +1101,13 @@ module vpu_tb;
         bist_macro(7);
         bist_macro(35);
       end
+      22: begin
+        u_jtag.reset_by_tms();
+        bist_macro(5);
+        ir(IR_IDCODE);
+      end
+      23: script_bist_quiet(int'(script_argument[31:0]));
+      24: script_bist_core_reset_during_run(int'(script_argument[31:0]));
       default: report($sformatf("unknown script %0d", number));
     endcase
     scripts_running--;
