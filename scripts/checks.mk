@@ -57,7 +57,7 @@ test-description: $(TEST_DESCRIPTION_STAMP)
 	cp $(addprefix $(TEST_DESCRIPTION_DIR)/,$(TEST_DESCRIPTION_TABLES)) doc/test/
 
 CHECKS = checks-scan-chains checks-scan-shift checks-xcheck checks-vt checks-clock checks-bist checks-flat-timing checks-spares
-.PHONY: checks test-checks checks-bist-synth checks-vt-final checks-flat-timing-early $(CHECKS)
+.PHONY: checks test-checks checks-bist-rtl checks-bist-synth checks-vt-final checks-flat-timing-early $(CHECKS)
 
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -99,7 +99,11 @@ checks-clock:
 		--top-database $(TOP_CLOCK_DATABASE) --top-spef $(TOP_CLOCK_SPEF) --lane-lef $(LANE_LEF_VIEW) \
 		--corner $(CLOCK_CORNER) --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree
 
-# March C- on all 36 macros through the TAP, on the latest or the synthesized netlists
+# March C- on all 36 macros through the TAP, fault-free and with a stuck bit in lane 3's
+# bank 6 and in restore buffer 0, on the RTL, the latest or the synthesized netlists
+checks-bist-rtl: $(BUILD)/rtl.f
+	python3 scripts/bist_tap.py --sources $(CHECK_RTL) --work $(CHECK_DIR)/bist/rtl --simulator $(CHECK_FOURSTATE_SIM)
+
 checks-bist:
 	python3 scripts/bist_tap.py --sources $(CHECK_MACROS) --netlists $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST) \
 		--label "$(notdir $(TOP_CHECK_NETLIST)) netlists" --work $(CHECK_DIR)/bist/latest --simulator $(CHECK_FOURSTATE_SIM)

@@ -42,6 +42,6 @@ test-ci-gate:
 ci-parallel:
 	$(MAKE) -j 3 ci-function-lane ci-function-top ci-flow
 
-ci: lint test-checks test-ci-gate
+ci: lint test-checks checks-bist-rtl test-ci-gate
 	$(MAKE) ci-parallel
 	$(MAKE) ci-early ci-equiv ci-floorplan ci-gate

@@ -26,6 +26,22 @@ def clock_tree(options, name, database, spef):
             "--timer", options.timer, "--work", os.path.join(options.work, name)]
 
 
+def bist_fail_lost(options):
+    """The RTL with a BIST control that drops every engine's fail bit, written into the work folder."""
+    source = os.path.join(ROOT, "rtl", "vpu_bist_ctrl.sv")
+    target = os.path.join(options.work, "bist_fail_lost", "vpu_bist_ctrl.sv")
+    with open(source) as stream:
+        text = stream.read()
+    for old, new in (("lane_fail <= lane_bist_fail;", "lane_fail <= 4'd0;"), ("stage_fail <= top_fail;", "stage_fail <= 1'b0;")):
+        if old not in text:
+            raise SystemExit(f"test_checks.py: {source} no longer has '{old}'")
+        text = text.replace(old, new)
+    os.makedirs(os.path.dirname(target), exist_ok=True)
+    with open(target, "w") as stream:
+        stream.write(text)
+    return [target if os.path.basename(path) == "vpu_bist_ctrl.sv" else path for path in options.rtl]
+
+
 def cases(options):
     work = options.work
     bad_lane = [os.path.join(CASES, "scan_bad_lane.def")]
@@ -76,7 +92,14 @@ def cases(options):
          ["scripts/bist_tap.py", "--sources"] + rtl
          + [os.path.join("rtl", "macros", "fakeram7_64x256.sv"), os.path.join(CASES, "bist_bad_fakeregfile_128x64.sv")]
          + options.bench_cells + ["--work", os.path.join(work, "bist"), "--simulator", options.fourstate],
-         ["BIST macro 21 FAIL", "BIST summary: 35 passed, 1 failed", "FAIL BIST through the TAP"]),
+         ["BIST macro 21 FAIL", "BIST summary: 35 passed, 1 failed", "FAIL stuck bit in lane 3 bank 6: macro 21 status 110, expected 010",
+          "FAIL stuck bit in restore buffer 0: macro 21 status 110, expected 010", "FAIL BIST through the TAP"]),
+        ("BIST through the TAP, fail bit lost", 1,
+         ["scripts/bist_tap.py", "--sources"] + bist_fail_lost(options) + [os.path.join("rtl", "macros", "fakeram7_64x256.sv"),
+                                                                             os.path.join("rtl", "macros", "fakeregfile_128x64.sv")]
+         + options.bench_cells + ["--work", os.path.join(work, "bist_fail_lost"), "--simulator", options.fourstate],
+         ["pass fault-free: 36 macros 010", "FAIL stuck bit in lane 3 bank 6: macro 30 status 010, expected 110",
+          "FAIL stuck bit in restore buffer 0: macro 34 status 010, expected 110", "FAIL BIST through the TAP on RTL: 2 of 3 runs failed"]),
         ("flat timing, a path across two lanes", 1,
          flat_timing(options, "flat_slack", top_spef="flat_slack_top.spef"),
          ["setup slack -", "worst u_lane0/r_state -> u_lane1/r_state", "FAIL flat timing: 1 of 1 sessions failed"]),

@@ -89,7 +89,7 @@ reason = "test_mode selects the clock at the top's mux and reaches no lane logic
 [[coverage.exclude]]
 module = "vpu_mbist"
 text = ["if (compare_valid && (|compare_error))"]
-reason = "fail is set only when a bank reads back something other than the March C- pattern. The bank model has no fault and the interface allows a run only while the unit is idle, so no legal input makes a read differ. The failing case is run by the project's BIST check through the TAP on a bank model with a stuck bit"
+reason = "fail is set only when a bank reads back something other than the March C- pattern. The bank model has no fault and the interface allows a run only while the unit is idle, so no legal input makes a read differ. The failing case is run by the stuck-bit runs of the project's BIST check through the TAP (make checks-bist-rtl on the RTL, make checks-bist on the final netlists): one run holds a data bit of lane 3's bank 6 at 0 and expects BIST_STATUS 110 for it and 010 for the other 35 macros"
 
 [[coverage.exclude]]
 module = "vpu_slice"

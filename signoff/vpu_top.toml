@@ -403,7 +403,7 @@ reason = "only a move into element 0 (vmv.s.x, vfmv.s.f) takes this path, and th
 [[coverage.exclude]]
 module = "vpu_mbist"
 text = ["if (compare_valid && (|compare_error))"]
-reason = "fail is set only when a bank reads back something other than the March C- pattern. The bank model has no fault and the interface allows a run only while the unit is idle, so no legal input makes a read differ. The failing case is run by the project's BIST check through the TAP on a bank model with a stuck bit"
+reason = "fail is set only when a bank or a staging buffer reads back something other than the March C- pattern. The macro models have no fault and the interface allows a run only while the unit is idle, so no legal input makes a read differ. The failing case is run by the stuck-bit runs of the project's BIST check through the TAP (make checks-bist-rtl on the RTL, make checks-bist on the final netlists): one run holds a data bit of lane 3's bank 6 at 0, another one of restore buffer 0, and each expects BIST_STATUS 110 for that macro and 010 for the other 35"
 
 [[coverage.exclude]]
 module = "vpu_slice"

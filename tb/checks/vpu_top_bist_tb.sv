@@ -82,6 +82,37 @@ module vpu_top_bist_tb;
     .tdo (tdo)
   );
 
+  // Stuck-bit runs: +stuck_macro=N holds one data bit of macro N at 0 from the start, so its
+  // March C- run must fail and every other macro's must pass. The bit is forced on the
+  // macro's write data input, a net, since a force may not select a bit of a variable. The
+  // netlists keep each macro under one flattened name, which BIST_NETLIST selects.
+  localparam int STUCK_BANK = 30;
+  localparam int STUCK_BANK_BIT = 41;
+  localparam int STUCK_BUFFER = 34;
+  localparam int STUCK_BUFFER_BIT = 200;
+
+  int stuck_macro = -1;
+
+  initial begin
+    if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
+      case (stuck_macro)
+`ifdef BIST_NETLIST
+        STUCK_BANK: force u_top.u_lane3.\g_bank[6].u_bank.u_macro .wdata_in[STUCK_BANK_BIT] = 1'b0;
+        STUCK_BUFFER: force u_top.\u_context.u_restore.g_buf[0].u_ram.u_macro .wd_in[STUCK_BUFFER_BIT] = 1'b0;
+`else
+        STUCK_BANK: force u_top.u_lane3.g_bank[6].u_bank.u_macro.wdata_in[STUCK_BANK_BIT] = 1'b0;
+        STUCK_BUFFER: force u_top.u_context.u_restore.g_buf[0].u_ram.u_macro.wd_in[STUCK_BUFFER_BIT] = 1'b0;
+`endif
+        default: begin
+          $display("BIST stuck bit: no fault is modelled for macro %0d", stuck_macro);
+          $finish;
+        end
+      endcase
+      $display("BIST stuck bit: macro %0d data bit %0d held at 0", stuck_macro,
+               (stuck_macro == STUCK_BANK) ? STUCK_BANK_BIT : STUCK_BUFFER_BIT);
+    end
+  end
+
   int passed = 0;
   int failed = 0;
   int unfinished = 0;
