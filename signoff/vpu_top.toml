@@ -70,7 +70,7 @@ reason = "the BIST status {fail, done, busy} into tck; each bit changes at most 
 scheme = "reset"
 from = ["u_bist_ctrl.tap_alive"]
 modes = ["func", "bist"]
-reason = "the TAP side's reset state, which clears the clk side's run bookkeeping through its synchronizer"
+reason = "the TAP side's reset state, beside the request toggle in one two-flop synchronizer. After trst_n it is seen low no later than the cleared toggle, and after rst_n the clk side's copy starts low; in both cases the clk side copies the toggle as it stands, without taking a request, until it has seen the TAP live for a cycle, so a reset of either side alone starts no BIST run"
 
 [[crossing]]
 scheme = "qualified"
@@ -403,7 +403,7 @@ reason = "only a move into element 0 (vmv.s.x, vfmv.s.f) takes this path, and th
 [[coverage.exclude]]
 module = "vpu_mbist"
 text = ["if (compare_valid && (|compare_error))"]
-reason = "fail is set only when a bank reads back something other than the March C- pattern. The bank model has no fault and the interface allows a run only while the unit is idle, so no legal input makes a read differ. The failing case is run by the project's BIST check through the TAP on a bank model with a stuck bit"
+reason = "fail is set only when a bank or a staging buffer reads back something other than the March C- pattern. The macro models have no fault and the interface allows a run only while the unit is idle, so no legal input makes a read differ. The failing case is run by the stuck-bit runs of the project's BIST check through the TAP (make checks-bist-rtl on the RTL, make checks-bist on the final netlists): one run holds a data bit of lane 3's bank 6 at 0, another one of restore buffer 0, and each expects BIST_STATUS 110 for that macro and 010 for the other 35"
 
 [[coverage.exclude]]
 module = "vpu_slice"
