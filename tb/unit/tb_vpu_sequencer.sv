@@ -51,6 +51,7 @@ module tb_vpu_sequencer;
   logic                  res_ready;
   logic [63:0]           res_data;
   logic [5:0]            res_status;
+  logic [10:0]           mem_skip;
 
   vpu_sequencer u_seq (.*);
 

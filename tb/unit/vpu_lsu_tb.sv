@@ -22,6 +22,7 @@ module vpu_lsu_tb;
   logic [2:0]             mem_kind = '0;
   logic [1:0]             mem_eew = '0;
   logic [1:0]             mem_to_eew = '0;
+  logic [10:0]            mem_skip = '0;
   logic [ADDR_BITS-1:0]   mem_addr = '0;
   logic [ADDR_BITS-1:0]   mem_stride = '0;
   logic [VL_BITS-1:0]     mem_elems = '0;
