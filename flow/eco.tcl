@@ -199,7 +199,15 @@ for {set round 1} {$round <= 3 && [violations]} {incr round} {
     }
     puts "nets routed again: [dict size $touched]"
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/10_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+
+    # A route that stops with violations left is taken up again from its
+    # wires, as in the routing stage: the extraction refuses a layout with
+    # shorts (49 were left at two crowded spots in one trial of this round).
+    set route_options [list -output_drc $build/reports/10_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
+    detailed_route {*}$route_options
+    for {set again 1} {$again < 3 && [detailed_route_num_drvs] > 0} {incr again} {
+        detailed_route {*}$route_options
+    }
     extract_timing $build/10_eco.spef
 }
 
