@@ -11,9 +11,10 @@ if {$level eq "vpu_top"} {
 
 # scan hops after the moves of the tree and its repair
 # Hops that the moves since placement stretched past 25 um get a lockup latch
-# here, before the routes; the ECO's sizing moves cells by little after this.
+# here, before the routes, beside the flop that launches the hop, on its clock
+# leaf; the ECO's sizing moves cells by little after this.
 source flow/scan_hops.tcl
-set hop_latches [lock_long_scan_hops 25.0 $build/reports/chains_placed.tsv $build/reports/chains.tsv]
+set hop_latches [lock_long_scan_hops 25.0 $build/reports/chains_placed.tsv $build/reports/chains.tsv launch]
 puts "lockup latches added for long hops: $hop_latches"
 if {$hop_latches} {
     detailed_placement

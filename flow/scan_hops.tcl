@@ -45,10 +45,14 @@ proc flop_edge {inst} {
 
 # Walks the chains in the order of chains_in and puts a lockup latch in front of
 # each flop whose hop from the flop before it is longer than limit (um). The
-# latch is clocked like the flop that launches the hop and stands at the flop
-# that it feeds. Writes the chains with their placed positions to chains_out
-# and returns the number of latches added.
-proc lock_long_scan_hops {limit chains_in chains_out} {
+# latch is clocked like the flop that launches the hop. Before the clock tree
+# it stands at the flop that it feeds (place "feeds"); once the tree is built
+# it stands at the launching flop (place "launch"), whose leaf net it joins,
+# since a latch at the far end of the hop hangs the hop's length of wire on
+# that leaf (R27: 26 um, a clock slew of 68 ps at TT against 60). Writes the
+# chains with their placed positions to chains_out and returns the number of
+# latches added.
+proc lock_long_scan_hops {limit chains_in chains_out {place feeds}} {
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
@@ -104,7 +108,11 @@ proc lock_long_scan_hops {limit chains_in chains_out} {
                 [$latch findITerm Q] connect $output
                 $input connect $output
                 $owner setDoNotTouch $kept
-                $latch setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+                if {$place eq "launch"} {
+                    $latch setLocation [expr {round($x_before * $units)}] [expr {round($y_before * $units)}]
+                } else {
+                    $latch setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+                }
                 $latch setPlacementStatus PLACED
                 incr latches
                 incr added
