@@ -52,4 +52,8 @@ R26    release 1.2 candidate: spares and       sign-off        +39.7 ps  0      
        decap, make signoff from a clean                        (top)                                                      (top)
        checkout (own clock check at SS
        fails); clock trials A to D
+R27    three data faults mended, SRAM check    sign-off        +41.7 ps  0          +12.8 ps  0                    0      85,636 cells
+       derate, stuck-bit BIST; make signoff                    (top)                                                      (top)
+       from a clean checkout (top port skew
+       and own clock checks fail)
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
