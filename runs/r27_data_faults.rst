@@ -163,11 +163,20 @@ The first run of R27 (commit 589208d) had passed the top's port skew at 43.3 ps,
 lane pins at 190.0 to 194.7 ps by the flow's report; this run's lane differs in the
 places of three lockup latches and the routes after them, and its lane views gave the
 top's tree step a mean insertion of 170.9 ps at SS where the first run's gave 168.6 ps.
-The tree step moves the input of each lane pin's leaf to the ancestor net that brings
-the pin nearest its target (the top registers' mean less the lane's insertion, about
-166 ps here); for ``u_lane3`` it found none nearer than 197.4 ps on the routed layout.
-Why, and why the port registers' branch came 13 ps after the other registers' mean,
-was not traced.
+The tree step moves the input of each lane pin's leaf to the ancestor net, at most four
+levels up, that brings the pin nearest its target (the top registers' mean less the
+lane's insertion, about 166 ps here), and adds delay buffers to a pin that comes early.
+With leaves of at most 25 um the tree is 6 to 15 levels deep, and none of ``u_lane3``'s
+four ancestors was early enough: the step's log reads
+
+.. code-block:: text
+
+   pass 2: u_lane3 clock leaf on clknet_3_1__f__013427_, lane registers +32.3 ps from the registers' mean 341.5 ps
+   u_lane3 clock pin: 0 delay buffers, lane registers 32.6 ps from the registers' mean
+
+where the first run's found a net within 0.3 ps. A search that reaches higher in the
+tree is the next thing to try. Why the port registers' branch came 13 ps after the
+other registers' mean was not traced.
 
 Not done
 --------
