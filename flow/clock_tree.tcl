@@ -403,24 +403,41 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# lanes' clock pins
-# A lane's registers must be clocked with the top's, so its clk pin must see
-# the top registers' mean arrival less the lane's own insertion delay. The
-# tree builder gives the pin a leaf buffer of its own, as for a register,
-# which clocks the lane late by about its insertion. The leaf stays beside
-# the pin, at the strongest size, and its input moves up the tree to the
-# ancestor net that brings the pin nearest that target at the slow corner.
+# branches balanced after the tree
+# The builder balances two kinds of sink without what lies below them: the
+# input of the north port registers' branch buffer, below which it builds a
+# subtree of its own (its registers came 21 to 24 ps after the others, R27),
+# and each lane's clock pin, behind which the lane's own tree follows. So each
+# such sink's buffer stays where it stands, at the strongest size, and its
+# input moves up the tree to the ancestor net, anywhere up to the root
+# buffer's output, that brings the registers behind it nearest the mean of the
+# other registers at the slow corner; buffers ahead of it take up what remains
+# if it comes early. The search reaches the root because the leaves of at most
+# 25 um hang 6 to 15 levels deep: a search of four levels left u_lane3 32 ps
+# late (R27).
 if {$level eq "vpu_top"} {
     set insertion [lane_insertion]
     if {![dict exists $insertion SS]} {
         error "no clock insertion delay of the routed lane (its views)"
     }
-    set sampled {}
+    # Arrivals are sampled: every 32nd register off the port branch, and every
+    # 4th register on it.
+    set ::sampled {}
+    set ::port_sampled {}
     set count 0
+    set port_count 0
     foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-        if {[incr count] % 32 == 0 && ![get_property [get_cells -of_objects $pin] is_macro]} {
-            lappend sampled $pin
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        if {[string match *port_clock* [get_full_name [get_nets -of_objects $pin]]]} {
+            if {[incr port_count] % 4 == 0} {
+                lappend ::port_sampled $pin
+            }
+        } elseif {[incr count] % 32 == 0} {
+            lappend ::sampled $pin
         }
+    }
+    if {[llength $::port_sampled] < 50 || [llength $::sampled] < 100} {
+        error "too few registers sampled: [llength $::port_sampled] on the port branch, [llength $::sampled] off it"
     }
     proc registers_mean {pins} {
         set times {}
@@ -432,14 +449,58 @@ if {$level eq "vpu_top"} {
         }
         expr {[tcl::mathop::+ {*}$times] / [llength $times]}
     }
-    set baseline [registers_mean $sampled]
-    puts [format "lane clock pins: registers' mean %.1f ps, lane insertion %.1f ps" $baseline [dict get $insertion SS]]
+    # How far the registers behind a branch lie from the other registers'
+    # mean, and that mean.
+    proc branch_error {branch} {
+        set mean [registers_mean $::sampled]
+        if {[dict get $branch kind] eq "port"} {
+            set time [registers_mean $::port_sampled]
+        } else {
+            set time [expr {[clock_arrival [dict get $branch pin] SS] + [dict get $branch insertion]}]
+        }
+        list [expr {$time - $mean}] $mean
+    }
+    # The nets above a branch buffer, nearest first, up to the root buffer's
+    # output. The net that the clock mux drives is never taken: the mux is
+    # weak, and a tap there moved every register by 6.6 ps (trial on R27's
+    # placement).
+    proc tree_ancestors {net} {
+        set nets {}
+        while {[llength $nets] < 32} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+            lappend nets $net
+            set net [[$driver findITerm A] getNet]
+        }
+        return $nets
+    }
 
-    # A leaf on a net high in the tree loads it with its pin and its wire, and
-    # that delays every register below. Such a net is taken only where the
-    # registers' mean moves by 3 ps at most, and never the root, which the
-    # clock mux drives.
-    set chains {}
+    set ::baseline [registers_mean $::sampled]
+    puts [format "branches: other registers' mean %.1f ps, port branch %.1f ps, lane insertion %.1f ps" \
+        $::baseline [registers_mean $::port_sampled] [dict get $insertion SS]]
+    set branches {}
+    set port_buffers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^port_clock\d*$} [$inst getName]]} {
+            lappend port_buffers $inst
+        }
+    }
+    if {[llength $port_buffers] != 1} {
+        error "expected one port branch buffer, found [llength $port_buffers]"
+    }
+    set buffer [lindex $port_buffers 0]
+    set first [[$buffer findITerm A] getNet]
+    lappend branches [dict create name "port registers" kind port buffer $buffer direct $first \
+        nets [tree_ancestors $first]]
+
+    # Each lane's pin has a leaf of its own from the builder, beside the pin;
+    # it takes the strongest size, and its first net is the one that the
+    # builder hung it on.
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "vpu_lane"} continue
         set clock_net [[$inst findITerm clk] getNet]
@@ -453,40 +514,93 @@ if {$level eq "vpu_top"} {
             error "[$inst getName] has no clock leaf of its own"
         }
         replace_cell [get_cells [$leaf getName]] [clock_cell BUFx16f]
-        set candidates {}
-        set net [[$leaf findITerm A] getNet]
-        for {set depth 0} {$depth < 4} {incr depth} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-            lappend candidates $net
-            set net [[$driver findITerm A] getNet]
-        }
-        lappend chains [list $inst $leaf $candidates]
+        set first [[$leaf findITerm A] getNet]
+        lappend branches [dict create name [$inst getName] kind lane buffer $leaf pin [$inst getName]/clk \
+            insertion [dict get $insertion SS] direct $first nets [tree_ancestors $first]]
     }
-    # The lanes share the upper nets, so a second pass weighs each pin again
-    # with the others in their places.
+
+    # A branch hangs from a tap of its own beside the driver of the net that
+    # it takes, and from repeaters every 100 um or less on the way from the tap
+    # to its buffer: the net then takes one more pin, not the wire to the
+    # branch, which runs up to 300 um. A branch's first net, on which the
+    # builder hung its buffer, takes it without a tap.
+    proc hang_branch {branch net} {
+        set buffer [dict get $branch buffer]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        if {$net eq [dict get $branch direct]} {
+            return {}
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set box [$driver getBBox]
+        set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        set box [$input getBBox]
+        set to_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set to_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        set name [expr {[dict get $branch kind] eq "port" ? "port_clock_tap" : "lane_clock_tap"}]
+        set steps [expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / 100.0)))}]
+        set load [get_pins [$buffer getName]/A]
+        set cells {}
+        for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+            set location [list [expr {$from_x + ($to_x - $from_x) * $step / $steps}] [expr {$from_y + ($to_y - $from_y) * $step / $steps}]]
+            set cell [get_full_name [insert_buffer -buffer_cell [clock_cell BUFx16f] -load_pins $load \
+                -location $location -buffer_name $name -net_name $name]]
+            lappend cells $cell
+            set load [get_pins $cell/A]
+        }
+        return $cells
+    }
+    proc unhang_branch {branch cells} {
+        if {![llength $cells]} return
+        set block [ord::get_db_block]
+        set upstream [[[$block findInst [lindex $cells end]] findITerm A] getNet]
+        set input [[dict get $branch buffer] findITerm A]
+        $input disconnect
+        foreach cell $cells {
+            set inst [$block findInst $cell]
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+        $input connect $upstream
+    }
+
+    # A branch on a net loads it, and leaving its first net unloads that one:
+    # either moves the registers below. A net is taken only where it moves the
+    # other registers' mean by 3 ps at most from where the branch's first net
+    # leaves it. The branches share the upper
+    # nets, so a second pass weighs each again with the others in their
+    # places.
+    set taps [lrepeat [llength $branches] ""]
     foreach pass {1 2} {
-        foreach chain $chains {
-            lassign $chain inst leaf candidates
-            set leaf_input [$leaf findITerm A]
+        set index 0
+        foreach branch $branches {
+            unhang_branch $branch [lindex $taps $index]
+            set nets [dict get $branch nets]
             set best ""
-            foreach net $candidates {
-                $leaf_input disconnect
-                $leaf_input connect $net
+            foreach net $nets {
+                set tap [hang_branch $branch $net]
                 estimate_parasitics -placement
-                set mean [registers_mean $sampled]
-                set time [clock_arrival [$inst getName]/clk SS]
-                set error [expr {$time + [dict get $insertion SS] - $mean}]
-                if {$net ne [lindex $candidates 0] && abs($mean - $baseline) > 3.0} continue
-                # A lane that comes early is brought to time by the delay
+                lassign [branch_error $branch] error mean
+                unhang_branch $branch $tap
+                if {$net eq [lindex $nets 0]} {
+                    set first_mean $mean
+                }
+                puts [format "  %s on %s: its registers %+.1f ps, other registers' mean %.1f ps" \
+                    [dict get $branch name] [$net getName] $error $mean]
+                if {$net ne [lindex $nets 0] && abs($mean - $first_mean) > 3.0} continue
+                # A branch that comes early is brought to time by the delay
                 # buffers below, one that comes late is not: a net that leaves
-                # the lane early, or late by 2 ps at most, ranks before any
-                # that leaves it later.
+                # it early, or late by 2 ps at most, ranks before any that
+                # leaves it later.
                 set rank [list [expr {$error > 2.0}] [expr {abs($error)}]]
                 if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0]
                         || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
@@ -495,35 +609,39 @@ if {$level eq "vpu_top"} {
                     set best_error $error
                     set best_mean $mean
                 }
+                # Higher nets only come earlier.
+                if {$error < -60.0} break
             }
-            $leaf_input disconnect
-            $leaf_input connect $best
-            puts [format "pass %d: %s clock leaf on %s, lane registers %+.1f ps from the registers' mean %.1f ps" \
-                $pass [$inst getName] [$best getName] $best_error $best_mean]
+            lset taps $index [hang_branch $branch $best]
+            puts [format "pass %d: %s on %s (level %d of %d above its buffer%s), its registers %+.1f ps from the other registers' mean %.1f ps" \
+                $pass [dict get $branch name] [$best getName] [lsearch $nets $best] [llength $nets] \
+                [expr {[llength [lindex $taps $index]] ? ", by a tap and [expr {[llength [lindex $taps $index]] - 1}] repeaters" : ""}] $best_error $best_mean]
+            incr index
         }
     }
+    estimate_parasitics -placement
 
-    # A lane whose registers still come early is delayed by buffers ahead of its
-    # leaf, each sized to bring the pin nearest its target, as long as that helps.
+    # A branch whose registers still come early is delayed by buffers ahead
+    # of its buffer, each sized to bring it nearest its target, as long as
+    # that helps.
     set delay_cells [lmap size {2 3 4 6f 12f} {clock_cell BUFx$size}]
-    foreach chain $chains {
-        lassign $chain inst leaf
-        set load [get_full_name [get_pins [$leaf getName]/A]]
-        set pin "[$inst getName]/clk"
-        set error [expr {[clock_arrival $pin SS] + [dict get $insertion SS] - [registers_mean $sampled]}]
+    foreach branch $branches {
+        set load [get_full_name [get_pins [[dict get $branch buffer] getName]/A]]
+        set error [lindex [branch_error $branch] 0]
         set added 0
+        set name [expr {[dict get $branch kind] eq "port" ? "port_clock_delay" : "lane_clock_delay"}]
         while {$error < -3.0 && $added < 6} {
             set leaf_input [sta::sta_to_db_pin [get_pins $load]]
             set upstream [$leaf_input getNet]
             set box [$leaf_input getBBox]
             set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
             set buffer [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $load] \
-                -location $location -buffer_name lane_clock_delay -net_name lane_clock_delay]]
+                -location $location -buffer_name $name -net_name $name]]
             set best ""
             foreach cell $delay_cells {
                 replace_cell [get_cells $buffer] $cell
                 estimate_parasitics -placement
-                set trial [expr {[clock_arrival $pin SS] + [dict get $insertion SS] - [registers_mean $sampled]}]
+                set trial [lindex [branch_error $branch] 0]
                 if {$best eq "" || abs($trial) < abs($best_error)} {
                     set best $cell
                     set best_error $trial
@@ -544,7 +662,7 @@ if {$level eq "vpu_top"} {
             set error $best_error
             incr added
         }
-        puts [format "%s clock pin: %d delay buffers, lane registers %.1f ps from the registers' mean" [$inst getName] $added $error]
+        puts [format "%s: %d delay buffers, its registers %+.1f ps from the other registers' mean" [dict get $branch name] $added $error]
     }
 
     # buffers left without loads
