@@ -16,17 +16,17 @@ vpu_top,bench_fma_issue_pct,98
 vpu_top,bench_fma_per_cycle_x100,784
 vpu_top,bench_spill_cycles,1271
 vpu_top,bench_vsetvl_cycles,2
-vpu_top,cell_area_um2,11693.7
+vpu_top,cell_area_um2,11163
 vpu_top,core_area_um2,95747.6
 vpu_top,die_area_um2,95747.6
 vpu_top,die_aspect,2.49876
 vpu_top,excepted_endpoints,724
 vpu_top,exceptions,15
-vpu_top,hold_slack_ns,0.012815
+vpu_top,hold_slack_ns,0.013236
 vpu_top,max_delays_ns,14.7027
 vpu_top,period_ns,0.9009
-vpu_top,power_mw,421.788
+vpu_top,power_mw,421.447
 vpu_top,setup_slack_ns,0
 vpu_top,synth_cells,53058
 vpu_top,timed_endpoints,104038
-vpu_top,wire_length_um,1.02815e+06
+vpu_top,wire_length_um,1.00835e+06
