@@ -10,9 +10,9 @@ ring, the TAP and the scan ports are on the south edge. What the ports do is spe
 Kilim-VPU interface. This document gives what the core's floorplan, clock tree, power
 network and timing must know about the block.
 
-The figures here come from R27, the clean-checkout ``make signoff`` of commit e370cbc.
-Its lane passes the sign-off command's whole run, and its top every check of it but the
-port skew of ``clk`` (open items, at the end). Release 1.1 (R25) is the last release
+The figures here come from R28, the clean-checkout ``make signoff`` of commit 271acff.
+Both its lane and its top pass the sign-off command's whole run; the own clock check at
+SS misses its limit (open items, at the end). Release 1.1 (R25) is the last release
 declared; its figures are in its run record. The open items are
 listed at the end, and every measured figure names the run in ``runs/`` that gave it.
 
@@ -118,16 +118,16 @@ Clock           Period      Domain                                           Tre
 The three functional clocks are asynchronous to each other and meet only at
 synchronizers and handshakes inside the block. The port budgets below count from the
 mean clock arrival at the north port registers, not from the ``clk`` pin. The core's
-tree should therefore treat ``clk`` as a sink with an insertion delay of 336.8 ps at SS
-and 221.9 ps at FF (R27: the sign-off's mean arrival at the port registers, with
+tree should therefore treat ``clk`` as a sink with an insertion delay of 333.6 ps at SS
+and 219.1 ps at FF (R28: the sign-off's mean arrival at the port registers, with
 derates), so that the core's flops on these channels are clocked together with our port
-registers. The port registers spread up to 49.8 ps about that mean at SS, over the
-sign-off's 45 ps (open item ``vpu_top:clocks``). The registers of both levels lie
-between 319.1 and 384.4 ps at SS (extracted, without derates), 65.4 ps apart, and 51.7
-ps apart at FF, over the own limit of 45 ps (open item ``clock_tree``). Inside the block
-the lanes' clock pins are reached early, by the lane's own insertion delay (171.2 ps at
-SS, 110.2 ps at FF), so that the lanes' registers come out with the top's: three lanes'
-pins at 162.6 to 169.3 ps at SS, while ``u_lane3``'s comes at 197.4 ps, about 30 ps
+registers, which spread 33.8 ps about that mean, within the sign-off's 45 ps. The
+registers of both levels lie between 325.2 and 377.5 ps at SS (extracted, without
+derates), 52.3 ps apart, over the own limit of 45 ps (open item ``clock_tree``), and
+44.9 ps apart at FF. Inside the block the lanes' clock pins are reached early, by the
+lane's own insertion delay (171.2 ps at SS, 110.2 ps at FF), so that the lanes'
+registers come out with the top's: ``u_lane1`` and ``u_lane2`` at 163.9 and 163.2 ps at
+SS, while ``u_lane0`` and ``u_lane3`` come at 183.2 and 190.5 ps, 18 and 26 ps
 late. The clock pin keeps its place.
 
 With ``test_mode`` = 1 a clock mux at the root of each domain selects ``scan_clk``, so
@@ -228,7 +228,7 @@ Input                      Levels  Registers  What it drives
 ``ctx_save_base`` and ``ctx_restore_base`` pass only the load-enable multiplexer of their
 flops, because the kit's flops have no enable, and ``l2_ld_rsp_data`` enters its flops
 directly. The worst core-clock setup paths of the top start at the L2 channels' store
-ready pins and meet their 450 ps budget with 41.7 ps to spare at SS (R27: from
+ready pins and meet their 450 ps budget with 30.2 ps to spare at SS (R28: from
 ``l2_st_req_ready`` into the store port's registers). On the south edge
 ``ring_in_valid``, ``ring_out_ready`` and ``tms`` also pass a few cells, within budgets
 of 4 and 8 ns.
@@ -283,11 +283,11 @@ lane's own, with rails on M1 and M2, M5 pairs every 2.7 um and M6 straps every 5
 Current and drop
 ~~~~~~~~~~~~~~~~
 
-On the workload run the whole block draws 421.8 mW at TT (R27), of which each lane counts
+On the workload run the whole block draws 421.4 mW at TT (R28), of which each lane counts
 the 92.8 mW of its own run and each staging buffer 3 mW. At 0.7 V, the supply of the
 drop analysis, that is 603 mA a rail, 30.1 mA a bump on average, and 753 mA and 37.7 mA
 a bump at 1.25 times that power. The bumps over the lanes carry more than those over the
-band; the current of each bump was not read out of R27.
+band; the current of each bump was not read out of R28.
 
 The limit of 3% per rail at 1.25 times the workload's power is 2.4% at the workload's
 power, and since the drops of the two levels add, the block shares it out:
@@ -295,15 +295,15 @@ power, and since the drops of the two levels add, the block shares it out:
 ============  ======================  ==============  =========================================  ======
 Level         At workload power       At 1.25 times   Measured at workload power                 Run
 ============  ======================  ==============  =========================================  ======
-lane          0.6% (4.2 mV)           0.75%           0.256% (1.79 mV)                           R27
-top           1.8% (12.6 mV)          2.25%           1.242% VDD (8.7 mV), 0.957% VSS (6.7 mV)   R27
+lane          0.6% (4.2 mV)           0.75%           0.256% (1.79 mV)                           R28
+top           1.8% (12.6 mV)          2.25%           1.142% VDD (8.0 mV), 1.006% VSS (7.0 mV)   R28
 block         2.4% (16.8 mV)          3.0%
 ============  ======================  ==============  =========================================  ======
 
 The lane's drop is measured from its own M6 straps held ideal, and the top's from the
-bumps to the lanes' straps and the band's cells. The worst top drop lies in the band:
-for VDD at the clock leaf of a staging buffer at the north edge (213.1, 193.6 um), for
-VSS at the first spill buffer (376.0, 170.0 um), R27.
+bumps to the lanes' straps and the band's cells. The worst top drop for VDD lies on
+``u_lane0``'s supply at (61.2, 63.8 um), and for VSS in the band at (266.3, 176.6 um),
+R28.
 
 Routing layers and keep-outs
 ----------------------------
@@ -334,7 +334,7 @@ without drivers), the netlist with scan, the SPEF and the SDC of each mode, and 
 them as an integrator would use them: LEF against GDS, each Liberty against the routed
 block's port slacks within 2.5 ps, and the netlist, SPEF and SDC against the routed
 block. The flow extracts with one set of RC rules, so one SPEF serves every corner. The
-scan chains are 40 chains of 1,359 to 1,360 flops (R27), chain c made of its top segment
+scan chains are 40 chains of 1,359 to 1,360 flops (R28), chain c made of its top segment
 followed by lane c div 10's chain c mod 10; ``doc/test.rst`` gives their order.
 
 Spare cells and metal-only changes
@@ -348,7 +348,7 @@ group holds, in SLVT, three ``INVx2``, two ``BUFx2``, three ``NAND2x1``, three
 ``SDFHx1``, with every input on one of two ``TIELOx1`` and every output open. Each lane
 holds 36 groups on a 20.44 um grid and the top 36 groups on a 40.90 um grid, over the
 rows of each level; no standard cell stands more than 22.7 um (lane) or 42.3 um (top)
-from a spare of every kind (R27).
+from a spare of every kind (R28).
 
 Instances are named ``spare_g<group>_<kind>_<index>`` and their tie nets
 ``spare_g<group>_low_<index>``. The hand-off ships a listing of each level's spares
@@ -373,10 +373,9 @@ Each open item stands in ``signoff/pending`` under the key given.
 ===========================  =====================================================================
 Item                         Figure, and what it means for integration
 ===========================  =====================================================================
-``vpu_top:clocks``           Port skew of ``clk`` 49.8 ps at SS against 45 ps: the port registers
-                             do not come within the window about the insertion delay above.
-``clock_tree``               The registers of both levels 65.4 ps apart at SS (own limit 45
-                             ps), ``u_lane3``'s clock pin about 30 ps late.
+``clock_tree``               The registers of both levels 52.3 ps apart at SS (own limit 45
+                             ps), ``u_lane0``'s and ``u_lane3``'s clock pins 18 and 26 ps
+                             late; the sign-off's checks of the top pass.
 ``lane_bench_fourstate``     The lane bench's float run fails in the four-state simulator from
                              unknown values that no two-state value can produce (simulator
                              pessimism, proved); no effect on silicon.
@@ -387,7 +386,7 @@ Item                         Figure, and what it means for integration
 
 Two sizes differ from the plan. Four element slices made a lane of 96,000 cells (R01),
 so each lane has two, and the unit issues at most 8 FP32 FMAs a cycle instead of 16.
-The block holds 363,076 cells after routing (lanes 69,360 each, top 85,636, R27)
+The block holds 360,245 cells after routing (lanes 69,360 each, top 82,805, R28)
 against about 310,000 planned.
 
 Estimates
@@ -397,6 +396,6 @@ Neither SRAM has a timing view beyond typical, so every path into or out of a ba
 staging buffer is timed with a 10% derate and is an estimate. The SRAMs draw only the
 power given for them (2.5 mW a bank, 3 mW a staging buffer), so the 420 mW, the current
 per bump and both drops are estimates. The top's timing, power and drop see each lane
-through its abstract and timing views, and the flat timing across the hierarchy (R27) is
+through its abstract and timing views, and the flat timing across the hierarchy (R28) is
 the one timing figure that does not. The sizes of both SRAMs, and with them the outline,
 come from the kit's stand-in memories, which exist only as abstracts.

@@ -32,15 +32,15 @@ Sizes
 =============  ========  ============  =================
 Level          Planned   Synthesized   Placed and routed
 =============  ========  ============  =================
-``vpu_lane``   70,000    60,602 (R27)  69,360 (R27)
-``vpu_top``    30,000    53,058 (R27)  85,636 (R27)
-whole unit     310,000   295,466       363,076
+``vpu_lane``   70,000    60,602 (R28)  69,360 (R28)
+``vpu_top``    30,000    53,058 (R28)  82,805 (R28)
+whole unit     310,000   295,466       360,245
 =============  ========  ============  =================
 
 The lane was planned at SLICES = 4. A slice alone synthesizes to about 13,400 cells
 (multiplier 5,350, FMA 4,770, ALU 1,640, conversions 1,170), so four slices take
 54,000 cells before any queue or control, and the first lane at SLICES = 4 gave 93,000
-to 96,000 (run R01). At SLICES = 2 the lane is 60,602 cells (R27), 13% under the plan
+to 96,000 (run R01). At SLICES = 2 the lane is 60,602 cells (R28), 13% under the plan
 (59,656 before the merge micro-operations of review S1).
 Synthesized before review S1 with its units kept as modules (61,336 cells, 3% more than flat), the two
 slices take 25,051, control and issue 11,750, the three operand fetches with their

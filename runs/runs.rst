@@ -56,4 +56,9 @@ R27    three data faults mended, SRAM check    sign-off        +41.7 ps  0      
        derate, stuck-bit BIST; make signoff                    (top)                                                      (top)
        from a clean checkout (top port skew
        and own clock checks fail)
+R28    top clock tree: port branch and lane    sign-off        +30.2 ps  0          +13.2 ps  0                    0      82,805 cells
+       pins from any ancestor net by taps;                     (top)                                                      (top)
+       make signoff from a clean checkout
+       (both levels pass; own clock check at
+       SS fails)
 =====  ======================================  ==============  ========  =========  ========  ===================  =====  ===============
