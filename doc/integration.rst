@@ -106,10 +106,10 @@ Clocks
 ==============  ==========  ===============================================  ==============================
 Clock           Period      Domain                                           Tree at SS (FF), final layout
 ==============  ==========  ===============================================  ==============================
-``clk``         0.9009 ns   everything but the ring node and the TAP,        port registers 345.0 ps
-                            lanes included                                   (226.6 ps); registers of
-                                                                             both levels 332.9 to
-                                                                             371.9 ps (212.9 to 248.3)
+``clk``         0.9009 ns   everything but the ring node and the TAP,        port registers 333.6 ps
+                            lanes included                                   (219.1 ps); registers of
+                                                                             both levels 325.2 to
+                                                                             377.5 ps (209.6 to 254.4)
 ``ring_clk``    10 ns       ring node and the ring copy of ``CONFIG``        own tree, not balanced to clk
 ``tck``         20 ns       TAP controller and its data registers            own tree, not balanced to clk
 ``scan_clk``    10 ns       every flop in scan shift and capture             through the three clock muxes
